@@ -1,0 +1,246 @@
+Oaken-HA design plan
+====================
+
+Oaken-HA is the posted-write ordering block of one x8 PCIe Gen5 root port on the server I/O die. It accepts 64-byte writes from the port's transaction layer, holds them in 256 entries, and issues them to the coherent fabric under the PCIe ordering rules for posted writes, extended by flag windows and fences. It is one flat level, ``oaken_ha``, on ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in the interface document (Oaken-HA interface). This plan gives the function behind it, the pipeline, the sizes and their derivation, and the physical plan.
+
+Function
+--------
+
+Every write carries a requester ID, a relaxed-ordering bit and a fence flag. Writes from different IDs pass each other freely. Writes of one ID issue in arrival order. A strong write waits until every earlier write of its ID has been globally observed, that is, until the fabric has returned its completion. A write is strong when its relaxed bit is clear or when its line address lies inside one of eight programmable flag windows, so a device's completion flag never overtakes its data. A fence holds every younger write, of any ID, until all older writes have completed.
+
+IDs are hashed onto ``NUM_LISTS`` lists. A list is a FIFO of entries in arrival order, so two IDs that collide only gain order. The exact rules at the ports are in the interface document, section Ordering.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``oaken_ingress``
+     - Input registers at the south edge, two-beat line assembly (512 data bits and the header), flag-window match on beat 0, list hash.
+   * - Allocator
+     - ``oaken_allocator``
+     - 256-bit free vector. The next free entry is prefetched into a register, preferring the bank opposite the last allocation, so ingress never waits on the priority encoder.
+   * - Buffers
+     - ``oaken_buffers``
+     - 16 data and 4 header single-port 128x64 macros, bank select, 640-bit read register.
+   * - Next pointers
+     - ``oaken_next_table``
+     - The 64x64 1R1W macro with the same-cycle bypass.
+   * - List table
+     - ``oaken_list_table``
+     - ``NUM_LISTS`` rows in flip-flops: head and successor (each an entry, strong bit, epoch and known bit), tail, count and outstanding count.
+   * - Entry table
+     - ``oaken_entry_table``
+     - List index, epoch and issued bit of each of the 256 entries, in flip-flops, read by completions.
+   * - Fence epochs
+     - ``oaken_fence_epochs``
+     - Four-epoch ring with a count of uncompleted writes for each epoch.
+   * - Scheduler
+     - ``oaken_scheduler``
+     - Registered ready vector, round-robin grant over ``NUM_LISTS`` lists, at most one grant every second cycle, issue paced by egress credits.
+   * - Egress
+     - ``oaken_egress``
+     - Four-line queue and output registers at the north edge, two beats a line.
+   * - Completion
+     - ``oaken_completion``
+     - Input registers at the north edge, entry lookup, list and epoch updates, entry release.
+   * - Control
+     - ``oaken_control``
+     - AHB-Lite slave on ``clk_fab``, toggled request and acknowledge bridge, register file and counters on ``clk_core``.
+   * - Pass-through
+     - ``oaken_passthrough``
+     - Two 576-bit register stages, the first at the west edge and the second at the east edge.
+   * - Wrappers
+     - ``oaken_sram_128x64``, ``oaken_rf_64x64``, ``oaken_clock_gate``, ``oaken_sync``, ``oaken_reset_sync``
+     - Every macro, ICG cell and synchronizer is instantiated through these.
+
+Memories
+--------
+
+Entry ``e`` (0 to 255) lives in bank ``e[7]`` at row ``e[6:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Organization
+   * - Line data
+     - ``fakeram7_128x64``
+     - 16
+     - Slices 0 to 7 by banks 0 and 1. Slice ``s`` holds line bits ``64s+63:64s``.
+   * - Header
+     - ``fakeram7_128x64``
+     - 4
+     - Slices 0 and 1 by banks 0 and 1. The 128-bit header holds the line address (46 bits), byte enables (64), requester ID (16), relaxed bit and fence bit.
+   * - Next pointers
+     - ``fakeregfile_64x64``
+     - 1
+     - Word ``e[7:2]``, 16-bit lane ``e[1:0]`` written by mask. A lane holds the next entry, its strong bit and its epoch.
+
+Both clocks of the 1R1W macro run on ``clk_core``. The kit's single-port 256x64 macro, around which the buffers were first sized, is withdrawn in the memory release that this design uses. The build removes it from a run-time copy of the kit's library set, and a project check shows that no netlist, library set or GDS of the build names a 256x64 shape. The data and header buffers are therefore banked two deep on the 128x64 macro. The bank select lies inside the read cycle, so no latency moves.
+
+A line is written in one cycle to the 8 data and 2 header macros of its bank, once both beats are in. A read also uses one whole bank. A single-port macro cannot read and write in one cycle, so a write has priority and a read of the bank being written waits one cycle. Writes come at most every second cycle and grants at most every second cycle, so a read waits at most once and never meets another read.
+
+Macro map
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Shape
+     - Buffer, bank, slice
+     - Column
+   * - ``u_buffers.g_bank[0].g_slice[s].u_data.u_macro``, ``s`` = 0 to 3
+     - 128x64
+     - data, bank 0, slices 0 to 3
+     - A (west of channel 1, mirrored, pins east)
+   * - ``u_buffers.g_bank[1].g_slice[s].u_data.u_macro``, ``s`` = 0 to 3
+     - 128x64
+     - data, bank 1, slices 0 to 3
+     - B (east of channel 1, pins west)
+   * - ``u_buffers.g_bank[0].g_slice[s].u_data.u_macro``, ``s`` = 4 to 7
+     - 128x64
+     - data, bank 0, slices 4 to 7
+     - C (west of channel 2, mirrored, pins east)
+   * - ``u_buffers.g_bank[1].g_slice[s].u_data.u_macro``, ``s`` = 4 to 7
+     - 128x64
+     - data, bank 1, slices 4 to 7
+     - D (east of channel 2, pins west)
+   * - ``u_buffers.g_bank[b].g_hdr[0].u_header.u_macro``
+     - 128x64
+     - header, bank ``b``, slice 0
+     - A (bank 0) and B (bank 1)
+   * - ``u_buffers.g_bank[b].g_hdr[1].u_header.u_macro``
+     - 128x64
+     - header, bank ``b``, slice 1
+     - C (bank 0) and D (bank 1)
+   * - ``u_next_table.u_rf.u_macro``
+     - 64x64 1R1W
+     - next pointers
+     - east core
+
+Ordering engine
+---------------
+
+Lists
+~~~~~
+
+A list row holds its head and the head's successor, each with its entry, strong bit, epoch and a known bit, and its tail, count and outstanding count. An append to a list of zero or one entries writes the row directly. A longer list is linked through the next-pointer macro: the append writes the new entry into the lane of the old tail. A grant moves the successor up to head, and the same grant reads the new successor from the next-pointer macro at the edge that reads the line. One list can therefore be granted every second cycle. Issue and append of one list can meet in one cycle, and an append can write the lane that is being read. The list table takes the new entry directly in the first case, and the next-pointer read is bypassed in the second.
+
+Readiness
+~~~~~~~~~
+
+A list is ready when it is not empty, its head is known, the head's epoch is the oldest open epoch, and, if the head is strong, the list's outstanding count is zero. The ready vector is registered. In the cycle after a grant the list's ready bit is computed from the successor, never from the head just granted, so a list is never granted twice for one head. In that same cycle the write being granted counts as outstanding, because the list's issue update raises the outstanding count only one edge later. A strong successor is therefore not ready until the granted write has completed.
+
+Outstanding counts writes issued and not yet completed. A completion frees its entry and decrements its list's outstanding count and its epoch's count. A completion for an entry that is not issued is dropped, counted, and flagged in ``STATUS``.
+
+Fences
+~~~~~~
+
+Every write is tagged with the current epoch. A write with ``ing_fence`` set closes the epoch after itself, so every later write of any ID waits until the fence and every older write have completed. Four epochs can be open. A fence that would open a fifth holds beat 0 of the next write until the oldest epoch ends.
+
+Pipeline
+--------
+
+Cycles count ``clk_core`` edges from the edge that accepts beat 0 (E0). With no ordering hold and no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - E0
+     - Beat 0 into the ingress registers.
+   * - E1
+     - Beat 1 in. Flag match and hash registered. Entry taken from the allocator.
+   * - E2
+     - Line written to its bank. Next pointer or list row written. List appended.
+   * - E3
+     - Ready vector registered.
+   * - E4
+     - Grant registered.
+   * - E5
+     - The head mux drives the macro address and the successor mux the next-pointer read address, both sampled by the macros. List issue update.
+   * - E6
+     - The macro output (valid 218 ps after E5) passes the bank mux into the read register.
+   * - E7
+     - Line into the egress queue at the north edge.
+   * - E8
+     - Beat 0 on ``egr_data`` is taken by the fabric.
+
+Accept to issue is 8 cycles against the specification's bound of 10. The two spare cycles are the only room for added stages.
+
+Rates and credits
+~~~~~~~~~~~~~~~~~
+
+Ingress takes one line in two cycles, because a line is two 256-bit beats. Egress sends one line in two cycles for the same reason, so the scheduler grants at most once every second cycle. The sustained rate is 64 bytes per 2.222 ns, 28.8 GB/s each way, for one requester ID as for many, since one list can be granted every second cycle.
+
+Issue is paced by egress credits. The credit loop runs from a grant through a read that waits once to the return of the credit as beat 1 leaves, 7 cycles. At one grant every two cycles, ``ceil(7 / 2) = 4`` lines keep egress busy, so egress holds four lines and never waits on credits while ``egr_ready`` is high.
+
+Entries
+~~~~~~~
+
+At 28.8 GB/s a line arrives every 2.222 ns, so 256 entries hold writes for about 570 ns from acceptance to completion before ingress must wait. The counts that reach 256 (list count and outstanding, entries in use, epoch counts) are 9 bits wide.
+
+Control
+-------
+
+The AHB slave runs on ``clk_fab``. Each access crosses to ``clk_core`` as a toggled request and returns as a toggled acknowledge. Address, data and direction are held stable on the ``clk_fab`` side until the acknowledge returns, and ``ahb_hreadyout`` is low meanwhile. The registers live on ``clk_core`` and are listed in the interface document, section Registers.
+
+Synchronizer depths
+~~~~~~~~~~~~~~~~~~~
+
+The request toggle is synchronized into ``clk_core`` by four flip-flops, two more than the two-flop copy of ``rst_fab_n`` in ``clk_core``. When ``rst_fab_n`` falls just before a ``clk_fab`` edge, that edge clears the request toggle. A two-flop request synchronizer would show the cleared request after two ``clk_core`` edges, one edge before the core half of the bridge is in reset, and the core would execute a false access with address, data and direction that are being cleared. With four flip-flops the cleared request reaches the compare no earlier than the fifth ``clk_core`` edge, while the reset copy acts from the third, and it clears the whole request chain and the acknowledge register. The acknowledge is synchronized into ``clk_fab`` by four flip-flops against the two-flop ``clk_fab`` copy of ``rst_core_n`` for the same reason.
+
+Clocks, resets and test
+-----------------------
+
+Resets are used synchronously, because ASAP7's scan flip-flops have no asynchronous reset. ``rst_core_n`` is synchronized into ``clk_core`` by three flip-flops. ``rst_fab_n`` resets the ``clk_fab`` logic directly, so an AHB transfer in the first cycle after it ends is taken. Each reset is also synchronized into the other domain, where it resets that side of the register bridge and, for ``rst_core_n``, makes AHB accesses end with ERROR. Each reset's minimum length and its effect alone are given in the interface document, section Clocks and resets.
+
+A reset of ``clk_core`` alone clears every entry. The port's transaction layer is not reset with it, so a beat with ``ing_last`` set that does not follow a beat 0 is taken and dropped. The fabric side of the egress and completion interfaces shares ``rst_core_n``, so a partly sent line is discarded there and no completion returns for a write issued before the reset. ``CTRL.ACCEPT_EN`` resets to 0, so no write is taken until software has recovered the port and programmed the flag windows again. Otherwise a flag write that follows its erased data from the still-running port would be accepted and issued at once.
+
+Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG cell, test enable tied to ``scan_en``). In test mode the reset synchronizers are bypassed so that the reset pins control the internal resets. Flip-flops are swapped to SDFH scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains. Chains never mix clocks. Chains 0 to 14 hold the ``clk_core`` flip-flops and are balanced within 5%, and chain 15 holds every ``clk_fab`` flip-flop. SDFH has only QN, so chains invert.
+
+Floorplan
+---------
+
+The data flow is south to north, and the pass-through runs west to east across it. The first outline is about 196 by 151 um (1.3:1) for 52% utilization, counting cells, taps and macros over the core. It is set again from the first scan netlist's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - West strip
+     - x 0 to 12, y 22 to 134
+     - Pass-through stage 1.
+   * - Macro field
+     - x 14 to 122, y 24 to 132
+     - Four columns of five 128x64 macros. Columns A and B face channel 1, C and D face channel 2. Bank 0 is on the west side of a channel (mirrored, pins east) and bank 1 on the east (pins west). Each channel holds four data slices and one header slice, with their bank muxes and read registers beside the pins.
+   * - East core
+     - x 124 to 196, full height
+     - List table, scheduler, entry table, fence epochs, next-pointer macro, and pass-through stage 2 along the east edge.
+   * - South strip
+     - x 0 to 124, y 0 to 22
+     - Ingress registers, line assembly, allocator, flag windows, control.
+   * - North strip
+     - x 0 to 124, y 134 to 151
+     - Egress queue and output registers, completion input.
+
+Five 21.6 um macros stacked make 108 um, the height of the macro field. Four 16.72 um columns leave about 41 um of the field's 108 um width for the two channels and the gaps. The pass-through pins lie in the macro field's y range, ``pt_out[i]`` level with ``pt_in[i]``, and the bus runs on M6 over the macros. The macros block M1 to M4. Their pins are on one edge on M4 and need 50 ps of hold, so the channels keep room for delay buffers.
+
+Power and clock
+---------------
+
+The grid has M1 and M2 rails, M5 vertical straps that also run over the macros to their M4 supply pins, M6 horizontal straps kept sparse for the pass-through, and M8 and M9 straps that carry power only. Signals route on M2 to M7. The IR-drop analysis takes 2.0 mW per 128x64 macro and 1.5 mW for the 1R1W macro, and is fed at a bump grid on M9. The level has the whole 3% drop budget.
+
+``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. ``clk_fab`` drives only the south control region.
