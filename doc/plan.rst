@@ -147,6 +147,26 @@ Fences
 
 Every write is tagged with the current epoch. A write with ``ing_fence`` set closes the epoch after itself, so every later write of any ID waits until the fence and every older write have completed. Four epochs can be open. A fence that would open a fifth holds beat 0 of the next write until the oldest epoch ends.
 
+Rules settled by model checking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering protocol and the list-table pipeline are model-checked in two Murphi models at 2 lists, 4 entries and 2 epochs (Ordering models, in the model folder). The models fix these rules, which the list table, scheduler, fence epochs and completion unit follow.
+
+#. A fence write carries the epoch that it closes. The next write opens the next epoch.
+#. A write is tagged with the current epoch, the epoch's count rises and, for a fence, the current epoch advances or the ring is marked full, all at E1, the edge that takes the entry. A count that rises only at E2 lets an idle ring end the fence's own epoch (second counterexample).
+#. The oldest epoch ends at the edge after it is seen closed with a zero count. When the ring is full, the current epoch moves to the freed slot at that edge. While the ring is full, the next write is refused at beat 0, whatever its kind.
+#. In the cycle after a grant, the list's ready bit is computed from the successor, and the write being granted counts as outstanding. A strong successor is therefore not ready then (first counterexample).
+#. A grant blocks every grant, of any list, at the next edge. The ready bit registered at a grant edge still shows the granted head, and the spacing is what keeps it unused.
+#. An append is placed by the list's count as registered before the edge. With 0 the write becomes the head, with 1 the successor, with 2 or more it goes into the lane of the tail. When an issue update of a one-write list meets an append, the new write becomes the head. When an issue update of a two-write list meets an append, the append writes the lane that the issue update reads, and the read returns the appended write.
+#. The issue update reads the new successor only when the list keeps at least two writes after the edge. The data is loaded at the next edge, and the successor is not known until then. Read data for a list that keeps fewer writes is discarded.
+#. The entry table keeps an issued bit per entry. It is set at the issue update and cleared at the completion lookup.
+#. A completion registered at one edge is looked up at the next against the issued bit as registered. With the bit set, the list's outstanding count and the epoch's count fall and the entry is freed at the lookup edge, and the entry can be taken at E1 one edge later. With the bit clear, the completion is dropped and counted. A completion registered one edge before the issue update of its write is therefore dropped, and one registered at that edge or later is taken.
+#. A completion for an outstanding tag is always taken as that write's completion. The block cannot tell a repeated completion from a genuine one once the entry has been issued again, so the fabric must return exactly one completion per line.
+#. A completion lookup, an issue update and an append can meet on one list at one edge, and all take effect.
+#. A read that meets a line write to its bank waits exactly one edge. With writes and grants each at most every second cycle, no read waits twice or meets another read, for every allocation.
+
+The models found two counterexamples. Without rule 4 a strong successor is granted while its predecessor is outstanding. With the epoch count raised at E2 instead of E1 a lone fence on an idle block is never issued. Both are bench cases. The models leave out sizes above 2 lists, 4 entries and 2 epochs, round-robin fairness, the egress queue and credits, the flag windows, resets and the registers.
+
 Pipeline
 --------
 
