@@ -232,7 +232,7 @@ Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG
 Floorplan
 ---------
 
-The data flow is south to north, and the pass-through runs west to east across it. The first outline is about 196 by 151 um (1.3:1) for 52% utilization, counting cells, taps and macros over the core. It is set again from the first scan netlist's area.
+The data flow is south to north, and the pass-through runs west to east across it. The first outline was about 196 by 151 um (1.3:1) for 52% utilization, counting cells, taps and macros over the core. It was set again from the first scan netlist at 64 lists, which needs a core of 27,928 um2: the core is 190.62 by 146.61 um (3,530 sites by 543 rows) in a die of 192.78 by 148.77 um. The macro field lies at x 14 to 121.88 and y 23.76 to 131.76, and the regions below move with it.
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +247,13 @@ The data flow is south to north, and the pass-through runs west to east across i
      - x 14 to 122, y 24 to 132
      - Four columns of five 128x64 macros. Columns A and B face channel 1, C and D face channel 2. Bank 0 is on the west side of a channel (mirrored, pins east) and bank 1 on the east (pins west). Each channel holds four data slices and one header slice, with their bank muxes and read registers beside the pins.
    * - East core
-     - x 124 to 196, full height
+     - x 124 to 192.8, full height
      - List table, scheduler, entry table, fence epochs, next-pointer macro, and pass-through stage 2 along the east edge.
    * - South strip
-     - x 0 to 124, y 0 to 22
+     - x 0 to 124, y 0 to 23
      - Ingress registers, line assembly, allocator, flag windows, control.
    * - North strip
-     - x 0 to 124, y 134 to 151
+     - x 0 to 124, y 132 to 148.8
      - Egress queue and output registers, completion input.
 
 Five 21.6 um macros stacked make 108 um, the height of the macro field. Four 16.72 um columns leave about 41 um of the field's 108 um width for the two channels and the gaps. The pass-through pins lie in the macro field's y range, ``pt_out[i]`` level with ``pt_in[i]``, and the bus runs on M6 over the macros. The macros block M1 to M4. Their pins are on one edge on M4 and need 50 ps of hold, so the channels keep room for delay buffers.
@@ -264,3 +264,27 @@ Power and clock
 The grid has M1 and M2 rails, M5 vertical straps that also run over the macros to their M4 supply pins, M6 horizontal straps kept sparse for the pass-through, and M8 and M9 straps that carry power only. Signals route on M2 to M7. The IR-drop analysis takes 2.0 mW per 128x64 macro and 1.5 mW for the 1R1W macro, and is fed at a bump grid on M9. The level has the whole 3% drop budget.
 
 ``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. ``clk_fab`` drives only the south control region.
+
+Size
+----
+
+The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured at 64 lists
+   * - synthesized cells
+     - 42,000 at 128 lists
+     - 35,225
+   * - flip-flops
+     - 13,000 at 128 lists
+     - 12,548
+   * - placed instances before the tree
+     - not estimated
+     - 42,748
+   * - list table cells per list
+     - 190
+     - 169, and 28 in the scheduler
