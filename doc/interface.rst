@@ -57,7 +57,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n`` seen by the AHB side
      - An AHB transfer whose address phase is sampled while the ``clk_fab`` copy of ``rst_core_n`` is low ends with an ERROR response, and so does a transfer that was waiting for the core when that copy fell. The copy follows the pin through two ``clk_fab`` flip-flops.
    * - ``rst_fab_n`` low
-     - ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. No register of the register file changes, and ingress, egress and completion traffic goes on.
+     - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges later. No other register of the register file changes, and ingress, egress and completion traffic goes on.
    * - after ``rst_fab_n`` rises
      - A transfer whose address phase is sampled at the first ``clk_fab`` edge with ``rst_fab_n`` high is taken and completes normally.
    * - after ``rst_core_n`` rises
@@ -240,7 +240,7 @@ With the block idle, ``CTRL`` at 3, a relaxed write without fence, beat 1 direct
 AHB-Lite slave
 --------------
 
-The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started by an address phase sampled at a ``clk_fab`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every started transfer has at least one wait state, with ``ahb_hreadyout`` low, while it crosses to ``clk_core`` and back. ``ahb_hwdata`` is read in the data phase, and the master must hold it until ``ahb_hreadyout`` is high.
+The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started by an address phase sampled at a ``clk_fab`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every started transfer has wait states, with ``ahb_hreadyout`` low, while it crosses to ``clk_core`` and back. A transfer that ends with OKAY takes 8 ``clk_fab`` cycles from its address phase, whatever the phase between the clocks. ``ahb_htrans[0]`` is not used. ``ahb_hwdata`` is read in the data phase, and the master must hold it until ``ahb_hreadyout`` is high.
 
 .. list-table::
    :header-rows: 1
