@@ -59,3 +59,8 @@ equiv: $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL at NUM_LISTS=$$(cat build/synth/num_lists)"
 	cd "$$(realpath build/eqcheck)" && $(EQCHECK) --config job.yaml > out/run.txt 2>&1; \
 	    status=$$?; grep -E 'Verdict|error' out/run.txt; exit $$status
+
+# simulation for the project checks, {files} a file list and {top} the top module
+SIM_RUN := $(SIM) sim --timescale 1ns/1ps -f {files} --top {top}
+# a netlist with the platform's cell models, timing blocks left out
+SIM_RUN_GATES := $(SIM) sim --timescale 1ns/1ps -nospecify -f {files} --top {top}
