@@ -1,0 +1,3 @@
+/^ *if (!rst_n) begin$/,/^ *end else begin$/{
+/out_last_q <= 1'b0;/d
+}
