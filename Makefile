@@ -21,7 +21,7 @@ test:
 	@echo "test: PASS"
 
 test-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Each step is its own make call, so that the equivalence check finds the placed netlist.
 test-layout:
