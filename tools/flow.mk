@@ -13,6 +13,9 @@ FLOW_NETLIST ?= build/synth/oaken_ha.v
 FLOW_SDC ?= constraints/func.sdc
 
 FLOW_KIT_FILES = $(sort $(wildcard $(FLOW_KIT)/lef/*.lef $(FLOW_KIT)/lib/*_SS_*.lib $(FLOW_KIT)/lib/fake*.lib))
+FLOW_FAST_FILES = $(sort $(wildcard $(FLOW_KIT)/lib/*_FF_*.lib))
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_RCX ?= $(FLOW_PLATFORM)/rcx_patterns.rules
 FLOW_SETTINGS = threads=$(THREADS)
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
@@ -28,7 +31,7 @@ define flow_stage
 	else \
 		echo "flow: $(1)"; \
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
-		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) \
+		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
@@ -39,7 +42,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: place flow-floorplan flow-swap flow-global flow-stitch flow-place flow-picture check-placed check-placed-case FORCE
+.PHONY: place cts route final gds flow-cts flow-route flow-final flow-final-picture flow-floorplan flow-swap flow-global flow-stitch flow-place flow-picture check-placed check-placed-case FORCE
 
 place: flow-place flow-picture
 
@@ -67,18 +70,23 @@ $(FLOW_DIR)/place/oaken_ha.odb: $(FLOW_DIR)/stitch/oaken_ha.odb FORCE
 	$(call flow_stage,place,flow/setup.tcl flow/detail_place.tcl $(FLOW_DIR)/stitch/inputs.sha256,flow/detail_place.tcl,$<)
 
 # layout picture, by OpenROAD's viewer, since the placer draws none
-$(FLOW_DIR)/place/oaken_ha.png: $(FLOW_DIR)/place/oaken_ha.odb FORCE
+# $(1) stage, $(2) ROUTED_VIEW=1 for a routed layout
+define flow_picture
 	@set -e; \
-	sum=$$(cat flow/picture.tcl $(FLOW_DIR)/place/inputs.sha256 | sha256sum | cut -c1-64); \
-	if [ -f $@ ] && [ "$$sum" = "$$(cat $(FLOW_DIR)/place/picture.sha256 2>/dev/null)" ]; then \
-		echo "flow: picture is up to date"; \
+	sum=$$(cat flow/picture.tcl $(FLOW_DIR)/$(1)/inputs.sha256 | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $(FLOW_DIR)/$(1)/picture.sha256 2>/dev/null)" ]; then \
+		echo "flow: $(1) picture is up to date"; \
 	else \
-		echo "flow: picture"; \
-		KIT_DIR=$(FLOW_KIT) DEF_FILE=$(FLOW_DIR)/place/oaken_ha.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-			taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -exit flow/picture.tcl >$(FLOW_DIR)/place/picture.log 2>&1; \
+		echo "flow: $(1) picture"; \
+		$(2) KIT_DIR=$(FLOW_KIT) DEF_FILE=$(FLOW_DIR)/$(1)/oaken_ha.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+			taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -exit flow/picture.tcl >$(FLOW_DIR)/$(1)/picture.log 2>&1; \
 		test -s $@; \
-		echo "$$sum" >$(FLOW_DIR)/place/picture.sha256; \
+		echo "$$sum" >$(FLOW_DIR)/$(1)/picture.sha256; \
 	fi
+endef
+
+$(FLOW_DIR)/place/oaken_ha.png: $(FLOW_DIR)/place/oaken_ha.odb FORCE
+	$(call flow_picture,place)
 
 # floorplan and scan targets on the placed layout
 CHECK_PLACED = $(PYTHON) scripts/check_placed.py --lef $(wildcard $(FLOW_KIT)/lef/*.lef) --flow $(wildcard flow/*.tcl)
@@ -99,3 +107,50 @@ check-placed-case: $(FLOW_DIR)/place/oaken_ha.odb
 	fi
 
 FORCE:
+
+# clock tree, routing and the final layout
+
+cts: flow-cts
+route: flow-route
+final: flow-final gds flow-final-picture
+
+flow-cts: $(FLOW_DIR)/cts/oaken_ha.odb
+flow-route: $(FLOW_DIR)/route/oaken_ha.odb
+flow-final: $(FLOW_DIR)/final/oaken_ha.odb
+gds: $(FLOW_DIR)/final/oaken_ha.gds
+flow-final-picture: $(FLOW_DIR)/final/oaken_ha.png
+
+FLOW_LATE = flow/setup.tcl flow/timing.tcl $(FLOW_RCX) $(FLOW_FAST_FILES)
+
+$(FLOW_DIR)/cts/oaken_ha.odb: $(FLOW_DIR)/place/oaken_ha.odb FORCE
+	$(call flow_stage,cts,$(FLOW_LATE) flow/cts.tcl $(FLOW_DIR)/place/inputs.sha256,flow/cts.tcl,$<)
+
+$(FLOW_DIR)/route/oaken_ha.odb: $(FLOW_DIR)/cts/oaken_ha.odb FORCE
+	$(call flow_stage,route,$(FLOW_LATE) flow/route.tcl $(FLOW_DIR)/cts/inputs.sha256,flow/route.tcl,$<)
+
+$(FLOW_DIR)/final/oaken_ha.odb: $(FLOW_DIR)/route/oaken_ha.odb FORCE
+	$(call flow_stage,final,$(FLOW_LATE) flow/final.tcl $(FLOW_DIR)/route/inputs.sha256,flow/final.tcl,$<)
+
+# GDS, by KLayout with the platform's layer map and the kit's cell layouts
+# The memories have no layout in the kit and stay empty outlines.
+FLOW_GDS_LEF = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(filter-out %/asap7_tech_1x_201209.lef,$(sort $(wildcard $(FLOW_KIT)/lef/*.lef)))
+FLOW_GDS_CELLS = $(sort $(wildcard $(FLOW_KIT)/gds/*.gds))
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/final/oaken_ha.gds: $(FLOW_DIR)/final/oaken_ha.odb FORCE
+	@set -e; \
+	sum=$$(cat scripts/gds_merge.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_GDS_CELLS) $(FLOW_DIR)/final/inputs.sha256 | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $(FLOW_DIR)/final/gds.sha256 2>/dev/null)" ]; then \
+		echo "flow: gds is up to date"; \
+	else \
+		echo "flow: gds"; \
+		rm -f $@ $(FLOW_DIR)/final/gds.sha256; \
+		$(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(FLOW_DIR)/final/oaken_ha.def --top oaken_ha \
+			--tech $(FLOW_PLATFORM)/KLayout/asap7.lyt --lef $(FLOW_GDS_LEF) --gds $(FLOW_GDS_CELLS) \
+			--allow-empty 'fake.*' --out $@ >$(FLOW_DIR)/final/gds.log 2>&1 || { cat $(FLOW_DIR)/final/gds.log; exit 1; }; \
+		tail -n 1 $(FLOW_DIR)/final/gds.log; \
+		echo "$$sum" >$(FLOW_DIR)/final/gds.sha256; \
+	fi
+
+$(FLOW_DIR)/final/oaken_ha.png: $(FLOW_DIR)/final/oaken_ha.odb FORCE
+	$(call flow_picture,final,ROUTED_VIEW=1)
