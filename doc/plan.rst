@@ -232,7 +232,7 @@ Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG
 Floorplan
 ---------
 
-The data flow is south to north, and the pass-through runs west to east across it. The first outline was about 196 by 151 um (1.3:1) for 52% utilization, counting cells, taps and macros over the core. It was set again from the first scan netlist at 64 lists, which needs a core of 27,928 um2: the core is 190.62 by 146.61 um (3,530 sites by 543 rows) in a die of 192.78 by 148.77 um. The macro field lies at x 14 to 121.88 and y 23.76 to 131.76, and the regions below move with it.
+The data flow is south to north, and the pass-through runs west to east across it. The first outline was about 196 by 151 um (1.3:1) for 52% utilization, counting cells, taps and macros over the core. It was set again from the first scan netlist at 64 lists, which needs a core of 27,928 um2: the core is 190.62 by 146.61 um (3,530 sites by 543 rows) in a die of 192.78 by 148.77 um. The macro field lies at x 14 to 121.88 and y 23.76 to 132.14, and the regions below move with it.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,20 @@ The data flow is south to north, and the pass-through runs west to east across i
      - x 0 to 124, y 132 to 148.8
      - Egress queue and output registers, completion input.
 
-Five 21.6 um macros stacked make 108 um, the height of the macro field. Four 16.72 um columns leave about 41 um of the field's 108 um width for the two channels and the gaps. The pass-through pins lie in the macro field's y range, ``pt_out[i]`` level with ``pt_in[i]``, and the bus runs on M6 over the macros. The macros block M1 to M4. Their pins are on one edge on M4 and need 50 ps of hold, so the channels keep room for delay buffers.
+Five 21.6 um macros stacked make 108 um, the height of the macro field, and they stand 0.096 um (two M4 pitches) apart. Each macro has its VSS rail and its ``rd_out[0]`` pin within 0.048 um of its lower edge, and the M4 blockage of the macro below counts as wide metal, which needs 0.072 um of spacing. Four 16.72 um columns leave about 41 um of the field's 108 um width for the two channels and the gaps. The pass-through pins lie in the macro field's y range, ``pt_out[i]`` level with ``pt_in[i]``, and the bus runs on M6 over the macros. The macros block M1 to M4. Their pins are on one edge on M4 and need 50 ps of hold, so the channels keep room for delay buffers.
 
 Power and clock
 ---------------
 
 The grid has M1 and M2 rails, M5 vertical straps that also run over the macros to their M4 supply pins, M6 horizontal straps kept sparse for the pass-through, and M8 and M9 straps that carry power only. Signals route on M2 to M7. The IR-drop analysis takes 2.0 mW per 128x64 macro and 1.5 mW for the 1R1W macro, and is fed at a bump grid on M9. The level has the whole 3% drop budget.
 
+The bumps of each rail stand 43.2 um apart east to west and 45 um apart south to north, staggered against those of the other rail, which gives 12 bumps a rail over the die. A bump's 16 um pad covers three M9 straps of its net and is fed along each of them. The M8 and M9 straps are 2 um wide, the most that the rules allow, with M8 every 10.8 um and M9 every 7.2 um for each net, because the sign-off reads about 0.4 ohm a square on both and their spread of each bump's current sets most of the drop. The buffer macros draw about 6.5 mA each at sign-off (their Liberty power plus the 2.0 mW above), so their own M5 straps are 0.312 um wide at a pitch of 2.7 um.
+
 ``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. ``clk_fab`` drives only the south control region.
+
+The tree is built of LVT buffers, BUFx12 at the root. Its trunks route on M4 to M7 and its leaves on the signal layers. Trunk nets, which reach only other cells of the tree, take twice the least spacing, which halves their coupling. They keep the least width, because the kit's width tables allow no width between the least and five times it. The tree builder holds skew to 40 ps, within the sign-off's 55.6 ps (5% of the period) for registers on port paths, and clock slew at the registers to 60 ps at SS, the sign-off's limit at TT.
+
+The memory clock pins are taken off ``clk_core`` while the tree is built, since the tree builder would give the macros a tree of their own. Each then gets a copy of the nearest ungated leaf buffer, fed from the net that feeds that leaf. Hold is repaired at SS and FF with ``scan_en`` free, so that the shift paths are repaired beside the functional ones, with 5 ps of margin before routing and 3 ps on extracted wires after it. The kit's delay cells (HB1 to HB4) are allowed for hold repair alone.
 
 Size
 ----
@@ -288,3 +294,46 @@ The list count moves the size most. The first synthesis gave about 20,450 cells 
    * - list table cells per list
      - 190
      - 169, and 28 in the scheduler
+
+Project checks
+--------------
+
+The sign-off command does not trace scan chains, simulate from an unknown state, or judge the floorplan and latency targets. Eight checks of the project's own cover these. ``make signoff`` runs them after the command through ``SIGNOFF_CHECKS``, and ``make project-checks`` runs them alone. Each prints one line, ``CHECK name: PASS`` or ``CHECK name: FAIL``, with its figure and the file that it read, and a miss stands in the pending list under that name. A check whose input, tool or report is missing fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reads
+     - Passes when
+     - Limit from
+   * - ``scan_flush``
+     - Final netlist and the chain order of the stitch stage
+     - With ``test_mode`` and ``scan_en`` high, each clock shifts alone for twice the longest chain. Every chain returns the pattern after exactly its length, inverted once by each flop, and every flop then holds the bit of its recorded position.
+     - Scan plan, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_fab``
+   * - ``reset_unknowns_rtl``, ``reset_unknowns_netlist``
+     - RTL and final netlist
+     - In four states from an unknown start, with inputs idle and both resets held for their minimum lengths, ``ing_ready``, ``egr_valid``, ``egr_last``, ``cpl_ready``, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 or 1 at every falling edge of either clock for 600 ``clk_core`` cycles after both resets are released. Three phases of ``clk_core`` against ``clk_fab`` are run.
+     - Interface document, section Minimum reset lengths
+   * - ``clock_skew``
+     - Routed layout, or the clock-tree layout before routing, in every mode at SS, FF and TT
+     - The late clock arrival at every register on a port path lies within 5% of the clock period of the mean over those registers, or within 30 ps where that is wider. Skew and insertion delay of the whole tree are reported. Where the constraints set ``set_max_transition -clock_path``, every pin of the clock tree is held to it. The constraints set no such limit now.
+     - The specification's skew and insertion-delay targets at the port registers
+   * - ``utilization``
+     - Floorplan log and final layout
+     - The floorplan with the first scan netlist rounds to 52%. The final figure is reported beside it. Cells, taps and macros count, and fill and decap do not.
+     - The specification's starting utilization
+   * - ``slvt_share``
+     - Final netlist
+     - SLVT cells are at most 35% of the instances, with fill, decap and taps left out.
+     - The specification's SLVT limit
+   * - ``withdrawn_final``
+     - Run-time library set, final netlist, DEF and GDS
+     - No name holds a 256x64 shape.
+     - The specification's technology change
+   * - ``bench_latency``
+     - Report of the sign-off run of ``make signoff``
+     - The bench check passed in that run, and ``bench_latency_cycles`` is at most 10.
+     - The specification's accept-to-issue bound
+
+The simulations run on the simulator without delays. Netlist cells take the platform's behavioural models, copied at run time under their LVT and SLVT names because the platform ships RVT models only. The memories take the project's models. OpenSTA reads the clock arrivals in one session for each mode and corner. The timer passes no clock through an ICG whose test enable is held at 1, so in shift mode the test enables of the gates are set to 0 for the reading only. ``make project-checks-selftest`` shows each check failing on a bad input from ``tests/cases``.

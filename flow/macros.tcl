@@ -10,6 +10,9 @@ set macro_halo_y 1.08
 set block [ord::get_db_block]
 set sram_width 16.72
 set sram_height 21.60
+# Stacked macros stand two M4 pitches apart. A macro's VSS rail and rd_out[0] pin lie within 0.048 um
+# of its lower edge, and the M4 blockage of the macro below counts as wide metal, which needs 0.072 um.
+set stack_gap 0.096
 set channel_width 20.50
 set column_x [dict create \
     A $field_x \
@@ -38,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     set column [lindex {A B C D} [expr {2 * $channel + $bank}]]
     set orient [expr {$bank == 0 ? "MY" : "R0"}]
-    set y [expr {$field_y + $level * $sram_height}]
+    set y [expr {$field_y + $level * ($sram_height + $stack_gap)}]
     place_macro -macro_name $name -location [list [dict get $column_x $column] $y] -orientation $orient -exact
     incr placed
 }

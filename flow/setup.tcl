@@ -1,11 +1,24 @@
 set kit $::env(KIT_DIR)
 
-# libraries, slow corner
-foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_SS_nldm_*.lib]] {
-    read_liberty $lib
+# libraries
+# Placement times the slow corner alone. From the clock tree on, a stage sets corners to {slow fast}
+# before it sources this file, so that hold is repaired at FF too. The memories have a typical view
+# only, which stands in at both corners.
+if {![info exists corners]} {
+    set corners {slow}
 }
-read_liberty $kit/lib/fakeram7_128x64.lib
-read_liberty $kit/lib/fakeregfile_64x64.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${process}_nldm_*.lib]] {
+        read_liberty {*}$scene $lib
+    }
+    read_liberty {*}$scene $kit/lib/fakeram7_128x64.lib
+    read_liberty {*}$scene $kit/lib/fakeregfile_64x64.lib
+}
 
 # design
 if {[info exists ::env(IN_DB)]} {
@@ -23,15 +36,19 @@ if {[info exists ::env(IN_DB)]} {
 
 # constraints
 # A name in the constraints that matches nothing is only a warning to the timer, so every
-# warning while they are read stops the flow.
-with_output_to_variable sdc_log {
-    read_sdc $::env(SDC_FILE)
+# warning while they are read stops the flow. They are read again once the clock tree stands,
+# when the port budgets move to the registers' mean clock arrival.
+proc read_constraints {} {
+    with_output_to_variable sdc_log {
+        read_sdc $::env(SDC_FILE)
+    }
+    puts -nonewline $sdc_log
+    set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $sdc_log]
+    if {$warnings > 0} {
+        error "constraints: $warnings warnings while reading $::env(SDC_FILE)"
+    }
 }
-puts -nonewline $sdc_log
-set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $sdc_log]
-if {$warnings > 0} {
-    error "constraints: $warnings warnings while reading $::env(SDC_FILE)"
-}
+read_constraints
 
 # wire parasitics
 set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10

@@ -6,7 +6,10 @@ beside this file gives the paths, the diagnosis and the figures before and
 after. Slacks are at the slow corner (SS, 0.63 V, 100 C) in ps, area is the
 placed cell and macro area in um2, and overflow is that of a global route of
 the placed design. A dash means the run did not reach the step that gives the
-figure.
+figure. From the clock tree on, hold is the worst over the corners (FF unless
+stated), setup and hold come from the sign-off where it ran and from the
+flow's estimates before, and the DRC count is the router's markers and the
+deck's judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +59,66 @@ figure.
      - 0
      - -
      - 14759
+   * - `first-tree <first-tree.rst>`_
+     - RTL of f858192, flow uncommitted
+     - clock tree, hold margin 15 ps, then 5 ps
+     - +79.6, then +102.0 (estimated)
+     - 0
+     - +10.4, then +5.1
+     - -
+     - -
+     - 15578, then 15385
+   * - `first-route <first-route.rst>`_
+     - RTL of f858192, flow uncommitted
+     - detailed route, stopped at fill
+     - +78.9 at global route
+     - 0
+     - +3.6 at global route
+     - 0
+     - 16 router markers
+     - -
+   * - `first-signoff <first-signoff.rst>`_
+     - RTL of f858192, flow uncommitted
+     - GDS and full sign-off, FAIL
+     - +152.8
+     - 0
+     - +5.1
+     - 0
+     - 0, 0
+     - 15506
+   * - `second-signoff <second-signoff.rst>`_
+     - RTL of f858192, flow uncommitted
+     - GDS and sign-off, stopped
+     - met (figures not kept)
+     - 0
+     - met
+     - 0
+     - 0
+     - -
+   * - `third-signoff <third-signoff.rst>`_
+     - RTL of f858192, flow uncommitted
+     - GDS and full sign-off, FAIL on drop
+     - +149.4
+     - 0
+     - +4.7
+     - 0
+     - 0, 0
+     - 15509
+   * - `fourth-signoff <fourth-signoff.rst>`_
+     - RTL of f858192, flow uncommitted
+     - GDS and full sign-off, FAIL on DRC
+     - +157.7
+     - 0
+     - +5.2
+     - 0
+     - 0, 16
+     - 15468
+   * - `signoff-64 <signoff-64.rst>`_
+     - RTL of f858192, flow uncommitted
+     - GDS and full sign-off, PASS
+     - +107.9
+     - 0
+     - +4.7
+     - 0
+     - 0, 0
+     - 15489

@@ -1,0 +1,202 @@
+set corners {slow fast}
+source flow/setup.tcl
+source flow/timing.tcl
+set_extraction_rules_file $::env(RCX_RULES)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# memory clock pins
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the registers at
+# their pins. Their clock pins leave clk_core here and join the register tree once it is built.
+set memory_pins {}
+foreach iterm [[$block findNet clk_core] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend memory_pins $iterm
+    }
+}
+foreach iterm $memory_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $memory_pins] memory clock pins held off the tree"
+
+# tree rules
+# Trunks get twice the spacing of the layer at its least width, which halves their coupling. The kit's
+# width tables allow no width between the least and five times it, and the router writes a wider rule
+# back at the least width without its spacing (DRT-9973). Nets at the registers keep the default rule,
+# since 12,500 clock pins in the east core and the channels leave no tracks for spaced leaves.
+create_ndr -name clock_trunk -spacing *2
+
+# clock trees
+# The skew bound keeps the tree builder from spending skew on timing. Port registers must arrive within
+# 55.6 ps (5% of the period) of the mean at sign-off, and the bound leaves room for routing below that.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew 40 \
+    -max_slew 60 \
+    -apply_ndr none
+
+# memories on the register tree
+# Each memory clock pin gets a copy of the nearest ungated leaf buffer, fed from that buffer's own input
+# net, so that the macro sees the latency of the registers around it.
+proc ungated_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set nets [list [[$block findBTerm clk_core] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match {SDFH*} $master]} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [$driver getInst] ni $leaves} {
+                    lappend leaves [$driver getInst]
+                }
+            } elseif {[string match {BUF*} $master] || [string match {*INV*} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaves [ungated_leaves]
+if {[llength $leaves] == 0} {
+    error "cts: clk_core has no ungated leaf buffer"
+}
+set count 0
+foreach iterm $memory_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set distance 0
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found x y
+        set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $here < $distance} {
+            set nearest $leaf
+            set distance $here
+        }
+    }
+    set name "memory_clock_$count"
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # The buffer stands 3 um outside the macro, on the pin's side, and is legalized below.
+    set macro [[$iterm getInst] getBBox]
+    set outside [expr {$pin_x > ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMax] + 3 * $dbu : [$macro xMin] - 3 * $dbu}]
+    $buffer setLocation $outside $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s on %s, copy of %s at %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        $name [$nearest getName] [expr {double($distance) / $dbu}]]
+    incr count
+}
+global_connect
+detailed_placement
+
+# trunk rule on every clock net whose loads are all cells of the tree
+set tree [clock_cells]
+set nets [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_fab] getNet]]
+foreach name [dict keys $tree] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+}
+set trunks 0
+foreach net $nets {
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $tree [[$iterm getInst] getName]]} {
+            set trunk 0
+            break
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "cts: $trunks of [llength $nets] clock nets are trunks and take the double rule"
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+estimate_parasitics -placement
+puts "cts: before repair"
+puts [corner_slacks]
+
+# timing repair at both corners
+# The platform bars the kit's delay cells to ease congestion. Each gives more delay than a buffer of its
+# size, which the 50 ps of hold at the memory inputs needs, so they are allowed for hold repair alone.
+repair_timing -setup -setup_margin 10
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_dont_use $delay_cells
+
+# port buffers
+# A port must meet a buffer, an inverter or a delay cell alone, not logic. Repair leaves some ports
+# (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,
+# kept from later repairs, which would take it out again. The port keeps its own net, which then joins
+# the buffer alone, so that no inner net is named after a port.
+proc buffer_port {bterm name} {
+    set block [ord::get_db_block]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_fab}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            buffer_port $bterm "port_buffer_$buffered"
+            incr buffered
+            break
+        }
+    }
+}
+puts "cts: $buffered ports take a buffer"
+
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+file mkdir $::env(OUT_DIR)
+write_db $::env(OUT_DIR)/oaken_ha.odb
+write_def $::env(OUT_DIR)/oaken_ha.def
+
+estimate_parasitics -placement
+report_cts -out_file $::env(OUT_DIR)/reports_cts.txt
+write_reports cts
