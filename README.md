@@ -2,28 +2,28 @@
 
 Oaken-HA is the posted-write ordering block of one x8 PCIe Gen5 root port on a server I/O die. It takes 64-byte writes from the port's transaction layer, holds them in 256 entries (twenty 128x64 SRAM macros and a 64x64 next-pointer macro), and issues them to the coherent fabric in the order that the relaxed-ordering bit, eight flag windows and fences allow. It is one flat block, `oaken_ha`, on ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with an AHB-Lite control slave on a 300 MHz fabric clock and a 576-bit read-return bus passing through it.
 
-![Placed layout at 64 lists](runs/lists-64.png)
+![Routed layout at 64 lists](runs/signoff-64.png)
 
-The placed block (run `lists-64`): the pass-through stages on the west and east edges, the four columns of buffer macros with their two channels, and the ordering engine in the east core.
+The routed block without fill (run `signoff-64`): the pass-through stages on the west and east edges with the M6 wires between them across the macro field, the four columns of buffer macros with their two channels, and the ordering engine in the east core.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock | 900 MHz at SS, setup with OCV | +129.8 ps worst clk_core setup slack after placement, ideal clocks | `lists-64`, f858192 | open: no clock tree or routing yet |
-| Hold | met at SS and FF | -9.9 ps after placement, not repaired | `lists-64`, f858192 | open |
+| Clock | 900 MHz at SS, setup with OCV | +107.9 ps worst setup slack at SS, routed and extracted, TNS 0 in both modes | `signoff-64`, RTL of f858192, flow uncommitted | met |
+| Hold | met at SS and FF | +13.8 ps at SS, +4.7 ps at FF, in both modes | `signoff-64` | met |
 | Accept to issue | at most 10 cycles | 8 cycles on all 64 writes | testbench `test=latency`, 1274f1f | met on RTL |
 | Throughput | 28.8 GB/s in and out, also for one requester ID | 28.803 GB/s accepted and issued, many IDs and one ID | testbench `test=workload`, `test=single_id`, 1274f1f | met on RTL |
-| Instances | about 50,000 as placed | 42,748 before clock tree and hold buffers | `lists-64`, f858192 | open until the tree is built |
+| Instances | about 50,000 as placed | 51,611 routed without fill, of them 1,010 clock buffers and 7,864 delay cells | `signoff-64` | met |
 | Macros | 21 | 21 | `lists-64` | met |
 | Starting utilization | 52% | 51.9% at the floorplan with scan, 53% placed | `lists-64` | met |
 | Outline | about 1.3:1, wide east to west | 192.78 by 148.77 um die (1.30) | `lists-64` | met |
-| SLVT share | at most 35% of instances | 0.6% placed | `lists-64` | met so far |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals set to M2 to M7 in the flow | `lists-64` | not routed yet |
-| Static IR drop | within 3% | not run | | open |
-| Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set and the netlists | `make check-withdrawn` | GDS open |
+| SLVT share | at most 35% of instances | under 0.1% routed | `signoff-64` | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals routed on M2 to M7, M8 and M9 power only | `signoff-64` | met |
+| Static IR drop | within 3% | 1.94% on VDD, 1.81% on VSS, fed at a bump grid on M9 (estimate: the memory power rests on typical-only models) | `signoff-64` | met |
+| Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists and the GDS | `make check-withdrawn`, `signoff-64` | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, 1274f1f | met |
-| Sign-off | SIGNOFF PASS | function checks only (lock, design, bench, mutants) | CI | not signed off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes at SS, TT and FF, and the project's own checks passed | `make signoff`, `signoff-64`, flow uncommitted | met on the uncommitted flow |
 
 The SRAM macros have a typical-only timing model, so every slack through them is an estimate.
 
@@ -44,6 +44,9 @@ Other targets:
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make early` | the sign-off command's constraint and tap checks on the placed DEF |
 | `make check-placed` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers |
+| `make cts`, `make route` | clock tree with hold repair at SS and FF, then global and detailed routing and fill |
+| `make final` | the final database, DEF, netlist, GDS and layout picture in `build/flow/final` |
+| `make signoff` | rebuilds everything to GDS, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks (outside CI, about 30 minutes) |
 | `make model` | the Murphi models of the ordering protocol and the list-table pipeline (outside CI) |
 
 Every stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
@@ -67,6 +70,6 @@ Every stage reruns only when the content of its inputs changes. `build/` may be 
 
 ## State
 
-Closed: the specification, the Murphi models, the full RTL at 64 lists, the testbench on the RTL, constraints for both modes, and the flow through detailed placement with scan.
+Closed: the specification, the Murphi models, the full RTL at 64 lists, the testbench on the RTL, constraints for both modes, and the layout flow to GDS with scan, clock tree, hold repair, routing, fill and the supply grid.
 
-Open: the clock tree, hold repair, routing, GDS, the full sign-off run in both modes and all corners, the IR-drop analysis, coverage, and the scan flush simulation. The design is not signed off.
+Run `signoff-64` gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed after it, on the layout flow as it stood before its commit. The design is signed off once `make signoff` passes again from the committed checkout.
