@@ -295,6 +295,29 @@ The list count moves the size most. The first synthesis gave about 20,450 cells 
      - 190
      - 169, and 28 in the scheduler
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f858192, the last commit that changes ``rtl/``, with ``NUM_LISTS`` = 64. Later RTL changes need a reason from a report, a review or a failing test. The outline at freeze, set for 52% starting utilization from the first scan netlist, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die width and height
+     - 192.78 by 148.77 um
+   * - die area
+     - 28,679.88 um2
+   * - core width and height
+     - 190.62 by 146.61 um (3,530 sites by 543 rows)
+   * - core area
+     - 27,946.80 um2
+   * - utilization at the floorplan, with scan flip-flops
+     - 51.9%
+   * - utilization routed, without fill (run ``signoff-64``)
+     - 55.4%
+
 Project checks
 --------------
 

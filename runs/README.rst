@@ -122,3 +122,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15489
+   * - `clean-signoff <clean-signoff.rst>`_
+     - 869c1e9
+     - full sign-off from a clean checkout, SIGNOFF PASS
+     - +107.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 15380

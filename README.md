@@ -10,7 +10,7 @@ The routed block without fill (run `signoff-64`): the pass-through stages on the
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock | 900 MHz at SS, setup with OCV | +107.9 ps worst setup slack at SS, routed and extracted, TNS 0 in both modes | `signoff-64`, RTL of f858192, flow uncommitted | met |
+| Clock | 900 MHz at SS, setup with OCV | +107.9 ps worst setup slack at SS, routed and extracted, TNS 0 in both modes | `clean-signoff`, 869c1e9 | met |
 | Hold | met at SS and FF | +13.8 ps at SS, +4.7 ps at FF, in both modes | `signoff-64` | met |
 | Accept to issue | at most 10 cycles | 8 cycles on all 64 writes | testbench `test=latency`, 1274f1f | met on RTL |
 | Throughput | 28.8 GB/s in and out, also for one requester ID | 28.803 GB/s accepted and issued, many IDs and one ID | testbench `test=workload`, `test=single_id`, 1274f1f | met on RTL |
@@ -23,7 +23,7 @@ The routed block without fill (run `signoff-64`): the pass-through stages on the
 | Static IR drop | within 3% | 1.94% on VDD, 1.81% on VSS, fed at a bump grid on M9 (estimate: the memory power rests on typical-only models) | `signoff-64` | met |
 | Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists and the GDS | `make check-withdrawn`, `signoff-64` | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | sign-off `mutants`, 1274f1f | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes at SS, TT and FF, and the project's own checks passed | `make signoff`, `signoff-64`, flow uncommitted | met on the uncommitted flow |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes at SS, TT and FF, and the project's own checks passed, from a clean checkout | `make signoff`, `clean-signoff`, 869c1e9 | met |
 
 The SRAM macros have a typical-only timing model, so every slack through them is an estimate.
 
@@ -70,6 +70,15 @@ Every stage reruns only when the content of its inputs changes. `build/` may be 
 
 ## State
 
+RTL freeze: the RTL is frozen at commit f858192 (`NUM_LISTS` = 64), with the outline of 192.78 by 148.77 um (28,679.88 um2 die) recorded in the plan. Later RTL changes need a reason from a report, a review or a failing test.
+
 Closed: the specification, the Murphi models, the full RTL at 64 lists, the testbench on the RTL, constraints for both modes, and the layout flow to GDS with scan, clock tree, hold repair, routing, fill and the supply grid.
 
-Run `signoff-64` gave SIGNOFF PASS in both modes at every corner, and the project's own checks passed after it, on the layout flow as it stood before its commit. The design is signed off once `make signoff` passes again from the committed checkout.
+`make signoff` from a clean checkout of commit 869c1e9 gave SIGNOFF PASS in both modes at every corner, and every project check passed after it (run `clean-signoff`). The design is signed off at the specification's targets.
+
+Open:
+
+- The hand-off views other than GDS, DEF and the final netlist (LEF abstract, Liberty for each corner, SPEF, written constraints) have no make target yet.
+- Thin margins: hold at FF is +4.7 ps, and the project's port-skew figure on `clk_core` is 53.6 ps against 55.6 ps.
+- Gate simulation of the synthesized netlist failed once (`test=random,seed=9` from one random start, watchdog) in run `first-signoff`. It did not recur in four later full runs, or on the RTL from 16 random starts in the simulator, and its cause is not known.
+- From a random start state the RTL's own assertions can fire in the first cycles, before the reset synchronizer has asserted the core reset, because they are disabled only while that reset is low. Sign-off's RTL bench starts from zeros and does not see it.
