@@ -274,7 +274,7 @@ The memory clock pins are taken off ``clk_core`` while the tree is built, since 
 Size
 ----
 
-The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``.
+The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``. The routed design holds 51,611 instances without fill, of them 1,010 clock buffers and 7,864 hold delay cells (run ``signoff-64``), 3% above the target.
 
 .. list-table::
    :header-rows: 1
