@@ -91,41 +91,9 @@ A line is written in one cycle to the 8 data and 2 header macros of its bank, on
 Macro map
 ~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The table below is generated from the final DEF by ``make macro-map``.
 
-   * - Instance
-     - Shape
-     - Buffer, bank, slice
-     - Column
-   * - ``u_buffers.g_bank[0].g_slice[s].u_data.u_macro``, ``s`` = 0 to 3
-     - 128x64
-     - data, bank 0, slices 0 to 3
-     - A (west of channel 1, mirrored, pins east)
-   * - ``u_buffers.g_bank[1].g_slice[s].u_data.u_macro``, ``s`` = 0 to 3
-     - 128x64
-     - data, bank 1, slices 0 to 3
-     - B (east of channel 1, pins west)
-   * - ``u_buffers.g_bank[0].g_slice[s].u_data.u_macro``, ``s`` = 4 to 7
-     - 128x64
-     - data, bank 0, slices 4 to 7
-     - C (west of channel 2, mirrored, pins east)
-   * - ``u_buffers.g_bank[1].g_slice[s].u_data.u_macro``, ``s`` = 4 to 7
-     - 128x64
-     - data, bank 1, slices 4 to 7
-     - D (east of channel 2, pins west)
-   * - ``u_buffers.g_bank[b].g_hdr[0].u_header.u_macro``
-     - 128x64
-     - header, bank ``b``, slice 0
-     - A (bank 0) and B (bank 1)
-   * - ``u_buffers.g_bank[b].g_hdr[1].u_header.u_macro``
-     - 128x64
-     - header, bank ``b``, slice 1
-     - C (bank 0) and D (bank 1)
-   * - ``u_next_table.u_rf.u_macro``
-     - 64x64 1R1W
-     - next pointers
-     - east core
+.. include:: macro_map.rst
 
 Ordering engine
 ---------------

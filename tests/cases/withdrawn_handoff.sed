@@ -1,0 +1,1 @@
+0,/^ fakeram7_128x64 /s// fakeram_256x64 /
