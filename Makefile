@@ -6,22 +6,35 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/oaken_ha.toml
 
+# cores
+# The layout runs on the first cores at a fixed thread count, so that it repeats exactly on any
+# machine, and the sign-off and the project checks take the last ones. Each set can be given on
+# the command line (for example SIGNOFF_CPUS=0-3 SIGNOFF_JOBS=4).
+CPU_COUNT := $(shell nproc)
+first_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo 0-$$((k - 1)))
+last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - k))-$$((n - 1)))
+
 -include tools/tools.mk
 -include scripts/kit.mk
 -include tools/flow.mk
+-include tools/handoff.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-layout early ci
+.PHONY: all test test-function test-layout test-random-start early ci
 
 all: place
 
 # CI: the sign-off's function checks beside the flow through placement and its checks
 test:
-	$(MAKE) -j2 test-function test-layout
+	$(MAKE) -j3 test-function test-layout test-random-start
 	@echo "test: PASS"
 
 test-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+test-random-start:
+	$(MAKE) bench-random-start
+	$(MAKE) bench-random-start-case
 
 # Each step is its own make call, so that the equivalence check finds the placed netlist.
 test-layout:
@@ -39,23 +52,25 @@ ci:
 	bash .ci/run
 
 # sign-off
-# Every result is rebuilt to GDS first, and the sign-off command then judges the layout in both modes at
-# every corner. The project's own checks of the layout are listed in SIGNOFF_CHECKS and run after it,
+# Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
+# layout in both modes at every corner. The project's own checks of the layout are listed in SIGNOFF_CHECKS and run after it,
 # whatever its verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= $(BUILD)/signoff/oaken_ha
-SIGNOFF_CPUS ?= 8-14
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= $(shell n=$(CPU_COUNT); echo $$(( n < 7 ? n : 7 )))
+SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 
 .PHONY: signoff
 
 signoff:
 	$(MAKE) final
+	$(MAKE) handoff
 	@status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 -include scripts/checks.mk
+-include scripts/handoff.mk

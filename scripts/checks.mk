@@ -1,8 +1,8 @@
 # project checks, for what the sign-off command does not measure
 
 CHECKS_DIR ?= build/checks
-# at most four cores, apart from the layout flow's
-CHECK_CPUS ?= 11-14
+# at most four cores, the machine's last
+CHECK_CPUS ?= $(call last_cpus,4)
 CHECK_JOBS ?= 3
 CHECK_RUN = taskset -c $(CHECK_CPUS)
 
@@ -16,7 +16,8 @@ SIGNOFF_REPORT ?= $(or $(SIGNOFF_OUT),build/signoff/oaken_ha)/report.json
 MACRO_MODELS := tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_64x64.sv
 
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHAINS ?= build/flow/stitch/scan_chains.tsv
+# chains as the clock tree stage reordered them by leaf
+SCAN_CHAINS ?= build/flow/cts/scan_chains.tsv
 RESET_NETLIST ?= $(FINAL_NETLIST)
 # the routed layout once it is written, else the clock tree's
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) build/flow/cts/oaken_ha.def) $(FINAL_DEF))
@@ -30,10 +31,12 @@ STA_RUN ?= $(or $(OPENROAD),openroad) -no_init -no_splash -exit
 need_simulator = @test -n '$(SIM_RUN)' -a -n '$(SIM_RUN_GATES)' || \
 	{ echo "CHECK $(1): FAIL cannot run: SIM_RUN and SIM_RUN_GATES are not set"; exit 1; }
 
-SIGNOFF_CHECKS := check-scan-flush check-reset-rtl check-reset-netlist check-clock-skew \
-	check-utilization check-slvt check-withdrawn-final check-bench-latency
-CHECK_SELFTESTS := check-scan-flush-selftest check-reset-selftest check-clock-skew-selftest \
-	check-utilization-selftest check-slvt-selftest check-withdrawn-selftest check-bench-latency-selftest
+SIGNOFF_CHECKS := check-scan-flush check-reset-rtl check-reset-netlist check-clock-tree \
+	check-utilization check-slvt check-withdrawn-final check-bench-latency \
+	check-handoff-lef check-handoff-liberty check-withdrawn-handoff
+CHECK_SELFTESTS := check-scan-flush-selftest check-reset-selftest check-clock-tree-selftest \
+	check-utilization-selftest check-slvt-selftest check-withdrawn-selftest check-bench-latency-selftest \
+	check-handoff-lef-case check-handoff-liberty-case check-withdrawn-handoff-case bench-random-start-case
 
 .PHONY: project-checks project-checks-selftest $(SIGNOFF_CHECKS) $(CHECK_SELFTESTS)
 
@@ -71,10 +74,10 @@ check-reset-netlist:
 	@$(CHECK_RUN) python3 scripts/reset_unknowns.py --netlist $(RESET_NETLIST) --macros $(MACRO_MODELS) \
 	    --simulator '$(SIM_RUN_GATES)' --out $(CHECKS_DIR)/reset_netlist --name reset_unknowns_netlist
 
-# clock arrival at the port registers, every mode and corner
-check-clock-skew:
-	@$(CHECK_RUN) python3 scripts/clock_skew.py --def $(CLOCK_DEF) --config $(SIGNOFF_CONFIG) --kit $(CHECK_KIT) \
-	    --sta '$(STA_RUN)' --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/clock_skew
+# clock arrival at every register, insertion delay, every mode and corner
+check-clock-tree:
+	@$(CHECK_RUN) python3 scripts/clock_tree.py --def $(CLOCK_DEF) --config $(SIGNOFF_CONFIG) --kit $(CHECK_KIT) \
+	    --sta '$(STA_RUN)' --jobs $(CHECK_JOBS) --out $(CHECKS_DIR)/clock_tree
 
 # utilization, threshold voltage, withdrawn memory and latency
 check-utilization:
@@ -94,6 +97,26 @@ check-withdrawn-final:
 
 check-bench-latency:
 	@python3 scripts/bench_latency.py $(SIGNOFF_REPORT)
+
+# the RTL testbench from random start states, assertions on
+# The case takes the reset guard off the RTL's assertions, in a copy, and must see them fire.
+RANDOM_START_RUN = $(CHECK_RUN) python3 scripts/bench_random_start.py --simulator '$(SIM_RUN_START)' \
+	--starts 4 --jobs $(CHECK_JOBS)
+
+.PHONY: bench-random-start bench-random-start-case
+
+bench-random-start:
+	@test -n '$(SIM_RUN_START)' || { echo "CHECK bench_random_start: FAIL cannot run: SIM_RUN_START is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(RANDOM_START_RUN) --out $(CHECKS_DIR)/random_start > $(CHECKS_DIR)/random_start.txt; \
+	status=$$?; grep -v ' pass$$' $(CHECKS_DIR)/random_start.txt; exit $$status
+
+bench-random-start-case:
+	@test -n '$(SIM_RUN_START)' || { echo "CHECK bench_random_start: FAIL cannot run: SIM_RUN_START is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(RANDOM_START_RUN) --rtl-sed tests/cases/assertions_unguarded.sed --out $(CHECKS_DIR)/cases/random_start \
+	    > $(CHECKS_DIR)/cases/random_start.txt; \
+	$(call expect_fault,assertions without the reset guard,$(CHECKS_DIR)/cases/random_start.txt,assertion failures)
 
 # Each check must fail on a bad input built from its real one. A selftest passes when the check
 # fails with the expected fault, and fails when the check passes or cannot run.
@@ -135,15 +158,15 @@ check-reset-selftest:
 	    > $(CHECKS_DIR)/cases/reset_rtl.txt; \
 	$(call expect_fault,reset without egr_last reset,$(CHECKS_DIR)/cases/reset_rtl.txt,FAIL.*(egr_last))
 
-check-clock-skew-selftest:
+check-clock-tree-selftest:
 	@mkdir -p $(CHECKS_DIR)/cases
-	@python3 tests/cases/clock_bypass.py $(CLOCK_DEF) $(CHECKS_DIR)/cases/clock_bypass.def
-	@$(CHECK_RUN) python3 scripts/clock_skew.py --def $(CHECKS_DIR)/cases/clock_bypass.def --kit $(CHECK_KIT) \
+	@python3 tests/cases/clock_detached.py $(CLOCK_DEF) $(CHECKS_DIR)/cases/clock_detached.def
+	@$(CHECK_RUN) python3 scripts/clock_tree.py --def $(CHECKS_DIR)/cases/clock_detached.def --kit $(CHECK_KIT) \
 	    --mode func=constraints/func.sdc --corners SS --sta '$(STA_RUN)' --jobs 1 \
-	    --out $(CHECKS_DIR)/cases/clock_bypass > $(CHECKS_DIR)/cases/clock_bypass.txt; \
-	$(call expect_fault,clock port register off the tree,$(CHECKS_DIR)/cases/clock_bypass.txt,FAIL.*ready_q)
+	    --out $(CHECKS_DIR)/cases/clock_detached > $(CHECKS_DIR)/cases/clock_detached.txt; \
+	$(call expect_fault,port register without a clock,$(CHECKS_DIR)/cases/clock_detached.txt,FAIL.*ready_q)
 	@sed -f tests/cases/clock_slew_limit.sed constraints/func.sdc > $(CHECKS_DIR)/cases/func_clock_slew.sdc
-	@$(CHECK_RUN) python3 scripts/clock_skew.py --def $(CLOCK_DEF) --kit $(CHECK_KIT) \
+	@$(CHECK_RUN) python3 scripts/clock_tree.py --def $(CLOCK_DEF) --kit $(CHECK_KIT) \
 	    --mode func=$(CHECKS_DIR)/cases/func_clock_slew.sdc --corners SS --sta '$(STA_RUN)' --jobs 1 \
 	    --out $(CHECKS_DIR)/cases/clock_slew > $(CHECKS_DIR)/cases/clock_slew.txt; \
 	$(call expect_fault,clock slew limit,$(CHECKS_DIR)/cases/clock_slew.txt,clock-tree pins over 20 ps)

@@ -84,6 +84,13 @@ foreach clock [all_clocks] {
     }
 }
 
+# registers that no clock reaches
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clock_of [get_full_name $pin]]} {
+        puts $out "noclock [get_full_name $pin]"
+    }
+}
+
 # registers on port paths
 # A path from an input ends at a register's data pin, and a path to an output starts at a
 # register's clock or output pin. Either way the register's clock pin is the one measured.

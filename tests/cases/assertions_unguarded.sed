@@ -1,0 +1,2 @@
+s/reset_seen && //
+s/reset_seen |-> //
