@@ -102,6 +102,10 @@ foreach iterm $memory_pins {
 global_connect
 detailed_placement
 
+# scan chains by leaf
+file mkdir $::env(OUT_DIR)
+source flow/scan_reorder.tcl
+
 # trunk rule on every clock net whose loads are all cells of the tree
 set tree [clock_cells]
 set nets [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_fab] getNet]]
@@ -142,7 +146,7 @@ puts [corner_slacks]
 repair_timing -setup -setup_margin 10
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use $delay_cells
 
 # port buffers

@@ -33,7 +33,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
@@ -50,7 +50,7 @@ unset_dont_use $delay_cells
 repair_routed_timing \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -setup_margin 0 \
-    -hold_margin 3 \
+    -hold_margin 10 \
     -route_args [list -output_drc $reports/repair_drc.rpt]
 set_dont_use $delay_cells
 
