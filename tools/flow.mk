@@ -4,8 +4,8 @@ THREADS ?= 8
 PNR ?= laypnr -no_init -no_splash -threads $(THREADS)
 OPENROAD ?= openroad
 PYTHON ?= python3
-# Runs are pinned to their cores and repeat exactly at a fixed thread count.
-PNR_CPUS ?= 0-$(shell echo $$(($(THREADS) - 1)))
+# Runs are pinned to their cores and repeat exactly at a fixed thread count, also on fewer cores.
+PNR_CPUS ?= $(call first_cpus,$(THREADS))
 
 FLOW_DIR ?= build/flow
 FLOW_KIT ?= build/kit
@@ -123,7 +123,7 @@ flow-final-picture: $(FLOW_DIR)/final/oaken_ha.png
 FLOW_LATE = flow/setup.tcl flow/timing.tcl $(FLOW_RCX) $(FLOW_FAST_FILES)
 
 $(FLOW_DIR)/cts/oaken_ha.odb: $(FLOW_DIR)/place/oaken_ha.odb FORCE
-	$(call flow_stage,cts,$(FLOW_LATE) flow/cts.tcl $(FLOW_DIR)/place/inputs.sha256,flow/cts.tcl,$<)
+	$(call flow_stage,cts,$(FLOW_LATE) flow/cts.tcl flow/scan_reorder.tcl $(FLOW_DIR)/place/inputs.sha256,flow/cts.tcl,$<)
 
 $(FLOW_DIR)/route/oaken_ha.odb: $(FLOW_DIR)/cts/oaken_ha.odb FORCE
 	$(call flow_stage,route,$(FLOW_LATE) flow/route.tcl $(FLOW_DIR)/cts/inputs.sha256,flow/route.tcl,$<)

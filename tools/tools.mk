@@ -64,3 +64,5 @@ equiv: $(SYNTH_NETLIST)
 SIM_RUN := $(SIM) sim --timescale 1ns/1ps -f {files} --top {top}
 # a netlist with the platform's cell models, timing blocks left out
 SIM_RUN_GATES := $(SIM) sim --timescale 1ns/1ps -nospecify -f {files} --top {top}
+# the RTL testbench from a random start state of the design, {start} the state's seed and {dut} its module
+SIM_RUN_START := $(SIM) sim --timescale 1ns/1ps -f {files} --top {top} --two-state=random:{start} --two-state-module {dut}
