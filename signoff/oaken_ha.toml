@@ -140,3 +140,20 @@ reason = "held stable from the request toggle until the acknowledge toggle retur
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ start a transfer alike, so only HTRANS[1] is decoded (Oaken-HA interface, AHB-Lite slave)"
+
+# hand-off views, committed beside the make target that builds them
+[[rebuilt]]
+committed = "views/oaken_ha.lef"
+built = "build/handoff/lef/oaken_ha.lef"
+
+[[rebuilt]]
+committed = "views/oaken_ha_ss.lib"
+built = "build/handoff/lib/oaken_ha_ss.lib"
+
+[[rebuilt]]
+committed = "views/oaken_ha_tt.lib"
+built = "build/handoff/lib/oaken_ha_tt.lib"
+
+[[rebuilt]]
+committed = "views/oaken_ha_ff.lib"
+built = "build/handoff/lib/oaken_ha_ff.lib"
