@@ -96,7 +96,8 @@ check-withdrawn-final:
 	else echo "CHECK withdrawn_final: FAIL $${result#FAIL, }"; exit 1; fi
 
 check-bench-latency:
-	@python3 scripts/bench_latency.py $(SIGNOFF_REPORT)
+	@python3 scripts/bench_latency.py $(SIGNOFF_REPORT) \
+	    --gate-logs $(wildcard $(dir $(SIGNOFF_REPORT))gatesim/final/run.test=latency.*.log)
 
 # the RTL testbench from random start states, assertions on
 # The case takes the reset guard off the RTL's assertions, in a copy, and must see them fire.
