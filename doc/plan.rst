@@ -197,6 +197,63 @@ A reset of ``clk_core`` alone clears every entry. The port's transaction layer i
 
 Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG cell, test enable tied to ``scan_en``). In test mode the reset synchronizers are bypassed so that the reset pins control the internal resets. Flip-flops are swapped to SDFH scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains. Chains never mix clocks. Chains 0 to 14 hold the ``clk_core`` flip-flops and are balanced within 5%, and chain 15 holds every ``clk_fab`` flip-flop. SDFH has only QN, so chains invert.
 
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Data registers, the reset synchronizers, the ICG latches and the memories have no reset. The table gives for each why its contents from before a reset never reach a control decision after it. The egress data outputs show unreset contents while ``egr_valid`` is low, where the interface document defines no value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Module
+     - Why no reset is needed
+   * - ``stage_q`` of ``u_core_reset_sync`` (3 flip-flops) and of the two 2-flop reset copies in ``u_control``, and ``fab_reset_q``
+     - ``oaken_reset_sync``, ``oaken_control``
+     - Flushed by the reset pin itself, which is held low for more edges than the stages. At power-up the output can read high for up to two edges before the first flush, which the interface document allows.
+   * - ``address_q``, ``write_q``, ``write_data_q``
+     - ``oaken_ahb_slave``
+     - Loaded as a transfer enters its data phase. The core reads them only while the request toggle differs from the acknowledge, and both toggles are cleared by either reset. They are kept through ``rst_fab_n`` so that a request already in flight finds its own address and data.
+   * - ``read_data_q``
+     - ``oaken_register_file``
+     - Loaded at the edge that executes a read, before the acknowledge that returns it.
+   * - Beat registers (``data0_q`` to ``fence_q``, ``data1_q``, ``be1_q``), window compare bits and ``list_q``
+     - ``oaken_ingress``
+     - Loaded when their beat is taken, or at the edge after beat 0, and read only for a line whose beat 0 has been taken since the reset.
+   * - ``next_q``
+     - ``oaken_allocator``
+     - Loaded at every edge with ``next_valid_q`` low, every reset edge included, and used only with ``next_valid_q`` set.
+   * - ``append_select_q``, and the head, successor and tail fields of each list
+     - ``oaken_list_table``
+     - The select is loaded at the edge after beat 0 and used only with ``append_valid``. A field is read only while ``count_q`` shows its entry present.
+   * - ``read_lane_q``
+     - ``oaken_next_table``
+     - Loaded at every edge. The lane is used only with ``fill_q``.
+   * - ``issue_entry_q``
+     - ``oaken_scheduler``
+     - Loaded at each grant and used only with ``issue_valid_q``, ``stall_q`` or ``sampled_q``, which follow a grant.
+   * - ``list_q`` and ``epoch_q`` of each entry
+     - ``oaken_entry_table``
+     - Loaded at allocation. A completion takes them only for an entry whose issued bit is set or that is being issued.
+   * - Read registers ``word_q`` and ``tag_q``
+     - ``oaken_buffers``
+     - Loaded with ``sampled_q`` and passed on with ``line_valid_q`` one edge later.
+   * - ``tag_q``, ``release_entry_q``, ``release_list_q``, ``release_epoch_q``
+     - ``oaken_completion``
+     - Used only with ``valid_q`` or ``release_valid_q``.
+   * - Slot and output registers
+     - ``oaken_egress``
+     - A slot is read only while ``count_q`` holds it, and the outputs are defined only with ``egr_valid``.
+   * - ``stage1_q``, ``stage2_q``
+     - ``oaken_passthrough``
+     - Specified without reset (interface document, section Pass-through).
+   * - ICG latch
+     - ``oaken_clock_gate``
+     - Transparent while the clock is low, so it follows ``ENA`` and ``SE`` from the first low phase.
+   * - Words and read outputs of the 128x64 and 64x64 macros
+     - ``oaken_sram_128x64``, ``oaken_rf_64x64``
+     - A row is read only after it has been written. The five spare bits of a next-pointer lane are never written or used.
+
 Floorplan
 ---------
 
