@@ -85,6 +85,7 @@ package oaken_ref_pkg;
     longint     issue_cycle = 0;
     realtime    issue_time;
     int         tag = -1;
+    longint     complete_cycle = -1;
     oaken_line  accepted_as;
 
     function string describe();
@@ -128,6 +129,11 @@ package oaken_ref_pkg;
     bit          expect_beat1;
     oaken_line   partial;
 
+    // entry order since the last core reset
+    oaken_line   takers[$];
+    int          takers_checked;
+    int          entry_taker[ENTRIES];
+
     // totals over the run, kept across core resets
     int          total_lines = 0;
     int          total_sent = 0;
@@ -137,6 +143,8 @@ package oaken_ref_pkg;
     int          total_strong = 0;
     int          total_fences = 0;
     int          total_window_hits = 0;
+    int          total_order_checked = 0;
+    int          total_order_exact = 0;
 
     function new();
       core_reset();
@@ -173,6 +181,9 @@ package oaken_ref_pkg;
       in_use = 0;
       expect_beat1 = 0;
       partial = null;
+      takers.delete();
+      takers_checked = 0;
+      for (int e = 0; e < ENTRIES; e++) entry_taker[e] = -1;
     endfunction
 
     function int list_of(bit [15:0] rid);
@@ -355,6 +366,7 @@ package oaken_ref_pkg;
       if (!epoch_lines.exists(line.epoch)) epoch_lines[line.epoch] = 0;
       epoch_lines[line.epoch]++;
       pending[line.list].push_back(line);
+      takers.push_back(line);
       in_use++;
       total_lines++;
       expect_beat1 = 1;
@@ -412,7 +424,66 @@ package oaken_ref_pkg;
       head.issue_time = $realtime;
       sent++;
       total_sent++;
+      check_order();
       return head;
+    endfunction
+
+    // entry order
+
+    // An entry is free again an unspecified few cycles after its completion. One whose completion was taken by the
+    // cycle of the beat 0 is therefore allowed as free or not, and only one untaken since the reset is free for certain.
+    function void add_choices(ref bit possible[ENTRIES], input bit certain[ENTRIES], input bit maybe[ENTRIES], int bank);
+      for (int e = 128 * bank; e < 128 * bank + 128; e++) begin
+        if (certain[e]) begin
+          possible[e] = 1;
+          return;
+        end
+        if (maybe[e]) possible[e] = 1;
+      end
+    endfunction
+
+    function void check_entry(oaken_line line, int index);
+      bit possible[ENTRIES];
+      bit certain[ENTRIES];
+      bit maybe[ENTRIES];
+      int last_bank;
+      int choices = 0;
+      bit other_certain = 0;
+      string expected = "";
+      for (int e = 0; e < ENTRIES; e++) begin
+        int taker = entry_taker[e];
+        possible[e] = 0;
+        certain[e] = taker < 0;
+        maybe[e] = taker >= 0 && takers[taker].complete_cycle >= 0 && takers[taker].complete_cycle <= line.accept_cycle;
+      end
+      if (index == 0) begin
+        possible[128] = 1;
+      end else begin
+        last_bank = takers[index - 1].tag / 128;
+        for (int e = 128 * (1 - last_bank); e < 128 * (2 - last_bank); e++) other_certain |= certain[e];
+        add_choices(possible, certain, maybe, 1 - last_bank);
+        if (!other_certain) add_choices(possible, certain, maybe, last_bank);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (!possible[e]) continue;
+        choices++;
+        if (choices <= 4) expected = {expected, choices == 1 ? "" : " or ", $sformatf("%0d", e)};
+      end
+      if (choices > 4) expected = $sformatf("one of %0d entries", choices);
+      total_order_checked++;
+      if (choices == 1) total_order_exact++;
+      if (!possible[line.tag])
+        fail($sformatf("%s, number %0d after the core reset, took entry %0d, expected %s", line.describe(), index, line.tag,
+                       expected));
+    endfunction
+
+    // a line is checked once every line before it since the reset has shown its tag
+    function void check_order();
+      while (takers_checked < takers.size() && takers[takers_checked].tag >= 0) begin
+        check_entry(takers[takers_checked], takers_checked);
+        entry_taker[takers[takers_checked].tag] = takers_checked;
+        takers_checked++;
+      end
     endfunction
 
     function void egress_beat1(oaken_line line, bit [45:0] addr, bit [15:0] rid, bit ro, bit [7:0] tag,
@@ -437,6 +508,7 @@ package oaken_ref_pkg;
         return 0;
       end
       line = outstanding[int'(tag)];
+      line.complete_cycle = cycle;
       outstanding.delete(int'(tag));
       outstanding_in_list[line.list]--;
       epoch_lines[line.epoch]--;
