@@ -230,6 +230,8 @@ Capacity and flow control
 
 The block holds at most 256 lines, from the acceptance of beat 0 to the acceptance of their completion. When all 256 entries are in use, beat 0 is refused. An entry is free again a few cycles after its completion. Egress holds four lines. With ``egr_ready`` held low, the block keeps accepting writes until its entries are used up.
 
+Entries are handed out in a fixed order, which ``egr_tag`` shows. Bit 7 of an entry is its bank. The first line after a core reset takes entry 128. Each later line takes the entry that was chosen when the line before it took its own: the lowest free entry of the other bank, or of the same bank when the other had none free. When no entry was free at that point, the choice is made at the first edge with a free entry, in the same way. With no completion in between, the lines after a core reset take entries 128, 0, 129, 1 and so on.
+
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
