@@ -1,7 +1,7 @@
 Oaken-HA design review
 ======================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it, and recomputing its budgets. A second reading later added the cases S1 to S3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it, and recomputing its budgets. A second reading later added the cases S1 to S3, and a reading of the first sign-off's records added T1 to T3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,18 @@ The plan was reviewed before design work by reading it against the requirements,
      - high
      - ``CTRL.ACCEPT_EN`` resets to 0. Software sets it only after the port's traffic is aborted, earlier writes have drained and the windows are programmed again.
      - ``test=core_reset`` (the port keeps offering flag writes after the reset, and nothing is accepted until ``ACCEPT_EN`` is set).
+   * - T1
+     - The gate simulation of the synthesized netlist ran ``test=random`` seed 9 from one random start state past the bench's 60 us watchdog, while other starts passed. A hang that only a random start shows points at state that reset does not clear.
+     - high
+     - The cause was the bench. The clocks had no start value, so a clock that started high fell at time 0, the falling-edge drivers ran once more and every later stimulus shifted: four run lengths from 44,108 to 54,572 cycles by the clocks' start values, in the RTL and both netlists alike. The clocks now start at 0, and every run checks that its drivers wake once for each clock fall. No register of the design was at fault. The registers without reset are listed in the plan with the reason each is safe.
+     - Every bench run (the driver check fails 39 of 51 starts without the fix), 51 random starts on the RTL and the synthesized netlist and 21 on the final netlist with one run length each.
+   * - T2
+     - From a random start state the synchronized core reset can read high for the first edges, so the RTL's assertions, disabled only while that reset is low, fire on state that no reset has set.
+     - medium
+     - Each assertion holds only from the edge after the reset was first seen low. The guard stands with the assertions in a simulation-only block, and the synthesized netlist is unchanged.
+     - ``make bench-random-start`` (the 12 bench runs from four random starts, assertions on) and its case, which takes the guard off a copy of the RTL and sees the assertions fire.
+   * - T3
+     - The skew at the port registers was judged twice: by the sign-off's clocks check (35.6 ps) and by the project's own script from another extraction (53.6 ps against 55.6 ps). Two judges of one figure that disagree are not a sign-off.
+     - medium
+     - The project's script no longer judges port skew. It checks that a clock reaches every register clock pin in each mode and corner and reports the insertion delay.
+     - ``check-clock-tree`` and its case, the sign-off's clocks check.
