@@ -75,14 +75,14 @@ HANDOFF_LIBERTY_CHECK = taskset -c $(HANDOFF_CHECK_CPUS) python3 scripts/check_l
 check-handoff-liberty:
 	@$(HANDOFF_LIBERTY_CHECK) --corners $(HANDOFF_CHECK_CORNERS) --out $(HANDOFF_CHECKS_DIR)/liberty
 
-# The check must fail on a copy of the SS model whose late clock-to-output arc of ing_ready is 30 ps slower.
+# The check must fail on a copy of the SS model whose late clock-to-output arc of cpl_ready is 30 ps slower.
 check-handoff-liberty-case:
 	@mkdir -p $(HANDOFF_CHECKS_DIR)/liberty_case
 	@python3 tests/cases/liberty_arc_late.py $(HANDOFF_DIR)/lib/oaken_ha_ss.lib $(HANDOFF_CHECKS_DIR)/liberty_case/oaken_ha_ss.lib
 	@$(HANDOFF_LIBERTY_CHECK) --corners SS --lib SS=$(HANDOFF_CHECKS_DIR)/liberty_case/oaken_ha_ss.lib \
 	    --out $(HANDOFF_CHECKS_DIR)/liberty_case > $(HANDOFF_CHECKS_DIR)/liberty_case.txt; status=$$?; \
 	grep 'handoff_liberty' $(HANDOFF_CHECKS_DIR)/liberty_case.txt; \
-	if [ $$status -eq 1 ] && grep -q 'SS ingress out max at ing_ready' $(HANDOFF_CHECKS_DIR)/liberty_case.txt; then \
+	if [ $$status -eq 1 ] && grep -q 'SS completion out max at cpl_ready' $(HANDOFF_CHECKS_DIR)/liberty_case.txt; then \
 	    echo "check-handoff-liberty-case: PASS, the slower arc was caught"; \
 	else \
 	    echo "check-handoff-liberty-case: FAIL, the slower arc was not caught"; exit 1; \

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Copy a timing model with the late clock-to-output arc of ing_ready made 30 ps slower."""
+"""Copy a timing model with the late clock-to-output arc of one output made 30 ps slower."""
 
 import re
 import sys
 
 SHIFT_PS = 30.0
+# an output whose model figure agrees with the flat block, so that the check fails on the edit alone
+PIN = "cpl_ready"
 
 
 def shifted(values):
@@ -13,9 +15,9 @@ def shifted(values):
 
 def main(source, target):
     text = open(source).read()
-    pin = text.find('pin("ing_ready")')
+    pin = text.find(f'pin("{PIN}")')
     if pin < 0:
-        print(f"liberty_arc_late: {source} has no pin ing_ready", file=sys.stderr)
+        print(f"liberty_arc_late: {source} has no pin {PIN}", file=sys.stderr)
         return 1
 
     # the late arc is the timing group without an sdf_cond, the early one has it
@@ -24,7 +26,7 @@ def main(source, target):
         start = text.find("timing()", start + 1)
         end = text.find("\n      }\n", start)
         if start < 0 or end < 0 or text.find("\n    }\n", pin) < start:
-            print(f"liberty_arc_late: ing_ready has no late timing group in {source}", file=sys.stderr)
+            print(f"liberty_arc_late: {PIN} has no late timing group in {source}", file=sys.stderr)
             return 1
         if "sdf_cond" not in text[start:end]:
             break
@@ -33,7 +35,7 @@ def main(source, target):
     edited = re.sub(r'(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^;]*)(\);)',
                     lambda match: match.group(1) + shifted(match.group(2)) + match.group(3), group)
     if edited == group:
-        print(f"liberty_arc_late: no cell_rise or cell_fall table in the late arc of ing_ready", file=sys.stderr)
+        print(f"liberty_arc_late: no cell_rise or cell_fall table in the late arc of {PIN}", file=sys.stderr)
         return 1
     open(target, "w").write(text[:start] + edited + text[end:])
     return 0
