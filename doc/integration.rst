@@ -1,54 +1,185 @@
 Oaken-HA integration notes
 ==========================
 
-Oaken-HA is one flat hard block, ``oaken_ha``, placed between the root port's transaction layer (south) and the coherent fabric (north), with the neighbour's read-return bus passing through it from west to east. These notes list what the surrounding design must provide and what it can rely on. Port timing and behaviour are specified in the interface document (Oaken-HA interface).
+Oaken-HA is one flat hard block, ``oaken_ha``, placed between the root port's transaction layer (south) and the coherent fabric (north), with the neighbour's read-return bus passing through it from west to east. These notes give chip integration what it needs to place, connect, time and test the block from its hand-off views. Port timing and behaviour are specified in the Oaken-HA interface document. Figures name the run that measured them (see the run records).
 
-Clocks and resets
------------------
+Outline and pins
+----------------
+
+The die is 192.78 by 148.77 um (28,679.88 um2), wide east to west. The LEF abstract closes M1 to M7 over the whole die, so signals reach the block only at its edge pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - The chip provides
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - south
+     - M5
+     - 479
+     - ingress, AHB, ``clk_core``, ``clk_fab``, both resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - north
+     - M5
+     - 372
+     - egress and completions
+   * - west
+     - M6
+     - 576
+     - ``pt_in``
+   * - east
+     - M6
+     - 576
+     - ``pt_out``, each bit level with its ``pt_in`` bit
+
+``clk_core`` enters at the middle of the south edge. Signals inside the block route on M2 to M7. M8 and M9 carry only the supply grid.
+
+Supply
+------
+
+VDD and VSS are the block's M9 straps, 2 um wide and 7.2 um apart for each net, over M8 straps every 10.8 um. The top joins them on M9 and may route or strap between them on M8 and M9, where the abstract has only the straps themselves.
+
+The static drop was analysed with each rail fed at a bump grid on M9: a bump every 43.2 um east to west and every 45 um south to north, staggered against the other rail's, 12 bumps a rail over the die, each with a 16 um pad that covers three M9 straps of its net. With the memories taken at 2.0 mW per 128x64 macro and 1.5 mW for the 1R1W macro, the drop inside the block was 1.94% of VDD and 1.81% of VSS (run ``closure-signoff``), against a budget of 3% that this level was given whole. A package or top grid that feeds the block more sparsely, or adds drop of its own, must take that into account, since the two drops add. The memory power is an estimate (see Estimates below).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Mean arrival at the port registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 900 MHz, entering at the middle of the south edge.
+     - 900 MHz (1.111 ns)
+     - 247, 178, 140
    * - ``clk_fab``
-     - 300 MHz, asynchronous to ``clk_core``, on the south edge.
+     - 300 MHz (3.333 ns), asynchronous to ``clk_core``
+     - 107, 77, 60
+
+The block's port budgets count from the mean clock arrival at the registers behind each port group, measured from the clock pin (run ``closure-signoff``). The top must deliver its own launch and capture clocks so that this insertion delay is balanced, or budget the difference. Both clocks run at 10 ns in scan shift.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period taken outside the block, in functional mode. Minimum delays are 0. Every input is driven by a BUFx4_ASAP7_75t_R and every output sees 5 fF. In scan shift every port has 5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+   * - ingress (``clk_core``)
+     - ``ing_*``
+     - 500 ps
+     - 500 ps (``ing_ready``)
+   * - egress (``clk_core``)
+     - ``egr_*``
+     - 555 ps (``egr_ready``)
+     - 610 ps
+   * - completions (``clk_core``)
+     - ``cpl_*``
+     - 555 ps
+     - 610 ps (``cpl_ready``)
+   * - pass-through (``clk_core``)
+     - ``pt_in``, ``pt_out``
+     - 445 ps
+     - 445 ps
+   * - AHB (``clk_fab``)
+     - ``ahb_*``
+     - 1.67 ns
+     - 1.67 ns
+   * - other ports (``clk_core``)
+     - ``rst_core_n``, ``test_mode``, ``scan_en``
+     - 500 ps
+     - none
+
+``rst_fab_n`` is timed like the AHB inputs. ``rst_core_n`` is asynchronous at the pin and synchronized in each domain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Sequence
    * - ``rst_core_n``
-     - Shared with the port's fabric-side logic of the egress and completion interfaces. Held low for at least 4 ``clk_fab`` periods.
+     - 4 ``clk_fab`` periods (13.33 ns)
+     - Asserted and deasserted at any time, with both clocks running. Inside, three ``clk_core`` flip-flops and two ``clk_fab`` flip-flops synchronize it. ``ing_ready``, ``egr_valid`` and ``cpl_ready`` are low from the third ``clk_core`` edge after it falls until the third edge after it rises.
    * - ``rst_fab_n``
-     - The AHB bus's HRESETn, deasserted synchronously to ``clk_fab``, held low for at least 2 ``clk_fab`` periods.
-   * - ``test_mode``, ``scan_en``
-     - Both 0 in functional mode. Both 1 in scan shift, with both clocks at 10 ns.
+     - 2 ``clk_fab`` periods (6.67 ns)
+     - Deasserted synchronously to ``clk_fab``, as AHB's HRESETn. An AHB transfer in the first ``clk_fab`` cycle after it rises is taken.
+
+At power-up both resets are asserted together, with both clocks running, for at least these lengths. Either can also be asserted alone at any time. The fabric side of the egress and completion interfaces shares ``rst_core_n``.
 
 A reset of the core alone
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The root port's transaction layer is not reset with ``rst_core_n``. After such a reset:
 
-* The fabric side of egress and completions must discard a line of which only beat 0 was transferred, and must return no completion for any write issued before the reset. It shares ``rst_core_n`` for this purpose.
+* The fabric side of egress and completions must discard a line of which only beat 0 was transferred, and must return no completion for any write issued before the reset.
 * If the port sends beat 1 of a line that it started before the reset, the block takes and drops it.
-* ``CTRL.ACCEPT_EN`` is 0. Software sets it only after the port's interrupted traffic has been aborted, every earlier write has drained from the fabric, and the flag windows have been programmed again. A flag write accepted earlier could otherwise overtake data that the reset erased.
+* ``CTRL.ACCEPT_EN`` is 0, and ``ing_ready`` stays low until software sets it. Software must first abort the port's interrupted traffic, let every earlier write drain from the fabric, and program the flag windows again, since they were reset too. Only then does it write ``CTRL`` with ``ACCEPT_EN`` (and ``ISSUE_EN``) set. A flag write accepted earlier could otherwise overtake data that the reset erased.
 
 Fabric
 ------
 
 * A completion is returned only after beat 1 of its line has been transferred. The block does not check this.
 * ``egr_ready`` may be held low for any time. The block keeps accepting writes until its 256 entries are used.
-* ``cpl_ready`` is low only in reset. The fabric need not buffer completions otherwise.
+* ``cpl_ready`` is low only in reset, so the fabric need not buffer completions otherwise.
 
 Pass-through
 ------------
 
-``pt_out`` is ``pt_in`` delayed by exactly two ``clk_core`` cycles, through stages with no reset. The owner of the function must allow for the two cycles. Each bus budget is 445 ps of the period on either side of the block.
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk_core`` cycles, through stages with no reset and no enable, so the bus moves during either reset. The owner of the function must allow for the two cycles. Each side of the block has 445 ps of the period for the bus.
 
-Scan
-----
+Scan and test
+-------------
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Chains 0 to 14 are on ``clk_core`` and chain 15 is on ``clk_fab``. SDFH scan flip-flops have only an inverted output, so each chain inverts the pattern an odd or even number of times, as the chain's length and the ATPG description state.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+     - Pattern at ``scan_out``
+   * - 0 to 9
+     - ``clk_core``
+     - 831
+     - inverted
+   * - 10 to 14
+     - ``clk_core``
+     - 830
+     - as shifted in
+   * - 15
+     - ``clk_fab``
+     - 88
+     - as shifted in
+
+The flip-flops are SDFH, which have only an inverted output, so a chain of odd length inverts its pattern. In scan shift ``test_mode`` and ``scan_en`` are both 1 and both clocks run at 10 ns. ``scan_en`` opens every clock gate. ``test_mode`` makes both reset pins drive the internal resets directly, bypassing the synchronizers, so that the tester controls them. The constraints cover the functional and scan shift modes, and capture is not timed. In functional mode both are 0 and ``scan_out`` carries no defined value. The chains were stitched by location after placement and reordered leaf by leaf after the clock tree, and the project's scan flush shifts a pattern through every chain of the final netlist.
 
 Hand-off views
 --------------
 
-The block is delivered as GDS, a LEF abstract, a Liberty timing model for each corner, the constraints of each mode and the final netlist, built by ``make`` from the repository.
+``make handoff`` builds the views from the final layout into ``build/handoff``: the GDS with fill, the LEF abstract, a Liberty timing model and SPEF for each of SS, TT and FF, the constraints of each mode as resolved on the layout, the final netlist with and without taps and fill, and the DEF. The LEF abstract and the timing models are also committed in ``views``.
+
+* The timing models are of the functional mode. Their setup and hold values include the block's 5% derates, and their clock-to-output arcs take the top's own cell derate.
+* Each model was written in a session with its one corner loaded, from the functional constraints without a driving cell on the clock ports, so the top's own clock driver is not counted twice.
+* The models hold a setup and a hold arc from ``rst_core_n`` to ``clk_fab``, which the block's own constraints bound by ``set_max_delay`` and leave untimed for hold. The top must treat that arc as the crossing that it is.
+* The written constraints take their port budgets from a register inside the block (``-reference_pin``), so they serve to time the block flat, not a top that uses the timing model.
+* The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner. Its figures and the one miss are in the run record.
+
+Estimates
+---------
+
+The kit's memory views are typical only, and the block's memory models are the project's own. These figures rest on them and are estimates:
+
+* every setup and hold slack of a path into or out of a macro, at every corner, and the macros' arcs inside the timing models;
+* the power of the block and the static drop, which take 2.0 mW per 128x64 macro and 1.5 mW for the 1R1W macro;
+* the memories' 50 ps hold at their inputs, which sets part of the hold repair.
+
+The memories have no layout in the kit, so the GDS holds them as empty outlines.

@@ -164,7 +164,7 @@ Cycles count ``clk_core`` edges from the edge that accepts beat 0 (E0). With no 
    * - E8
      - Beat 0 on ``egr_data`` is taken by the fabric.
 
-Accept to issue is 8 cycles against the specification's bound of 10. The two spare cycles are the only room for added stages.
+Accept to issue is 8 cycles against the specification's bound of 10. The two spare cycles are the only room for added stages. The testbench measures exactly 8 cycles on each of the 64 isolated writes of ``test=latency``, on the RTL and on the final netlist from four start states, in run ``closure-signoff`` (commit 16f8f82).
 
 Rates and credits
 ~~~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ Resets are used synchronously, because ASAP7's scan flip-flops have no asynchron
 
 A reset of ``clk_core`` alone clears every entry. The port's transaction layer is not reset with it, so a beat with ``ing_last`` set that does not follow a beat 0 is taken and dropped. The fabric side of the egress and completion interfaces shares ``rst_core_n``, so a partly sent line is discarded there and no completion returns for a write issued before the reset. ``CTRL.ACCEPT_EN`` resets to 0, so no write is taken until software has recovered the port and programmed the flag windows again. Otherwise a flag write that follows its erased data from the still-running port would be accepted and issued at once.
 
-Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG cell, test enable tied to ``scan_en``). In test mode the reset synchronizers are bypassed so that the reset pins control the internal resets. Flip-flops are swapped to SDFH scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains. Chains never mix clocks. Chains 0 to 14 hold the ``clk_core`` flip-flops and are balanced within 5%, and chain 15 holds every ``clk_fab`` flip-flop. SDFH has only QN, so chains invert.
+Register groups with an enable are clock-gated through ``oaken_clock_gate`` (ICG cell, test enable tied to ``scan_en``). In test mode the reset synchronizers are bypassed so that the reset pins control the internal resets. Flip-flops are swapped to SDFH scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains. Once the clock tree stands, each chain keeps its flip-flops and its ends and is reordered leaf by leaf, so that neighbours in a chain share a clock leaf and shift-mode hold needs little delay. Chains never mix clocks. Chains 0 to 14 hold the ``clk_core`` flip-flops and are balanced within 5%, and chain 15 holds every ``clk_fab`` flip-flop. SDFH has only QN, so chains invert.
 
 Registers without reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,12 +294,12 @@ The bumps of each rail stand 43.2 um apart east to west and 45 um apart south to
 
 The tree is built of LVT buffers, BUFx12 at the root. Its trunks route on M4 to M7 and its leaves on the signal layers. Trunk nets, which reach only other cells of the tree, take twice the least spacing, which halves their coupling. They keep the least width, because the kit's width tables allow no width between the least and five times it. The tree builder holds skew to 40 ps, within the sign-off's 55.6 ps (5% of the period) for registers on port paths, and clock slew at the registers to 60 ps at SS, the sign-off's limit at TT.
 
-The memory clock pins are taken off ``clk_core`` while the tree is built, since the tree builder would give the macros a tree of their own. Each then gets a copy of the nearest ungated leaf buffer, fed from the net that feeds that leaf. Hold is repaired at SS and FF with ``scan_en`` free, so that the shift paths are repaired beside the functional ones, with 5 ps of margin before routing and 3 ps on extracted wires after it. The kit's delay cells (HB1 to HB4) are allowed for hold repair alone.
+The memory clock pins are taken off ``clk_core`` while the tree is built, since the tree builder would give the macros a tree of their own. Each then gets a copy of the nearest ungated leaf buffer, fed from the net that feeds that leaf. Hold is repaired at SS and FF with ``scan_en`` free, so that the shift paths are repaired beside the functional ones, with 10 ps of margin after the tree, at global route and on extracted wires. The margin leaves room for a top that times the block flat, where hold inside a block reads a few ps worse than alone. The kit's delay cells (HB1 to HB4) are allowed for hold repair alone.
 
 Size
 ----
 
-The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``. The routed design holds 51,611 instances without fill, of them 1,010 clock buffers and 7,864 hold delay cells (run ``signoff-64``), 3% above the target.
+The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``. The first routed design held 51,611 instances without fill, of them 1,010 clock buffers and 7,864 hold delay cells (run ``signoff-64``). Most of those delay cells sat on scan joins between clock leaves, and reordering the chains by leaf after the tree brought the routed count to 48,385 with 4,629 delay cells (run ``closure-signoff``), within 4% of the target.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ The RTL is frozen at commit f858192, the last commit that changes ``rtl/``, with
 Project checks
 --------------
 
-The sign-off command does not trace scan chains, simulate from an unknown state, or judge the floorplan and latency targets. Eight checks of the project's own cover these. ``make signoff`` runs them after the command through ``SIGNOFF_CHECKS``, and ``make project-checks`` runs them alone. Each prints one line, ``CHECK name: PASS`` or ``CHECK name: FAIL``, with its figure and the file that it read, and a miss stands in the pending list under that name. A check whose input, tool or report is missing fails.
+The sign-off command does not trace scan chains, simulate from an unknown state, judge the floorplan and latency targets, or use the hand-off views. Eleven checks of the project's own cover these. ``make signoff`` runs them after the command through ``SIGNOFF_CHECKS``, and ``make project-checks`` runs them alone. Each prints one line, ``CHECK name: PASS`` or ``CHECK name: FAIL``, with its figure and the file that it read, and a miss stands in the pending list under that name. A check whose input, tool or report is missing fails.
 
 .. list-table::
    :header-rows: 1
@@ -356,17 +356,17 @@ The sign-off command does not trace scan chains, simulate from an unknown state,
      - Passes when
      - Limit from
    * - ``scan_flush``
-     - Final netlist and the chain order of the stitch stage
+     - Final netlist and the chain order that the clock tree stage leaves
      - With ``test_mode`` and ``scan_en`` high, each clock shifts alone for twice the longest chain. Every chain returns the pattern after exactly its length, inverted once by each flop, and every flop then holds the bit of its recorded position.
      - Scan plan, chains 0 to 14 on ``clk_core`` and chain 15 on ``clk_fab``
    * - ``reset_unknowns_rtl``, ``reset_unknowns_netlist``
      - RTL and final netlist
      - In four states from an unknown start, with inputs idle and both resets held for their minimum lengths, ``ing_ready``, ``egr_valid``, ``egr_last``, ``cpl_ready``, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 or 1 at every falling edge of either clock for 600 ``clk_core`` cycles after both resets are released. Three phases of ``clk_core`` against ``clk_fab`` are run.
      - Interface document, section Minimum reset lengths
-   * - ``clock_skew``
+   * - ``clock_tree``
      - Routed layout, or the clock-tree layout before routing, in every mode at SS, FF and TT
-     - The late clock arrival at every register on a port path lies within 5% of the clock period of the mean over those registers, or within 30 ps where that is wider. Skew and insertion delay of the whole tree are reported. Where the constraints set ``set_max_transition -clock_path``, every pin of the clock tree is held to it. The constraints set no such limit now.
-     - The specification's skew and insertion-delay targets at the port registers
+     - Every register clock pin has a clock arrival, and every register on a port path is clocked. The insertion delay and the spread of the arrivals are reported. Where the constraints set ``set_max_transition -clock_path``, every pin of the clock tree is held to it; the constraints set no such limit now. Skew at the port registers is judged by the sign-off's clocks check alone.
+     - The specification's insertion-delay target, reported
    * - ``utilization``
      - Floorplan log and final layout
      - The floorplan with the first scan netlist rounds to 52%. The final figure is reported beside it. Cells, taps and macros count, and fill and decap do not.
@@ -380,8 +380,22 @@ The sign-off command does not trace scan chains, simulate from an unknown state,
      - No name holds a 256x64 shape.
      - The specification's technology change
    * - ``bench_latency``
-     - Report of the sign-off run of ``make signoff``
-     - The bench check passed in that run, and ``bench_latency_cycles`` is at most 10.
+     - Report of the sign-off run of ``make signoff`` and its gate runs of ``test=latency`` on the final netlist
+     - The bench check passed in that run, ``bench_latency_cycles`` is at most 10, and each gate run passed with a latency of at most 10.
      - The specification's accept-to-issue bound
+   * - ``handoff_lef``
+     - LEF abstract and DEF of the hand-off
+     - Size, signal and supply pins (names, directions, layers, shapes, edges) equal the DEF's, M1 to M7 are closed and M8 and M9 are not.
+     - The hand-off views
+   * - ``handoff_liberty``
+     - Timing models, final netlist and SPEF of each corner
+     - One boundary path of each port group, timed in the model and in the flat routed block at SS, TT and FF, agrees within 5 ps.
+     - The hand-off views
+   * - ``withdrawn_handoff``
+     - Every hand-off view, the committed views and the library set
+     - No name holds a 256x64 shape.
+     - The specification's technology change
 
 The simulations run on the simulator without delays. Netlist cells take the platform's behavioural models, copied at run time under their LVT and SLVT names because the platform ships RVT models only. The memories take the project's models. OpenSTA reads the clock arrivals in one session for each mode and corner. The timer passes no clock through an ICG whose test enable is held at 1, so in shift mode the test enables of the gates are set to 0 for the reading only. ``make project-checks-selftest`` shows each check failing on a bad input from ``tests/cases``.
+
+``make bench-random-start``, which CI runs, simulates the 12 bench runs on the RTL from four random start states of the design with the RTL's assertions on. The assertions hold from the edge after a reset was first seen, and its case shows them firing once that guard is taken off a copy of the RTL.

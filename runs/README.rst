@@ -131,3 +131,30 @@ deck's judged markers.
      - 0
      - 0
      - 15380
+   * - `hold-repair <hold-repair.rst>`_
+     - e380559
+     - GDS, sign-off of slack, clocks, electrical, parasitics and corners, PASS
+     - +90.7
+     - 0
+     - +8.6
+     - 0
+     - 0, -
+     - 15288
+   * - `closure-signoff <closure-signoff.rst>`_, first run
+     - 850eda2
+     - full sign-off from a clean checkout with --record, SIGNOFF PASS
+     - +90.7
+     - 0
+     - +8.6
+     - 0
+     - 0, 0
+     - 15288
+   * - `closure-signoff <closure-signoff.rst>`_
+     - 16f8f82
+     - full sign-off from a clean checkout, record compared, SIGNOFF PASS
+     - +90.7
+     - 0
+     - +8.6
+     - 0
+     - 0, 0
+     - 15288
