@@ -36,6 +36,19 @@ clock_tree_synthesis \
     -max_slew 60 \
     -apply_ndr none
 
+# clock input buffers
+# The tree's root stands at its sinks' centre, 46 um from the clk_core pin. A buffer beside each clock
+# pin, added once the tree is built, drives that wire, so the port sees one cell input and a short wire,
+# which the block's timing model takes as they are. Every sink moves by the same delay.
+foreach port {clk_core clk_fab} {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMax] / double($dbu) + 1.0}]
+    set buffer [insert_buffer -net $port -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name ${port}_input -net_name ${port}_pin]
+    puts "cts: $port drives [$buffer getName] at [format {%.1f %.1f} $x $y] um"
+}
+
 # memories on the register tree
 # Each memory clock pin gets a copy of the nearest ungated leaf buffer, fed from that buffer's own input
 # net, so that the macro sees the latency of the registers around it.
