@@ -7,16 +7,16 @@ oaken_ha,bench_single_id_accept_gbps,28.803
 oaken_ha,bench_single_id_issue_gbps,28.803
 oaken_ha,bench_window_end_ns,3715.74
 oaken_ha,bench_window_start_ns,1440.41
-oaken_ha,cell_area_um2,7701.86
+oaken_ha,cell_area_um2,7707.63
 oaken_ha,core_area_um2,27946.8
 oaken_ha,die_area_um2,28679.9
 oaken_ha,excepted_endpoints,9338
 oaken_ha,exceptions,14
-oaken_ha,hold_slack_ns,0.008571
+oaken_ha,hold_slack_ns,0.007559
 oaken_ha,max_delays_ns,1.111
 oaken_ha,period_ns,1.111
-oaken_ha,power_mw,112.152
-oaken_ha,setup_slack_ns,0.090653
+oaken_ha,power_mw,112.178
+oaken_ha,setup_slack_ns,0.107354
 oaken_ha,synth_cells,35204
 oaken_ha,timed_endpoints,56579
-oaken_ha,wire_length_um,504226
+oaken_ha,wire_length_um,504308
