@@ -32,7 +32,7 @@ The die is 192.78 by 148.77 um (28,679.88 um2), wide east to west. The LEF abstr
      - 576
      - ``pt_out``, each bit level with its ``pt_in`` bit
 
-``clk_core`` enters at the middle of the south edge. Signals inside the block route on M2 to M7. M8 and M9 carry only the supply grid.
+``clk_core`` enters at the middle of the south edge, and each clock pin drives one BUFx12 beside it, which feeds the tree. Signals inside the block route on M2 to M7. M8 and M9 carry only the supply grid.
 
 Supply
 ------
@@ -52,10 +52,10 @@ Clocks
      - Mean arrival at the port registers, SS, TT, FF (ps)
    * - ``clk_core``
      - 900 MHz (1.111 ns)
-     - 247, 178, 140
+     - 258, 189, 150
    * - ``clk_fab``
      - 300 MHz (3.333 ns), asynchronous to ``clk_core``
-     - 107, 77, 60
+     - 126, 92, 72
 
 The block's port budgets count from the mean clock arrival at the registers behind each port group, measured from the clock pin (run ``closure-signoff``). The top must deliver its own launch and capture clocks so that this insertion delay is balanced, or budget the difference. Both clocks run at 10 ns in scan shift.
 
@@ -171,7 +171,7 @@ Hand-off views
 * Each model was written in a session with its one corner loaded, from the functional constraints without a driving cell on the clock ports, so the top's own clock driver is not counted twice.
 * The models hold a setup and a hold arc from ``rst_core_n`` to ``clk_fab``, which the block's own constraints bound by ``set_max_delay`` and leave untimed for hold. The top must treat that arc as the crossing that it is.
 * The written constraints take their port budgets from a register inside the block (``-reference_pin``), so they serve to time the block flat, not a top that uses the timing model.
-* The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner. Its figures and the one miss are in the run record.
+* The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner. All 60 figures agree within 5 ps, and they are in the run record.
 
 Estimates
 ---------

@@ -164,7 +164,7 @@ Cycles count ``clk_core`` edges from the edge that accepts beat 0 (E0). With no 
    * - E8
      - Beat 0 on ``egr_data`` is taken by the fabric.
 
-Accept to issue is 8 cycles against the specification's bound of 10. The two spare cycles are the only room for added stages. The testbench measures exactly 8 cycles on each of the 64 isolated writes of ``test=latency``, on the RTL and on the final netlist from four start states, in run ``closure-signoff`` (commit 16f8f82).
+Accept to issue is 8 cycles against the specification's bound of 10. The two spare cycles are the only room for added stages. The testbench measures exactly 8 cycles on each of the 64 isolated writes of ``test=latency``, on the RTL and on the final netlist from four start states, in run ``closure-signoff`` (commit 354044d).
 
 Rates and credits
 ~~~~~~~~~~~~~~~~~
@@ -292,14 +292,14 @@ The bumps of each rail stand 43.2 um apart east to west and 45 um apart south to
 
 ``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. ``clk_fab`` drives only the south control region.
 
-The tree is built of LVT buffers, BUFx12 at the root. Its trunks route on M4 to M7 and its leaves on the signal layers. Trunk nets, which reach only other cells of the tree, take twice the least spacing, which halves their coupling. They keep the least width, because the kit's width tables allow no width between the least and five times it. The tree builder holds skew to 40 ps, within the sign-off's 55.6 ps (5% of the period) for registers on port paths, and clock slew at the registers to 60 ps at SS, the sign-off's limit at TT.
+The tree is built of LVT buffers, BUFx12 at the root. Its trunks route on M4 to M7 and its leaves on the signal layers. Trunk nets, which reach only other cells of the tree, take twice the least spacing, which halves their coupling. They keep the least width, because the kit's width tables allow no width between the least and five times it. The tree builder holds skew to 40 ps, within the sign-off's 55.6 ps (5% of the period) for registers on port paths, and clock slew at the registers to 60 ps at SS, the sign-off's limit at TT. The root stands at its sinks' centre, 46 um from the ``clk_core`` pin, so once the tree is built a BUFx12 is added beside each clock pin to drive that wire. The port then sees one cell input and a short wire, which the block's timing model takes as it is, and every sink moves by the same delay.
 
 The memory clock pins are taken off ``clk_core`` while the tree is built, since the tree builder would give the macros a tree of their own. Each then gets a copy of the nearest ungated leaf buffer, fed from the net that feeds that leaf. Hold is repaired at SS and FF with ``scan_en`` free, so that the shift paths are repaired beside the functional ones, with 10 ps of margin after the tree, at global route and on extracted wires. The margin leaves room for a top that times the block flat, where hold inside a block reads a few ps worse than alone. The kit's delay cells (HB1 to HB4) are allowed for hold repair alone.
 
 Size
 ----
 
-The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``. The first routed design held 51,611 instances without fill, of them 1,010 clock buffers and 7,864 hold delay cells (run ``signoff-64``). Most of those delay cells sat on scan joins between clock leaves, and reordering the chains by leaf after the tree brought the routed count to 48,385 with 4,629 delay cells (run ``closure-signoff``), within 4% of the target.
+The list count moves the size most. The first synthesis gave about 20,450 cells plus 234 for each list, and the first placement before the clock tree added taps, end caps and repair buffers. ``NUM_LISTS`` is set to 64, which places 42,748 instances (run ``lists-64``). The clock tree and the hold buffers, which the design review budgets at about 8,300 instances, bring the expected total to about 51,000, the nearest to the target of 50,000 that the legal range of 64 to 160 gives. The counts at every list count that was tried are in run ``first-synthesis``. The first routed design held 51,611 instances without fill, of them 1,010 clock buffers and 7,864 hold delay cells (run ``signoff-64``). Most of those delay cells sat on scan joins between clock leaves, and reordering the chains by leaf after the tree brought the routed count to 48,432 with 4,662 delay cells (run ``closure-signoff``), within 4% of the target.
 
 .. list-table::
    :header-rows: 1

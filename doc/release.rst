@@ -1,7 +1,7 @@
 Oaken-HA release 1.0
 ====================
 
-Release 1.0 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a clean checkout of commit 16f8f82. That run rebuilt every view below and gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, with the record check comparing (run ``closure-signoff``). Later commits change only documents, run records and the failing case of the Liberty check.
+Release 1.0 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a clean checkout of commit 354044d. That run rebuilt every view below and gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, with the record check comparing (run ``closure-signoff``). Later commits change only documents and run records.
 
 Contents
 --------
@@ -34,7 +34,7 @@ Known limits
 
 * The memories have typical-only timing views and no layout in the kit. Every slack through a macro, the power and the static drop are estimates, and the GDS holds the macros as empty outlines.
 * ASAP7 has one set of extraction rules, so the SPEF of the three corners share their wires.
-* The timing models are of the functional mode only. At SS the model gives ``ing_ready`` its latest arrival 6.1 ps before the flat block, over the project's 5 ps check, because it leaves out the resistance of the wire from the ``clk_core`` pin to the tree's root. Every other figure of that check is within 5 ps.
+* The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures, each within 5 ps), not at a top level.
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
-* The LEF abstract closes M1 to M7 over the whole die, pins included in the obstruction's area. A top-level route to the pins has not been tried.
+* The LEF abstract closes M1 to M7 over the whole die, its pins included in the obstruction's area. A top-level route to the pins has not been tried.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, since the interface gives no exact cycle counts for them.

@@ -140,7 +140,7 @@ deck's judged markers.
      - 0
      - 0, -
      - 15288
-   * - `closure-signoff <closure-signoff.rst>`_, first run
+   * - `closure-first <closure-first.rst>`_, with --record
      - 850eda2
      - full sign-off from a clean checkout with --record, SIGNOFF PASS
      - +90.7
@@ -149,7 +149,7 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15288
-   * - `closure-signoff <closure-signoff.rst>`_
+   * - `closure-first <closure-first.rst>`_
      - 16f8f82
      - full sign-off from a clean checkout, record compared, SIGNOFF PASS
      - +90.7
@@ -158,3 +158,21 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15288
+   * - `closure-signoff <closure-signoff.rst>`_, with --record
+     - 1570def
+     - full sign-off from a clean checkout with --record, SIGNOFF PASS
+     - +107.4
+     - 0
+     - +7.6
+     - 0
+     - 0, 0
+     - 15294
+   * - `closure-signoff <closure-signoff.rst>`_
+     - 354044d
+     - full sign-off from a clean checkout, record compared, SIGNOFF PASS
+     - +107.4
+     - 0
+     - +7.6
+     - 0
+     - 0, 0
+     - 15294

@@ -1,9 +1,7 @@
-Closure sign-off
-================
+First closure sign-off
+======================
 
-Two runs of ``make signoff`` from clean checkouts, each with an empty build folder, closed the items that the first sign-off (run ``clean-signoff``, commit 869c1e9) left open. The first ran commit 850eda2 with ``SIGNOFF_FLAGS=--record`` and wrote ``runs/signoff.csv``. The second ran commit 16f8f82, which adds that file, and its record check compared every figure with it (30 checks passed, the record among them). The project's checks gave the same lines after both runs. The flow rebuilt the same layout in both, and the sign-off's rebuilt check found the committed LEF abstract and timing models equal to the ones just built. The runs took 32 and 30 minutes.
-
-.. image:: closure-signoff.png
+The first two runs of ``make signoff`` from clean checkouts after this work, each with an empty build folder, closed the items that the first sign-off (run ``clean-signoff``, commit 869c1e9) left open. The first ran commit 850eda2 with ``SIGNOFF_FLAGS=--record`` and wrote ``runs/signoff.csv``. The second ran commit 16f8f82, which adds that file, and its record check compared every figure with it (30 checks passed, the record among them). The project's checks gave the same lines after both runs. The flow rebuilt the same layout in both, and the sign-off's rebuilt check found the committed LEF abstract and timing models equal to the ones just built. The runs took 32 and 30 minutes.
 
 Second run, commit 16f8f82
 --------------------------
@@ -133,7 +131,7 @@ Before and after
 
    * - Figure
      - ``clean-signoff``, 869c1e9
-     - ``closure-signoff``, 16f8f82
+     - ``closure-first``, 16f8f82
    * - setup slack, func, SS (ps)
      - +107.9
      - +90.7
@@ -251,7 +249,7 @@ Timing models against the flat block
    FF     ahb out           max   ahb_hrdata[26]         146.7     146.9     +0.2
    FF     ahb out           min   ahb_hresp              102.7     102.9     +0.2
 
-One figure is over the tolerance: at SS the model gives ``ing_ready`` its latest arrival 6.1 ps early. The path starts at the core reset synchronizer's last flop. The clock tree's root stands 46 um north of the ``clk_core`` pin, and the model takes that wire as 7 fF on its clock pin without its resistance. In the flat block the driver into the wire takes 16.7 ps against the model's 14.8, and the clock-to-output arc is 4.2 ps shorter in the model, since its clock edge arrives sharper. A buffer placed at the pin before the tree was tried in a copy of the flow: the tree builder then buffered the port net again and the skew reached 188 ps, so it was not kept. The miss stands in ``signoff/pending``.
+One figure is over the tolerance: at SS the model gives ``ing_ready`` its latest arrival 6.1 ps early. The path starts at the core reset synchronizer's last flop. The clock tree's root stands 46 um north of the ``clk_core`` pin, and the model takes that wire as 7 fF on its clock pin without its resistance. In the flat block the driver into the wire takes 16.7 ps against the model's 14.8, and the clock-to-output arc is 4.2 ps shorter in the model, since its clock edge arrives sharper. A buffer placed at the pin before the tree was tried first in a copy of the flow. The tree builder then buffered the port net again and placed its own root at the centre, and the flow's latency report read 188 ps from the earliest to the latest sink, so the trial was dropped. That reading was wrong: the report takes the earliest arrival at FF and the latest at SS, and the layout without the buffer reads 187.5 ps in it too. The fix that followed adds the buffer beside each clock pin once the tree is built (run ``closure-signoff``). Until then the miss stood in ``signoff/pending``.
 
 Not checked
 -----------

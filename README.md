@@ -8,21 +8,21 @@ The routed block without fill (run `closure-signoff`): the pass-through stages o
 
 ## Targets
 
-Figures are from run `closure-signoff`, `make signoff` from a clean checkout of commit 16f8f82, unless the row names another.
+Figures are from run `closure-signoff`, `make signoff` from a clean checkout of commit 354044d, unless the row names another.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Clock | 900 MHz at SS, setup with OCV | +90.7 ps worst setup slack at SS in functional mode, +268.6 ps in shift, TNS 0, routed and extracted | met |
-| Hold | met at SS and FF | +21.2 ps at SS, +8.6 ps at FF, in both modes | met |
+| Clock | 900 MHz at SS, setup with OCV | +107.4 ps worst setup slack at SS in functional mode, +284.5 ps in shift, TNS 0, routed and extracted | met |
+| Hold | met at SS and FF | +24.7 ps at SS, +7.6 ps at FF, in both modes (the FF figure is at a macro input, an estimate) | met |
 | Accept to issue | at most 10 cycles | 8 cycles on all 64 writes of `test=latency`, on the RTL and on the final netlist | met |
 | Throughput | 28.8 GB/s in and out, also for one requester ID | 28.803 GB/s accepted and issued, many IDs and one ID (RTL) | met |
-| Instances | about 50,000 as placed | 48,385 routed without fill, of them 1,010 clock buffers and 4,629 delay cells | met |
+| Instances | about 50,000 as placed | 48,432 routed without fill, of them 1,012 clock buffers and 4,662 delay cells | met |
 | Macros | 21 | 21 | met |
 | Starting utilization | 52% | 51.9% at the floorplan with scan, 54.7% routed | met |
 | Outline | about 1.3:1, wide east to west | 192.78 by 148.77 um die (1.30), 28,679.88 um2 against the 28,680 of the freeze | met |
 | Setup and hold uncertainty | 33 ps and 8 ps | in the constraints of both modes, held by the sign-off's sdc check | met |
-| Port budgets | ingress 500 ps, completions 555 ps, egress 610 ps, pass-through 445 ps, AHB 1.67 ns | in the constraints, at the registers' mean clock arrival; port skew 35.7 ps | met |
-| SLVT share | at most 35% of instances | 0.0% of 43,948 instances routed (1.5% of the synthesized cells) | met |
+| Port budgets | ingress 500 ps, completions 555 ps, egress 610 ps, pass-through 445 ps, AHB 1.67 ns | in the constraints, at the registers' mean clock arrival; port skew 34.3 ps | met |
+| SLVT share | at most 35% of instances | 0.0% of 43,995 instances routed (1.5% of the synthesized cells) | met |
 | Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | met |
 | Static IR drop | within 3% | 1.94% on VDD, 1.81% on VSS, fed at a bump grid on M9 (estimate: the memory power is the specification's) | met |
 | Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists, the GDS and every hand-off view | met |
@@ -85,15 +85,15 @@ The layout runs at 8 threads on the machine's first cores (`THREADS`, `PNR_CPUS`
 
 RTL freeze: the RTL is frozen at commit f858192 (`NUM_LISTS` = 64), with the outline of 192.78 by 148.77 um (28,679.88 um2 die) recorded in the plan and held by the sign-off as a goal. One change followed, with its reason: the RTL's assertions are held off until a reset has been seen (design review T2), which leaves the synthesized netlist unchanged.
 
-Signed off: `make signoff` from a clean checkout of commit 16f8f82 gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, the record check comparing every figure with `runs/signoff.csv` (run `closure-signoff`). A first clean run of commit 850eda2 with `SIGNOFF_FLAGS=--record` wrote that file and also gave SIGNOFF PASS. The project's checks of the specification's own targets passed after each: scan flush, reset simulation of the RTL and the final netlist, clock tree and insertion delay, utilization, SLVT share, the withdrawn memory in the final layout and in every hand-off view, latency, and the LEF abstract against the DEF. The design is signed off at the specification's targets, and its figures in the table above come from that run. Later commits change only documents, run records and the failing case of the Liberty check.
+Signed off: `make signoff` from a clean checkout of commit 354044d gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, the record check comparing every figure with `runs/signoff.csv` (run `closure-signoff`). A first clean run of commit 1570def with `SIGNOFF_FLAGS=--record` wrote that file and also gave SIGNOFF PASS. Every project check passed after each: scan flush, reset simulation of the RTL and the final netlist, clock tree and insertion delay, utilization, SLVT share, latency on the RTL and the final netlist, the withdrawn memory in the final layout and in every hand-off view, the LEF abstract against the DEF, and the timing models against the flat block. The design is signed off at the specification's targets, and its figures in the table above come from that run. Later commits change only documents and run records.
 
-The hand-off views are built by `make handoff`, and the LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. The one project check that failed is a check of a hand-off view, listed below and in `signoff/pending`.
+The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
 Open:
 
-- The timing model at SS gives `ing_ready` its latest arrival 6.1 ps before the flat block, over the Liberty check's 5 ps (`handoff_liberty` in `signoff/pending`). The model takes the 46 um wire from the `clk_core` pin to the tree's root as a lumped load without its resistance. A buffer at the pin was tried and made the tree builder buffer the port net again, with 188 ps of skew, so it was not kept. Every other figure of the check, at SS, TT and FF, is within 5 ps.
-- Hold at the input ports and at the memory inputs takes about 2,700 delay cells. Both come from the specification's minimum input delay of 0 with 8 ps of hold uncertainty, and from the memory model's 50 ps of hold, and were left as they are (run `hold-repair`).
+- Hold at the input ports and at the memory inputs takes about 2,750 delay cells. Both come from the specification's minimum input delay of 0 with 8 ps of hold uncertainty, and from the memory model's 50 ps of hold, and were left as they are (run `hold-repair`).
 - The bench's random stimulus repeats only within one build of one simulator, since several processes draw from one generator when they wake at the same time.
 - The entry order after a completion is checked within bounds, not exactly, because the interface does not give the number of cycles from an accepted completion to the reuse of its entry. The reset timing in test mode is checked against the functional bounds for the same reason.
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
+- The LEF abstract closes M1 to M7 over the whole die, its pins included, and no top-level route to them was tried. The timing models were checked against the flat block but not used at a top level.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
