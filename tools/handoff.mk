@@ -102,3 +102,18 @@ handoff-sdc-%: final
 		$(call handoff_corner_libs,$(word 2,$(subst _, ,$*))),flow/handoff_sdc.tcl,\
 		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) MODE_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc \
 		OUT_SDC=$(HANDOFF_DIR)/sdc/$(call lower,$*).sdc,$(HANDOFF_DIR)/sdc/$(call lower,$*).sdc)
+
+# routed top of an abstract, for the hand-off checks
+# $(1) LEF abstract, $(2) folder of the session
+define route_top
+	@mkdir -p $(2)
+	@rm -f $(2)/oaken_ha_top.def $(2)/drc.rpt $(2)/congestion.rpt $(2)/failures.txt
+	@start=$$(date +%s); \
+	if ! KIT_DIR=$(FLOW_KIT) BLOCK_LEF=$(1) OUT_DIR=$(2) taskset -c $(HANDOFF_CPUS) $(HANDOFF_PNR) -exit flow/top_route.tcl \
+		>$(2)/route.log 2>&1; then \
+		tail -n 20 $(2)/route.log; \
+		echo "handoff: the routed top of $(1) failed, see $(2)/route.log"; \
+		exit 1; \
+	fi; \
+	echo "handoff: routed top of $(1) took $$(( $$(date +%s) - start )) s"
+endef
