@@ -43,6 +43,7 @@ test-layout:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-withdrawn check-withdrawn-selftest
+	$(MAKE) check-handoff-top check-handoff-top-case HANDOFF_TOP_LEF=views/oaken_ha.lef HANDOFF_CHECKS_DIR=$(BUILD)/checks/views
 
 # constraints and taps of the placed layout
 early: place

@@ -17,7 +17,8 @@ HANDOFF_VIEW_FILES = gds/oaken_ha.gds lef/oaken_ha.lef def/oaken_ha.def verilog/
 	$(foreach mode,func shift,sdc/source/$(mode).sdc $(foreach corner,ss tt ff,sdc/$(mode)_$(corner).sdc))
 
 .PHONY: handoff-views handoff-checks handoff-checks-cases macro-map check-handoff-lef check-handoff-lef-case \
-	check-handoff-liberty check-handoff-liberty-case check-withdrawn-handoff check-withdrawn-handoff-case
+	check-handoff-top check-handoff-top-case check-handoff-liberty check-handoff-liberty-case check-withdrawn-handoff \
+	check-withdrawn-handoff-case
 
 # committed copies of the views
 handoff-views:
@@ -33,7 +34,7 @@ handoff-views:
 
 handoff-checks:
 	@failed=""; \
-	for check in check-handoff-lef check-handoff-liberty check-withdrawn-handoff; do \
+	for check in check-handoff-lef check-handoff-top check-handoff-liberty check-withdrawn-handoff; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-checks: FAIL$$failed"; exit 1; fi; \
@@ -41,15 +42,18 @@ handoff-checks:
 
 handoff-checks-cases:
 	@failed=""; \
-	for check in check-handoff-lef-case check-handoff-liberty-case check-withdrawn-handoff-case; do \
+	for check in check-handoff-lef-case check-handoff-top-case check-handoff-liberty-case check-withdrawn-handoff-case; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-checks-cases: FAIL$$failed"; exit 1; fi; \
 	echo "handoff-checks-cases: PASS"
 
 # LEF abstract against the final DEF
+HANDOFF_TECH_LEF = $(firstword $(wildcard $(HANDOFF_KIT)/lef/asap7_tech_*.lef))
+
 check-handoff-lef:
-	@python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/lef/oaken_ha.lef --def $(HANDOFF_DIR)/def/oaken_ha.def
+	@python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/lef/oaken_ha.lef --def $(HANDOFF_DIR)/def/oaken_ha.def \
+	    --tech-lef $(HANDOFF_TECH_LEF)
 
 # The check must fail on a copy of the abstract with ing_valid moved from the south edge to the north.
 check-handoff-lef-case:
@@ -59,11 +63,38 @@ check-handoff-lef-case:
 	    echo "check-handoff-lef-case: FAIL, the case changed nothing"; exit 1; \
 	fi
 	@python3 scripts/check_lef.py --lef $(HANDOFF_CHECKS_DIR)/pin_moved.lef --def $(HANDOFF_DIR)/def/oaken_ha.def \
-	    > $(HANDOFF_CHECKS_DIR)/pin_moved.txt; status=$$?; cat $(HANDOFF_CHECKS_DIR)/pin_moved.txt; \
+	    --tech-lef $(HANDOFF_TECH_LEF) > $(HANDOFF_CHECKS_DIR)/pin_moved.txt; status=$$?; cat $(HANDOFF_CHECKS_DIR)/pin_moved.txt; \
 	if [ $$status -eq 1 ] && grep -q 'pin ing_valid: LEF M5 .* north; DEF M5 .* south' $(HANDOFF_CHECKS_DIR)/pin_moved.txt; then \
 	    echo "check-handoff-lef-case: PASS, the moved pin was caught"; \
 	else \
 	    echo "check-handoff-lef-case: FAIL, the moved pin was not caught"; exit 1; \
+	fi
+
+# routed top of the abstract
+# The top holds the block and a port facing each signal pin, joined to it by a net, and is routed on M2 to
+# M7. HANDOFF_TOP_LEF may name the committed abstract, which needs no layout.
+HANDOFF_TOP_LEF ?= $(HANDOFF_DIR)/lef/oaken_ha.lef
+HANDOFF_TOP_CHECK = python3 scripts/check_top_route.py --tech-lef $(HANDOFF_TECH_LEF)
+
+check-handoff-top: kit
+	$(call route_top,$(HANDOFF_TOP_LEF),$(HANDOFF_CHECKS_DIR)/top)
+	@$(HANDOFF_TOP_CHECK) --lef $(HANDOFF_TOP_LEF) --def $(HANDOFF_CHECKS_DIR)/top/oaken_ha_top.def \
+	    --results $(HANDOFF_CHECKS_DIR)/top
+
+# The check must fail on the abstract with M1 to M7 obstructed over the whole die, as release 1.0 wrote it.
+check-handoff-top-case: kit
+	@mkdir -p $(HANDOFF_CHECKS_DIR)/top_case
+	@python3 tests/cases/lef_whole_die.py $(HANDOFF_TOP_LEF) $(HANDOFF_CHECKS_DIR)/top_case/whole_die.lef
+	$(call route_top,$(HANDOFF_CHECKS_DIR)/top_case/whole_die.lef,$(HANDOFF_CHECKS_DIR)/top_case)
+	@$(HANDOFF_TOP_CHECK) --lef $(HANDOFF_CHECKS_DIR)/top_case/whole_die.lef \
+	    --def $(HANDOFF_CHECKS_DIR)/top_case/oaken_ha_top.def --results $(HANDOFF_CHECKS_DIR)/top_case \
+	    > $(HANDOFF_CHECKS_DIR)/top_case.txt; status=$$?; head -n 4 $(HANDOFF_CHECKS_DIR)/top_case.txt; \
+	tail -n 1 $(HANDOFF_CHECKS_DIR)/top_case.txt; \
+	if [ $$status -eq 1 ] && grep -q "overlaps the block's obstruction\|comes within spacing of the block's obstruction" \
+	    $(HANDOFF_CHECKS_DIR)/top_case.txt; then \
+	    echo "check-handoff-top-case: PASS, the wires into the closed pins were caught"; \
+	else \
+	    echo "check-handoff-top-case: FAIL, the closed pins were not caught"; exit 1; \
 	fi
 
 # timing model against the flat routed block, one boundary path of each port group
