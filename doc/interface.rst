@@ -200,7 +200,7 @@ Every write is mapped to one of ``NUM_LISTS`` lists by its requester ID::
 
     list = (ing_rid[15:8] ^ ing_rid[7:0]) mod NUM_LISTS
 
-``NUM_LISTS`` is read from ``CONFIG``. Writes of different IDs that share a list are ordered as if they had one ID. A write is strong when ``ing_ro`` is 0, or when its line address lies inside an enabled flag window as programmed at the cycle its beat 0 is accepted. Every other write is relaxed.
+``NUM_LISTS`` is read from ``CONFIG``. Writes of different IDs that share a list are ordered as if they had one ID. A write is strong when ``ing_ro`` is 0, when its line address lies inside an enabled flag window as programmed at the cycle its beat 0 is accepted, or when ``CTRL.STRICT`` is 1 at that cycle. Every other write is relaxed. ``CTRL.STRICT`` is new in release 1.1, and with it at 0 the block orders writes as release 1.0 did.
 
 A write is issued when the block grants it. Its beat 0 appears on egress afterwards. The rules, stated at the ports:
 
@@ -305,7 +305,7 @@ Every register is 32 bits, on ``clk_core``, reset by ``rst_core_n`` only.
      - ``CTRL``
      - RW
      - 0x0000_0002
-     - bit 0 ``ACCEPT_EN``: beat 0 may be accepted. bit 1 ``ISSUE_EN``: writes may be granted (lines already granted still leave). Other bits read 0.
+     - bit 0 ``ACCEPT_EN``: beat 0 may be accepted. bit 1 ``ISSUE_EN``: writes may be granted (lines already granted still leave). bit 2 ``STRICT`` (new in release 1.1): every write whose beat 0 is accepted while it is 1 is strong, whatever ``ing_ro`` and the flag windows give. Other bits read 0.
    * - 0x004
      - ``STATUS``
      - RW1C / RO
