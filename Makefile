@@ -18,6 +18,8 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/kit.mk
 -include tools/flow.mk
 -include tools/handoff.mk
+-include scripts/eco.mk
+-include tools/eco.mk
 -include model/murphi/model.mk
 
 .PHONY: all test test-function test-layout test-random-start early ci

@@ -1,0 +1,34 @@
+include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml"]
+name = "oaken_ha-eco1"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/oaken_ha.v"
+def = "build/eco/layout/oaken_ha.def"
+gds = "build/eco/layout/oaken_ha.gds"
+
+# the release layout that the ECO starts from
+[frozen]
+start = "build/flow/final/oaken_ha.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_control.u_register_file.ctrl_q[2]$_DFF_P_", "u_ingress.strict_q$_DFF_P_"]
+reason = "the two new registers of CTRL.STRICT are new sinks of the clock gates of CTRL and of beat 0"
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# directed test of CTRL.STRICT, beside the twelve runs of the frozen bench
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/eco/src/model/oaken_ref.sv",
+         "build/eco/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict +seed=10"]
