@@ -8,8 +8,9 @@ HANDOFF_MODES ?= func shift
 # The flow's command line with the thread count of the hand-off sessions. THREADS itself is left
 # alone, since it is part of every flow stage's input record.
 HANDOFF_PNR = $(subst -threads $(THREADS),-threads $(HANDOFF_THREADS),$(PNR))
-HANDOFF_DB = $(FLOW_DIR)/final/oaken_ha.odb
-HANDOFF_RECORD = $(FLOW_DIR)/final/inputs.sha256
+HANDOFF_DB ?= $(FLOW_DIR)/final/oaken_ha.odb
+HANDOFF_RECORD ?= $(FLOW_DIR)/final/inputs.sha256
+HANDOFF_GDS ?= $(FLOW_DIR)/final/oaken_ha.gds
 HANDOFF_SIGNOFF_SDC = /opt/signoff/sdc.tcl
 HANDOFF_LIBS = $(FLOW_KIT)/lib/fakeram7_128x64.lib $(FLOW_KIT)/lib/fakeregfile_64x64.lib
 handoff_corner_libs = $(sort $(wildcard $(FLOW_KIT)/lib/asap7sc7p5t_*_$(1)_nldm_*.lib)) $(HANDOFF_LIBS)
@@ -51,10 +52,10 @@ handoff-gds handoff-layout handoff-liberty handoff-sdc: final
 # GDS, with fill, cells and memory outlines as the final stage merged them
 handoff-gds:
 	@mkdir -p $(HANDOFF_DIR)/gds
-	@if cmp -s $(FLOW_DIR)/final/oaken_ha.gds $(HANDOFF_DIR)/gds/oaken_ha.gds; then \
+	@if cmp -s $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/oaken_ha.gds; then \
 		echo "handoff: gds is up to date"; \
 	else \
-		cp $(FLOW_DIR)/final/oaken_ha.gds $(HANDOFF_DIR)/gds/oaken_ha.gds; \
+		cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/oaken_ha.gds; \
 		echo "handoff: gds copied"; \
 	fi
 
