@@ -56,7 +56,8 @@ ci:
 
 # sign-off
 # Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
-# layout in both modes at every corner. The project's own checks of the layout are listed in SIGNOFF_CHECKS and run after it,
+# layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
+# off by its own configuration. The project's own checks of the layout are listed in SIGNOFF_CHECKS and run after it,
 # whatever its verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_CHECKS ?=
@@ -73,6 +74,7 @@ signoff:
 	@status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 -include scripts/checks.mk

@@ -130,7 +130,8 @@ set reset_inverter [driver $reset_net]
 expect_master $reset_inverter INV*
 set not_reset [pin_net [$reset_inverter getInst] A]
 
-set strict_reg [add_cell SDFHx1_ASAP7_75t_L {u_control.u_register_file.ctrl_q[2]$_DFF_P_} $issue]
+# The database keeps a bus bit of a register's name escaped, as synthesis wrote it.
+set strict_reg [add_cell SDFHx1_ASAP7_75t_L {u_control.u_register_file.ctrl_q\[2\]$_DFF_P_} $issue]
 set strict_next [add_cell NOR2x1_ASAP7_75t_L eco_strict_next $issue]
 set strict_inverter [add_cell INVx1_ASAP7_75t_L eco_strict_value $issue]
 set strict_d [new_net eco_net_strict_d]
@@ -158,7 +159,7 @@ proc insert_in_chain {register after} {
     }
     connect $register SI $from
     connect [$next getInst] [[$next getMTerm] getName] [pin_net $register QN]
-    lappend chain_entries [list [$after getName] [$register getName]]
+    lappend chain_entries [list [string map {\\ {}} [$after getName]] [string map {\\ {}} [$register getName]]]
 }
 insert_in_chain $strict_reg $issue
 

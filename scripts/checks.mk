@@ -19,6 +19,7 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 # chains as the clock tree stage reordered them by leaf
 SCAN_CHAINS ?= build/flow/cts/scan_chains.tsv
 RESET_NETLIST ?= $(FINAL_NETLIST)
+RESET_DESIGN ?= design.json
 # the routed layout once it is written, else the clock tree's
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) build/flow/cts/oaken_ha.def) $(FINAL_DEF))
 UTILIZATION_DEF ?= $(FINAL_DEF)
@@ -33,10 +34,11 @@ need_simulator = @test -n '$(SIM_RUN)' -a -n '$(SIM_RUN_GATES)' || \
 
 SIGNOFF_CHECKS := check-scan-flush check-reset-rtl check-reset-netlist check-clock-tree \
 	check-utilization check-slvt check-withdrawn-final check-bench-latency \
-	check-handoff-lef check-handoff-liberty check-withdrawn-handoff
+	check-handoff-lef check-handoff-top check-handoff-liberty check-withdrawn-handoff
 CHECK_SELFTESTS := check-scan-flush-selftest check-reset-selftest check-clock-tree-selftest \
 	check-utilization-selftest check-slvt-selftest check-withdrawn-selftest check-bench-latency-selftest \
-	check-handoff-lef-case check-handoff-liberty-case check-withdrawn-handoff-case bench-random-start-case
+	check-handoff-lef-case check-handoff-top-case check-handoff-liberty-case check-withdrawn-handoff-case \
+	bench-random-start-case
 
 .PHONY: project-checks project-checks-selftest $(SIGNOFF_CHECKS) $(CHECK_SELFTESTS)
 
@@ -66,7 +68,7 @@ check-scan-flush:
 # four-state reset
 check-reset-rtl:
 	$(call need_simulator,reset_unknowns_rtl)
-	@$(CHECK_RUN) python3 scripts/reset_unknowns.py --rtl design.json --macros $(MACRO_MODELS) \
+	@$(CHECK_RUN) python3 scripts/reset_unknowns.py --rtl $(RESET_DESIGN) --macros $(MACRO_MODELS) \
 	    --simulator '$(SIM_RUN)' --out $(CHECKS_DIR)/reset_rtl --name reset_unknowns_rtl
 
 check-reset-netlist:

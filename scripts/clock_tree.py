@@ -25,6 +25,9 @@ CLOCK_SLEW = re.compile(r"^\s*set_max_transition\s+(?P<value>[0-9.]+)\s+(?P<rest
 def modes_of(config):
     data = tomllib.loads(Path(config).read_text())
     modes = [(mode["name"], mode["sdc"]) for mode in data.get("mode", [])]
+    included = data.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        modes.extend((mode["name"], mode["sdc"]) for mode in tomllib.loads(Path(path).read_text()).get("mode", []))
     if not modes:
         raise ValueError(f"{config} names no modes")
     return modes

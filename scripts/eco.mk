@@ -31,3 +31,35 @@ $(ECO_DIR)/design.json: FORCE
 		echo "$$sum" > $(ECO_DIR)/src.sha256; \
 		echo "eco: patched sources in $(ECO_DIR)/src"; \
 	fi
+
+# hand-off views, sign-off and project checks of the ECO
+# The views go beside those of the frozen layout, and the ECO's committed views into views/1.1.
+ECO_HANDOFF_DIR ?= build/handoff/eco1
+ECO_SIGNOFF_OUT ?= build/signoff/oaken_ha-eco1
+ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DB=$(ECO_DIR)/layout/oaken_ha.odb \
+	HANDOFF_RECORD=$(ECO_DIR)/layout/inputs.sha256 HANDOFF_GDS=$(ECO_DIR)/layout/oaken_ha.gds \
+	HANDOFF_CHECKS_DIR=build/checks/eco1/handoff VIEWS_DIR=views/1.1
+ECO_CHECK_VARS = $(ECO_HANDOFF_VARS) FINAL_DIR=$(ECO_DIR)/layout SCAN_CHAINS=$(ECO_DIR)/layout/scan_chains.tsv \
+	RESET_DESIGN=$(ECO_DIR)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	CHECKS_DIR=build/checks/eco1
+
+.PHONY: eco-all eco-handoff eco-handoff-views eco-signoff eco-checks
+
+eco-all: eco-source eco-synth eco
+
+eco-handoff: eco-all
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-views:
+	$(MAKE) handoff-views $(ECO_HANDOFF_VARS)
+
+# The sign-off of the ECO and its project checks, whatever the verdict, as for the frozen layout.
+eco-signoff:
+	$(MAKE) eco-handoff
+	@status=0; \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	$(MAKE) project-checks $(ECO_CHECK_VARS)

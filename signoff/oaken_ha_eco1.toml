@@ -32,3 +32,20 @@ top = "oaken_ha_tb"
 files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/eco/src/model/oaken_ref.sv",
          "build/eco/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=strict +seed=10"]
+
+# hand-off views of the ECO, committed beside those of the frozen layout
+[[rebuilt]]
+committed = "views/1.1/oaken_ha.lef"
+built = "build/handoff/eco1/lef/oaken_ha.lef"
+
+[[rebuilt]]
+committed = "views/1.1/oaken_ha_ss.lib"
+built = "build/handoff/eco1/lib/oaken_ha_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/oaken_ha_tt.lib"
+built = "build/handoff/eco1/lib/oaken_ha_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.1/oaken_ha_ff.lib"
+built = "build/handoff/eco1/lib/oaken_ha_ff.lib"
