@@ -6,7 +6,7 @@ Oaken-HA is one flat hard block, ``oaken_ha``, placed between the root port's tr
 Outline and pins
 ----------------
 
-The die is 192.78 by 148.77 um (28,679.88 um2), wide east to west. The LEF abstract closes M1 to M7 over the whole die, so signals reach the block only at its edge pins.
+The die is 192.78 by 148.77 um (28,679.88 um2), wide east to west. The LEF abstract of release 1.0.1 obstructs M1 to M7 over the whole die except for an opening at each signal pin, so signals reach the block only at its edge pins, on the pin's own layer. Each opening runs in from the die's edge and clears its pin by 0.072 um on both sides and past its inner end, the spacing that M5 and M6 ask between a wire and a wide shape. The block's own metal inside an opening, other than that of the pin's net, is obstructed as drawn. ``clk_core`` and ``clk_fab`` are ``USE CLOCK``. Implant and threshold-voltage layers are not in the abstract, and the cut layers have no obstruction of their own, since a via needs the metal on both sides. A top with a port facing each of the 2,003 signal pins, routed on M2 to M7 by the project's router, connected every pin with no router violation and with every wire clear of the obstructions (run ``release-1.0.1``).
 
 .. list-table::
    :header-rows: 1

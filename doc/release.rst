@@ -1,7 +1,18 @@
-Oaken-HA release 1.0
-====================
+Oaken-HA releases
+=================
 
-Release 1.0 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a clean checkout of commit 354044d. That run rebuilt every view below and gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, with the record check comparing (run ``closure-signoff``). Later commits change only documents and run records.
+Release 1.0.1 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a fresh clone of commit 42969b4. That run rebuilt every view below and gave SIGNOFF PASS with 29 checks in both modes at SS, TT and FF, with the record check comparing, and every project check passed (run ``release-1.0.1``, 35 minutes on 15 cores). The release bars of the sign-off passed on the same layout.
+
+Release 1.0.1 against 1.0
+-------------------------
+
+The layout is that of release 1.0 (commit 354044d, run ``closure-signoff``). Only the LEF abstract changed:
+
+* M1 to M7 are obstructed over the die except for an opening at each signal pin, reaching from the die's edge to 0.072 um around the pin, with the block's own metal inside the openings obstructed as drawn. Release 1.0 obstructed the whole die, pins included.
+* ``clk_core`` and ``clk_fab`` are ``USE CLOCK``.
+* The implant and threshold-voltage layers are no longer obstructed.
+
+A top routed to every one of the 2,003 signal pins proves the abstract, and the same check fails on the 1.0 abstract. The netlists, DEF, GDS, timing models, SPEF and written constraints are byte for byte those of release 1.0.
 
 Contents
 --------
@@ -27,7 +38,7 @@ Contents
 Figures
 -------
 
-The README's targets table gives the figures of run ``closure-signoff`` against the specification. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+The README's targets table gives the figures of run ``release-1.0.1`` against the specification. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
@@ -36,5 +47,5 @@ Known limits
 * ASAP7 has one set of extraction rules, so the SPEF of the three corners share their wires.
 * The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures, each within 5 ps), not at a top level.
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
-* The LEF abstract closes M1 to M7 over the whole die, its pins included in the obstruction's area. A top-level route to the pins has not been tried.
+* The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, since the interface gives no exact cycle counts for them.

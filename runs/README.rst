@@ -176,3 +176,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15294
+   * - `release-1.0.1 <release-1.0.1.rst>`_
+     - 42969b4
+     - full sign-off from a fresh clone, record compared, SIGNOFF PASS; release bars PASS on ab301b3
+     - +107.4
+     - 0
+     - +7.6
+     - 0
+     - 0, 0
+     - 15294

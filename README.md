@@ -8,7 +8,7 @@ The routed block without fill (run `closure-signoff`): the pass-through stages o
 
 ## Targets
 
-Figures are from run `closure-signoff`, `make signoff` from a clean checkout of commit 354044d, unless the row names another.
+Figures are from run `release-1.0.1`, `make signoff` from a fresh clone of commit 42969b4, unless the row names another. They equal those of run `closure-signoff`, since release 1.0.1 changes only the LEF abstract.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -52,9 +52,9 @@ Other targets:
 | `make final` | the final database, DEF, netlist, GDS and layout picture in `build/flow/final` |
 | `make handoff` | the hand-off views from the final database into `build/handoff`: GDS, LEF abstract, a timing model and SPEF at SS, TT and FF, the constraints of both modes at each corner, the netlists and the DEF |
 | `make handoff-views` | copies the LEF abstract and the timing models into `views/`, where they are committed |
-| `make handoff-checks` | the LEF abstract against the DEF, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
+| `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks (outside CI, about 30 minutes) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 (outside CI; the release layout alone took 35 minutes on 15 cores in run `release-1.0.1`) |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make model` | the Murphi models of the ordering protocol and the list-table pipeline (outside CI) |
 
@@ -87,6 +87,8 @@ RTL freeze: the RTL is frozen at commit f858192 (`NUM_LISTS` = 64), with the out
 
 Signed off: `make signoff` from a clean checkout of commit 354044d gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, the record check comparing every figure with `runs/signoff.csv` (run `closure-signoff`). A first clean run of commit 1570def with `SIGNOFF_FLAGS=--record` wrote that file and also gave SIGNOFF PASS. Every project check passed after each: scan flush, reset simulation of the RTL and the final netlist, clock tree and insertion delay, utilization, SLVT share, latency on the RTL and the final netlist, the withdrawn memory in the final layout and in every hand-off view, the LEF abstract against the DEF, and the timing models against the flat block. The design is signed off at the specification's targets, and its figures in the table above come from that run. Later commits change only documents and run records.
 
+Release 1.0.1 keeps that layout and opens the LEF abstract at each signal pin (run `release-1.0.1`). `make signoff` from a fresh clone of commit 42969b4 gave SIGNOFF PASS with 29 checks, the record check comparing, and every project check passed; the routed top to all 2,003 pins passed with no overflow and no router violation, and fails on the 1.0 abstract. The release bars (`signoff run signoff/oaken_ha.toml --release`) passed with 30 checks on commit ab301b3. The netlists, DEF, GDS and timing models are those of release 1.0, byte for byte.
+
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
 Open:
@@ -95,5 +97,5 @@ Open:
 - The bench's random stimulus repeats only within one build of one simulator, since several processes draw from one generator when they wake at the same time.
 - The entry order after a completion is checked within bounds, not exactly, because the interface does not give the number of cycles from an accepted completion to the reuse of its entry. The reset timing in test mode is checked against the functional bounds for the same reason.
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
-- The LEF abstract closes M1 to M7 over the whole die, its pins included, and no top-level route to them was tried. The timing models were checked against the flat block but not used at a top level.
+- The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
