@@ -43,7 +43,7 @@ ECO_CHECK_VARS = $(ECO_HANDOFF_VARS) FINAL_DIR=$(ECO_DIR)/layout SCAN_CHAINS=$(E
 	RESET_DESIGN=$(ECO_DIR)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	CHECKS_DIR=build/checks/eco1
 
-.PHONY: eco-all eco-handoff eco-handoff-views eco-signoff eco-checks
+.PHONY: eco-all eco-handoff eco-handoff-views eco-signoff eco-checks eco-picture
 
 eco-all: eco-source eco-synth eco
 
@@ -63,3 +63,11 @@ eco-signoff:
 
 eco-checks:
 	$(MAKE) project-checks $(ECO_CHECK_VARS)
+
+# layout picture with the ECO's cells marked
+eco-picture: $(ECO_DIR)/layout/oaken_ha.odb
+	ROUTED_VIEW=1 KIT_DIR=$(FLOW_KIT) DEF_FILE=$(ECO_DIR)/layout/oaken_ha.def IMAGE_FILE=$(ECO_DIR)/layout/picture.png \
+		QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -exit flow/picture.tcl \
+		> $(ECO_DIR)/layout/picture.log 2>&1
+	python3 scripts/mark_picture.py --picture $(ECO_DIR)/layout/picture.png --report $(ECO_DIR)/layout/reports/eco.txt \
+		--die 192.78 148.77 --out $(ECO_DIR)/layout/oaken_ha.png
