@@ -160,10 +160,14 @@ Scan and test
      - 88
      - as shifted in
 
+Release 1.1 adds one flip-flop to chain 4 (``CTRL.STRICT``, after ``CTRL.ISSUE_EN``) and one to chain 6 (its sample at beat 0, after the relaxed-ordering bit of beat 0). Both chains then hold 832 flip-flops, and their pattern at ``scan_out[4]`` and ``scan_out[6]`` is no longer inverted. Every other chain is unchanged.
+
 The flip-flops are SDFH, which have only an inverted output, so a chain of odd length inverts its pattern. In scan shift ``test_mode`` and ``scan_en`` are both 1 and both clocks run at 10 ns. ``scan_en`` opens every clock gate. ``test_mode`` makes both reset pins drive the internal resets directly, bypassing the synchronizers, so that the tester controls them. The constraints cover the functional and scan shift modes, and capture is not timed. In functional mode both are 0 and ``scan_out`` carries no defined value. The chains were stitched by location after placement and reordered leaf by leaf after the clock tree, and the project's scan flush shifts a pattern through every chain of the final netlist.
 
 Hand-off views
 --------------
+
+Release 1.1 keeps the pins, outline and abstract of release 1.0.1. ``make eco-handoff`` builds its views into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``.
 
 ``make handoff`` builds the views from the final layout into ``build/handoff``: the GDS with fill, the LEF abstract, a Liberty timing model and SPEF for each of SS, TT and FF, the constraints of each mode as resolved on the layout, the final netlist with and without taps and fill, and the DEF. The LEF abstract and the timing models are also committed in ``views``.
 

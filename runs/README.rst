@@ -185,3 +185,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15294
+   * - `eco1 <eco1.rst>`_, with --record
+     - 3514320
+     - ECO of CTRL.STRICT on the release layout, sign-off of oaken_ha-eco1 with --record, SIGNOFF PASS
+     - +109.8
+     - 0
+     - +7.6
+     - 0
+     - 0, 0
+     - 15295

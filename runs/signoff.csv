@@ -20,3 +20,24 @@ oaken_ha,setup_slack_ns,0.107354
 oaken_ha,synth_cells,35204
 oaken_ha,timed_endpoints,56579
 oaken_ha,wire_length_um,504308
+oaken_ha-eco1,bench_accept_gbps,28.803
+oaken_ha-eco1,bench_cycles,6683
+oaken_ha-eco1,bench_issue_gbps,28.803
+oaken_ha-eco1,bench_latency_cycles,8
+oaken_ha-eco1,bench_single_id_accept_gbps,28.803
+oaken_ha-eco1,bench_single_id_issue_gbps,28.803
+oaken_ha-eco1,bench_window_end_ns,3715.74
+oaken_ha-eco1,bench_window_start_ns,1440.41
+oaken_ha-eco1,cell_area_um2,7708.81
+oaken_ha-eco1,core_area_um2,27946.8
+oaken_ha-eco1,die_area_um2,28679.9
+oaken_ha-eco1,excepted_endpoints,9344
+oaken_ha-eco1,exceptions,14
+oaken_ha-eco1,hold_slack_ns,0.00756
+oaken_ha-eco1,max_delays_ns,1.111
+oaken_ha-eco1,period_ns,1.111
+oaken_ha-eco1,power_mw,112.179
+oaken_ha-eco1,setup_slack_ns,0.109791
+oaken_ha-eco1,synth_cells,36849
+oaken_ha-eco1,timed_endpoints,56587
+oaken_ha-eco1,wire_length_um,504559
