@@ -117,6 +117,19 @@ Worst slack of the sign-off before (release 1.0.1, run ``release-1.0.1``, the re
      - +7.6
      - +7.6
 
+Tests
+-----
+
+The patched testbench adds the directed run ``test=strict`` (seed 10), which the ECO's configuration runs as an extra bench. The sign-off's coverage and mutant checks ran it beside the twelve runs, and it ended with BENCH PASS there. The sign-off's bench check lists the twelve runs only. The run reported:
+
+.. code-block:: text
+
+   strict: 1200 writes with 60 CTRL writes in traffic, 471 strong by STRICT alone, 297 relaxed left early, 235 undecided
+   strict: STRICT kept through rst_fab_n and cleared by rst_core_n
+   BENCH PASS
+
+On the frozen RTL the run fails, since relaxed writes leave while the earlier completions of their list are held with the bit at 1, and the ``registers`` run fails too, since it now reads back bit 2. None of the 50 mutants that the sign-off drew lies in the new logic (30 of 30 and 20 of 20 caught). Five mutants of the new logic, made by hand in copies of the patched RTL and run in Verilator outside the sign-off, were each caught: the sample left out of the strong decision, the register used in place of its sample at beat 0, a reset value of 1, bit 2 left out of the read-back, and bit 2 never written. The second is caught only by the part of the run that flips the bit between the two beats of a line.
+
 Failures on the way
 -------------------
 
