@@ -6,7 +6,7 @@ Release 1.0.1 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff``
 Release 1.1
 -----------
 
-Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every write whose beat 0 is accepted while it is 1 strong, as the interface specification gives it. With the bit at 0 the block behaves as release 1.0.1. The change is a functional ECO on the final database of release 1.0.1: ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy of the frozen RTL, testbench and model, and ``flow/eco_strict.tcl`` adds two scan flip-flops and four gates, with no cell of the start moved or removed and 20 nets rerouted. Scan chains 4 and 6 gain a flip-flop each and no longer invert their pattern. ``signoff/oaken_ha_eco1.toml`` signed it off with SIGNOFF PASS and its goals met (run ``eco1``, commit 3514320, the run that recorded its figures). The ECO's views are built by ``make eco-handoff`` into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``. Its pins and abstract equal those of release 1.0.1.
+Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every write whose beat 0 is accepted while it is 1 strong, as the interface specification gives it. With the bit at 0 the block behaves as release 1.0.1. The change is a functional ECO on the final database of release 1.0.1: ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy of the frozen RTL, testbench and model, and ``flow/eco_strict.tcl`` adds two scan flip-flops and four gates, with no cell of the start moved or removed and 20 nets rerouted. Scan chains 4 and 6 gain a flip-flop each and no longer invert their pattern. ``signoff/oaken_ha_eco1.toml`` signed it off with SIGNOFF PASS and its goals met (run ``eco1``, commit 3514320, the run that recorded its figures). ``make signoff`` from a fresh clone of commit 96aea2d rebuilt release 1.0.1 and the ECO and gave SIGNOFF PASS on both configurations, with both record checks comparing and every project check passing, in 70 minutes on 15 cores. The ECO's views are built by ``make eco-handoff`` into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``. Its pins and abstract equal those of release 1.0.1.
 
 Release 1.0.1 against 1.0
 -------------------------

@@ -194,3 +194,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15295
+   * - `eco1 <eco1.rst#fresh-clone-commit-96aea2d>`_
+     - 96aea2d
+     - fresh-clone sign-off of the release layout and the ECO, records compared, SIGNOFF PASS on both
+     - +109.8
+     - 0
+     - +7.6
+     - 0
+     - 0, 0
+     - 15295

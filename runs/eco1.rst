@@ -117,6 +117,20 @@ Worst slack of the sign-off before (release 1.0.1, run ``release-1.0.1``, the re
      - +7.6
      - +7.6
 
+Fresh clone, commit 96aea2d
+---------------------------
+
+``make signoff`` from a fresh clone of commit 96aea2d, with an empty build folder and an empty home, rebuilt the release layout and then the ECO, and signed off both. It took 70 minutes on this machine's 15 cores, and every project check passed on both layouts.
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  frozen       7 of 7 items passed, 227 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
 Tests
 -----
 

@@ -90,7 +90,7 @@ Signed off: `make signoff` from a clean checkout of commit 354044d gave SIGNOFF 
 
 Release 1.0.1 keeps that layout and opens the LEF abstract at each signal pin (run `release-1.0.1`). `make signoff` from a fresh clone of commit 42969b4 gave SIGNOFF PASS with 29 checks, the record check comparing, and every project check passed; the routed top to all 2,003 pins passed with no overflow and no router violation, and fails on the 1.0 abstract. The release bars (`signoff run signoff/oaken_ha.toml --release`) passed with 30 checks on commit ab301b3. The netlists, DEF, GDS and timing models are those of release 1.0, byte for byte.
 
-Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as a functional ECO on that layout (run `eco1`). The frozen RTL, testbench and layout scripts are unchanged; the RTL and test changes are patches in `eco/`, and `flow/eco_strict.tcl` adds 6 cells to the final database with no other cell moved or removed, and reroutes 20 nets. Its own configuration, `signoff/oaken_ha_eco1.toml` (`oaken_ha-eco1`), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL; setup at SS is +109.8 ps and hold at FF +7.6 ps. That run was the one with `--record` that wrote the ECO's rows of `runs/signoff.csv`, from commit 3514320, and it was not run again from a fresh clone in this state. `make signoff` builds and signs off both layouts. The ECO's hand-off views are in `build/handoff/eco1` and its LEF abstract and timing models are committed in `views/1.1`.
+Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as a functional ECO on that layout (run `eco1`). The frozen RTL, testbench and layout scripts are unchanged; the RTL and test changes are patches in `eco/`, and `flow/eco_strict.tcl` adds 6 cells to the final database with no other cell moved or removed, and reroutes 20 nets. Its own configuration, `signoff/oaken_ha_eco1.toml` (`oaken_ha-eco1`), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL; setup at SS is +109.8 ps and hold at FF +7.6 ps. That run, with `--record` on commit 3514320, wrote the ECO's rows of `runs/signoff.csv`. `make signoff` from a fresh clone of commit 96aea2d then rebuilt the release layout and the ECO and gave SIGNOFF PASS on both configurations (29 and 30 checks), each record check comparing, and every project check passed on both layouts; it took 70 minutes on 15 cores. The ECO's hand-off views are in `build/handoff/eco1` and its LEF abstract and timing models are committed in `views/1.1`.
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
@@ -100,7 +100,6 @@ Open:
 - The bench's random stimulus repeats only within one build of one simulator, since several processes draw from one generator when they wake at the same time.
 - The entry order after a completion is checked within bounds, not exactly, because the interface does not give the number of cycles from an accepted completion to the reuse of its entry. The reset timing in test mode is checked against the functional bounds for the same reason.
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
-- Release 1.1 has been signed off by the `--record` run of its configuration only; a fresh-clone `make signoff` of both layouts, with the ECO's record compared, has not been run.
 - The ECO's change to the ordering rules was not put through a separate review of the plan.
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
