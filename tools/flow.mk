@@ -9,14 +9,14 @@ PNR_CPUS ?= $(call first_cpus,$(THREADS))
 
 FLOW_DIR ?= build/flow
 FLOW_KIT ?= build/kit
-FLOW_NETLIST ?= build/synth/oaken_ha.v
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 
 FLOW_KIT_FILES = $(sort $(wildcard $(FLOW_KIT)/lef/*.lef $(FLOW_KIT)/lib/*_SS_*.lib $(FLOW_KIT)/lib/fake*.lib))
 FLOW_FAST_FILES = $(sort $(wildcard $(FLOW_KIT)/lib/*_FF_*.lib))
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_RCX ?= $(FLOW_PLATFORM)/rcx_patterns.rules
-FLOW_SETTINGS = threads=$(THREADS)
+FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS)
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not

@@ -22,7 +22,7 @@ lower = $(shell echo $(1) | tr A-Z a-z)
 define handoff_step
 	@set -e; \
 	mkdir -p $(HANDOFF_DIR)/logs; \
-	sum=$$( { cat $(2); echo "$(4)"; } | sha256sum | cut -c1-64); \
+	sum=$$( { cat $(2); echo "$(4) clk_core=$(CORE_PERIOD_PS)"; } | sha256sum | cut -c1-64); \
 	if [ "$$sum" = "$$(cat $(HANDOFF_DIR)/logs/$(1).sha256 2>/dev/null)" ] && ls $(5) >/dev/null 2>&1; then \
 		echo "handoff: $(1) is up to date"; \
 	else \

@@ -58,7 +58,17 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The constraints take the clk_core period from the environment. A failed constraint is only a warning
+# here, so the period is checked after they are read.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "synthesis: CORE_PERIOD_PS is not set"
+}
 read_sdc -read_dir /opt/signoff $sdc
+set period [get_property [get_clocks clk_core] period]
+if {abs($period - $::env(CORE_PERIOD_PS) / 1000.0) > 1e-6 && abs($period - $::env(CORE_PERIOD_PS)) > 1e-3} {
+    error "synthesis: clk_core has a period of $period, not $::env(CORE_PERIOD_PS) ps"
+}
+puts "synth: clk_core period $period"
 
 # margins for layout
 # Paths between registers get 5% more late derate than the constraints give, as room for placement,
@@ -67,6 +77,16 @@ set_layout_estimate -figures {derate 0.05}
 # Port budgets count from the mean clock arrival at the registers, so the ports must not gain or lose
 # the depth of the clock tree that synthesis would otherwise assume.
 set_clock_latency 0 [all_clocks]
+
+# reset pin, for the 1 GHz grade (SYNTH_RESET_PIN_EARLY=1)
+# Synthesis does not carry test_mode = 0 through the bypass of the reset synchronizers, so with its
+# 500 ps budget rst_core_n looks like the latest input of every register and of three outputs, and the
+# rest of the design is left short. In functional mode rst_core_n reaches only the synchronizers' first
+# flops, so here it counts from the clock edge. Layout and sign-off keep the budget of the constraints.
+# The 900 MHz part is synthesized without this line, as released.
+if {[info exists ::env(SYNTH_RESET_PIN_EARLY)] && $::env(SYNTH_RESET_PIN_EARLY) eq "1"} {
+    set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+}
 
 synthesize -effort high -stages $out/stages
 
