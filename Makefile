@@ -4,7 +4,34 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD := build
+
+# grade
+# GRADE is empty for the 900 MHz part. GRADE=1ghz builds the 1 GHz grade, from the RTL of release 1.1 (the
+# frozen RTL with the ECO's patch), into a folder of its own, and signs it off by its own configuration.
+# The constraints are the same files for both, with the clk_core period taken from CORE_PERIOD_PS.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_BUILD := $(BUILD)
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := design.json
 CONFIG := signoff/oaken_ha.toml
+SIGNOFF_NAME := oaken_ha
+else ifeq ($(GRADE),1ghz)
+GRADE_BUILD := $(BUILD)/1ghz
+CORE_PERIOD_PS := 1000
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+EQ_DIR := $(BUILD)/eqcheck-1ghz
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_1ghz.toml
+SIGNOFF_NAME := oaken_ha_1ghz
+else
+$(error GRADE is empty for the 900 MHz part or 1ghz, not $(GRADE))
+endif
+export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
+SYNTH_DIR := $(GRADE_BUILD)/synth
+FLOW_DIR ?= $(GRADE_BUILD)/flow
+HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
+CHECKS_DIR ?= $(GRADE_BUILD)/checks
 
 # cores
 # The layout runs on the first cores at a fixed thread count, so that it repeats exactly on any
@@ -19,20 +46,27 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include tools/flow.mk
 -include tools/handoff.mk
 -include scripts/eco.mk
+-include scripts/grade.mk
 -include tools/eco.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-layout test-random-start early ci
+.PHONY: all test test-function test-grade test-layout test-random-start early ci
 
 all: place
 
 # CI: the sign-off's function checks beside the flow through placement and its checks
 test:
 	$(MAKE) -j3 test-function test-layout test-random-start
+	$(MAKE) test-grade GRADE=1ghz
 	@echo "test: PASS"
 
 test-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# the bench of the 1 GHz grade, at its periods
+test-grade:
+	$(MAKE) grade-source
+	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
 
 test-random-start:
 	$(MAKE) bench-random-start
@@ -49,7 +83,7 @@ test-layout:
 
 # constraints and taps of the placed layout
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/flow/place/oaken_ha.def --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place/oaken_ha.def --out $(GRADE_BUILD)/signoff/early
 
 ci:
 	bash .ci/run
@@ -57,24 +91,36 @@ ci:
 # sign-off
 # Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
 # layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
-# off by its own configuration. The project's own checks of the layout are listed in SIGNOFF_CHECKS and run after it,
-# whatever its verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews
+# off by its own configuration, and the 1 GHz grade is built from synthesis and signed off by its own.
+# The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
+# verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the rows of
 # runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT ?= $(BUILD)/signoff/oaken_ha
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= $(shell n=$(CPU_COUNT); echo $$(( n < 7 ? n : 7 )))
 SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 
-.PHONY: signoff
+.PHONY: signoff signoff-layout
 
+# the release layout, its ECO and the 1 GHz grade, each signed off whatever the others give
 signoff:
+ifeq ($(GRADE),)
+	@status=0; \
+	$(MAKE) signoff-layout || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) signoff-layout GRADE=1ghz || status=1; \
+	exit $$status
+else
+	$(MAKE) signoff-layout
+endif
+
+signoff-layout:
 	$(MAKE) final
 	$(MAKE) handoff
 	@status=0; \
 	taskset -c $(SIGNOFF_CPUS) signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 -include scripts/checks.mk

@@ -1,8 +1,16 @@
 # The memories' Liberty is in ns and may be read first, so the units are set here.
 set_cmd_units -time ps -capacitance fF
 
+# grade
+# The clk_core period in ps comes from the environment: 1111 for the 900 MHz part and 1000 for the
+# 1 GHz grade. It has no default, so that no grade is timed at another's period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "constraints: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fab -period 3333 [get_ports clk_fab]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,11 +90,11 @@ set_output_delay {*}$fab -min 0 $control_out
 # crossings between clk_core and clk_fab
 # The clocks are asynchronous. Every crossing goes through a synchronizer or is held stable
 # under a request and acknowledge handshake, so it is bounded to one core period and not checked for hold.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Hold between asynchronous clocks has no meaning. The setup bound above stays.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Synchronized or handshake-held, as above.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no meaning. The setup bound above stays.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 

@@ -1,6 +1,14 @@
 # The memories' Liberty is in ns and may be read first, so the units are set here.
 set_cmd_units -time ps -capacitance fF
 
+# grade
+# The clk_core period in ps comes from the environment: 1111 for the 900 MHz part and 1000 for the
+# 1 GHz grade. It has no default, so that no grade is timed at another's period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "constraints: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_fab -period 10000 [get_ports clk_fab]
@@ -60,19 +68,19 @@ set_output_delay {*}$fab -min 0 $fab_out
 
 # crossings between clk_core and clk_fab
 # The clocks are asynchronous in shift too. No chain crosses between them, and the functional crossings go
-# through synchronizers or handshake-held registers, so each keeps the functional bound of 1111 ps and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# through synchronizers or handshake-held registers, so each keeps the functional bound of one clk_core period and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Hold between asynchronous clocks has no meaning. The setup bound above stays.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # Synchronized or handshake-held, as above.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no meaning. The setup bound above stays.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # asynchronous reset
 # In test mode rst_core_n bypasses its synchronizers and reaches the reset logic of the registers, which keeps
-# the functional bound of 1111 ps. Its path to ing_ready, egr_valid and cpl_ready stays unbounded, since
+# the functional bound of one clk_core period. Its path to ing_ready, egr_valid and cpl_ready stays unbounded, since
 # the tester holds rst_core_n through the shift and ignores those outputs.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -data_pins]
 # No hold relation exists for an asynchronous input. The setup bound above stays.
 set_false_path -hold -from [get_ports rst_core_n]

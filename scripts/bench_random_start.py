@@ -10,13 +10,23 @@ import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_models import write_models  # noqa: E402
+
 ICG_MODEL = "tb/cells/ICGx1_ASAP7_75t_R.sv"
 
 
-def file_list(design, root):
+def file_list(design, root, out):
+    # The clock gate has a model of the bench's own. Other kit cells in the RTL take the platform's.
     bench = design["bench"]
     names = design["files"] + [ICG_MODEL] + bench["files"]
-    return [os.path.join(root, name) for name in names]
+    files = [os.path.join(root, name) for name in names]
+    cells = os.path.join(out, "cells.v")
+    os.makedirs(out, exist_ok=True)
+    if write_models([os.path.join(root, name) for name in design["files"]], cells,
+                    exclude=[os.path.basename(ICG_MODEL)[:-3]]):
+        files.insert(0, cells)
+    return files
 
 
 def patch_copy(files, sed_script, out):
@@ -57,7 +67,7 @@ def main():
 
     root = os.getcwd()
     design = json.load(open(args.design))
-    files = file_list(design, root)
+    files = file_list(design, root, args.out)
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         print(f"CHECK bench_random_start: FAIL cannot run: missing {' '.join(missing)}")

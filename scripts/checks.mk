@@ -6,24 +6,24 @@ CHECK_CPUS ?= $(call last_cpus,4)
 CHECK_JOBS ?= 3
 CHECK_RUN = taskset -c $(CHECK_CPUS)
 
-FINAL_DIR ?= build/flow/final
+FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_NETLIST ?= $(FINAL_DIR)/oaken_ha.v
 FINAL_DEF ?= $(FINAL_DIR)/oaken_ha.def
 FINAL_GDS ?= $(FINAL_DIR)/oaken_ha.gds
 CHECK_KIT ?= build/kit
-SIGNOFF_CONFIG ?= signoff/oaken_ha.toml
-SIGNOFF_REPORT ?= $(or $(SIGNOFF_OUT),build/signoff/oaken_ha)/report.json
+SIGNOFF_CONFIG ?= $(CONFIG)
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 MACRO_MODELS := tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_64x64.sv
 
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 # chains as the clock tree stage reordered them by leaf
-SCAN_CHAINS ?= build/flow/cts/scan_chains.tsv
+SCAN_CHAINS ?= $(FLOW_DIR)/cts/scan_chains.tsv
 RESET_NETLIST ?= $(FINAL_NETLIST)
-RESET_DESIGN ?= design.json
+RESET_DESIGN ?= $(DESIGN_JSON)
 # the routed layout once it is written, else the clock tree's
-CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) build/flow/cts/oaken_ha.def) $(FINAL_DEF))
+CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(FLOW_DIR)/cts/oaken_ha.def) $(FINAL_DEF))
 UTILIZATION_DEF ?= $(FINAL_DEF)
-FLOORPLAN_LOG ?= build/flow/floorplan/floorplan.log
+FLOORPLAN_LOG ?= $(FLOW_DIR)/floorplan/floorplan.log
 SLVT_NETLIST ?= $(FINAL_NETLIST)
 STA_RUN ?= $(or $(OPENROAD),openroad) -no_init -no_splash -exit
 

@@ -22,15 +22,21 @@ SESSION = Path(__file__).resolve().parent / "clock_arrivals.tcl"
 CLOCK_SLEW = re.compile(r"^\s*set_max_transition\s+(?P<value>[0-9.]+)\s+(?P<rest>.*-clock_path.*)$", re.MULTILINE)
 
 
+# the variables that a configuration gives each mode's constraints, such as the clk_core period
+MODE_VARS = {}
+
+
 def modes_of(config):
     data = tomllib.loads(Path(config).read_text())
-    modes = [(mode["name"], mode["sdc"]) for mode in data.get("mode", [])]
+    entries = list(data.get("mode", []))
     included = data.get("include", [])
     for path in [included] if isinstance(included, str) else included:
-        modes.extend((mode["name"], mode["sdc"]) for mode in tomllib.loads(Path(path).read_text()).get("mode", []))
-    if not modes:
+        entries.extend(tomllib.loads(Path(path).read_text()).get("mode", []))
+    if not entries:
         raise ValueError(f"{config} names no modes")
-    return modes
+    for mode in entries:
+        MODE_VARS[mode["name"]] = {name: str(value) for name, value in mode.get("vars", {}).items()}
+    return [(mode["name"], mode["sdc"]) for mode in entries]
 
 
 def clock_slew_limits(sdc_files):
@@ -61,6 +67,7 @@ def run_session(options, mode, sdc, corner, is_routed, out):
     environment = dict(os.environ, KIT_DIR=options.kit, CORNER=corner, DEF_FILE=options.def_file, SDC_FILE=sdc,
                        OUT_FILE=str(result), ROUTED="1" if is_routed else "0", RCX_RULES=options.rcx_rules,
                        WIRE_RC_SCRIPT=options.wire_rc, SPEF_FILE="")
+    environment.update(MODE_VARS.get(mode, {}))
     if options.spef:
         environment["SPEF_FILE"] = options.spef.replace("{corner}", corner)
     command = shlex.split(options.sta) + [str(SESSION)]

@@ -13,10 +13,11 @@ PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive\b", re.MULTILINE | r
 PLATFORM_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 
 
-def write_models(netlists, output, models=PLATFORM_MODELS):
+def write_models(netlists, output, models=PLATFORM_MODELS, exclude=()):
     used = set()
     for netlist in netlists:
         used.update(CELL.findall(Path(netlist).read_text()))
+    used -= set(exclude)
 
     # The platform ships RVT models only. LVT and SLVT cells share their function,
     # so each model is copied under the other names.

@@ -1,7 +1,7 @@
 # hand-off views: committed copies, their checks and the macro map
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_CHECKS_DIR ?= build/checks/handoff
+HANDOFF_CHECKS_DIR ?= $(CHECKS_DIR)/handoff
 HANDOFF_CHECK_CPUS ?= $(or $(CHECK_CPUS),11-14)
 HANDOFF_CHECK_CORNERS ?= SS TT FF
 HANDOFF_KIT ?= build/kit
@@ -137,7 +137,7 @@ check-withdrawn-handoff-case:
 	fi
 
 # macro map of the final layout
-MACRO_MAP_DEF ?= build/flow/final/oaken_ha.def
+MACRO_MAP_DEF ?= $(FLOW_DIR)/final/oaken_ha.def
 
 macro-map:
 	python3 scripts/macro_map.py --def $(MACRO_MAP_DEF) --lef $(wildcard $(HANDOFF_KIT)/lef/*.lef) --out doc/macro_map.rst

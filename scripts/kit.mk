@@ -1,6 +1,6 @@
 KIT_DIR ?= build/kit
-WITHDRAWN_CHECKED ?= $(KIT_DIR) build/synth/oaken_ha.v
-WITHDRAWN_LAYOUT ?= build/flow/final/oaken_ha.def build/flow/final/oaken_ha.gds
+WITHDRAWN_CHECKED ?= $(KIT_DIR) $(SYNTH_NETLIST)
+WITHDRAWN_LAYOUT ?= $(FLOW_DIR)/final/oaken_ha.def $(FLOW_DIR)/final/oaken_ha.gds
 
 .PHONY: kit check-withdrawn check-withdrawn-layout check-withdrawn-selftest
 

@@ -82,14 +82,6 @@ sources.VSS = [
     ["M9", 162.48, 132.6], ["M9", 148.08, 136.6], ["M9", 155.28, 136.6], ["M9", 162.48, 136.6],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]

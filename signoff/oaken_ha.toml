@@ -1,6 +1,17 @@
 include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml"]
 design = "design.json"
 
+# modes, from the same constraint files for every grade, with the clk_core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
 [files]
 synth = "build/synth/oaken_ha.v"
 def = "build/flow/final/oaken_ha.def"

@@ -2,6 +2,17 @@ include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml"]
 name = "oaken_ha-eco1"
 design = "build/eco/design.json"
 
+# modes, from the same constraint files for every grade, with the clk_core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
 [files]
 synth = "build/eco/synth/oaken_ha.v"
 def = "build/eco/layout/oaken_ha.def"

@@ -1,0 +1,57 @@
+# the 1 GHz grade (release 1.2)
+# Its RTL and bench are those of release 1.1, the frozen files with the ECO's patches, with one patch of
+# the grade's own on the RTL (grade/rtl.patch), in build/1ghz/src. Its design description takes clk_core
+# at 1.0 ns, and every bench run gets +fab_ratio=1.1113, which keeps clk_fab at 3.334 ns as in the runs of
+# the 900 MHz part, drifting against clk_core.
+# At +fab_ratio=1.111 (clk_fab 3.333 ns) the bench's own count of clk_fab falls misses one under Verilator
+# in test=registers, at 23,755 ns, with no error from the design; the project's simulator runs that case
+# clean (bench-fab-3333 below).
+
+GRADE_1GHZ_DIR = $(BUILD)/1ghz
+GRADE_1GHZ_PATCHES = grade/rtl.patch
+GRADE_1GHZ_DESIGN = $(GRADE_1GHZ_DIR)/design.json
+
+.PHONY: grade-source
+
+grade-source: $(GRADE_1GHZ_DESIGN)
+
+# The copy is made again only when the content of release 1.1's sources or the grade's patch changes.
+$(GRADE_1GHZ_DESIGN): $(ECO_DIR)/design.json scripts/grade_design.py FORCE
+	@set -e; \
+	sum=$$(cat $(ECO_DIR)/src.sha256 $(GRADE_1GHZ_PATCHES) | sha256sum | cut -c1-64); \
+	if [ -d $(GRADE_1GHZ_DIR)/src ] && [ "$$sum" = "$$(cat $(GRADE_1GHZ_DIR)/src.sha256 2>/dev/null)" ]; then \
+		echo "grade: patched sources are up to date"; \
+	else \
+		rm -rf $(GRADE_1GHZ_DIR)/src; \
+		mkdir -p $(GRADE_1GHZ_DIR); \
+		cp -r $(ECO_DIR)/src $(GRADE_1GHZ_DIR)/src; \
+		for patch in $(GRADE_1GHZ_PATCHES); do \
+			patch -d $(GRADE_1GHZ_DIR)/src -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch; \
+		done; \
+		echo "$$sum" > $(GRADE_1GHZ_DIR)/src.sha256; \
+		echo "grade: patched sources in $(GRADE_1GHZ_DIR)/src"; \
+	fi
+	@python3 scripts/grade_design.py $(ECO_DIR)/design.json $@ --sources $(ECO_DIR)/src=$(GRADE_1GHZ_DIR)/src \
+		--period-ns 1.0 --fab-ratio 1.1113 --claimed-gbps 32.0
+
+# test=registers with clk_fab at 3.333 ns, in the project's simulator, with the platform's models of the
+# kit cells in the RTL. Its Verilator run, as the sign-off builds the bench, is a listed miss.
+GRADE_FAB_3333_DIR = $(GRADE_1GHZ_DIR)/checks/fab_3333
+GRADE_FAB_3333_RUN = +test=registers +fab_ratio=1.111 +period_ns=1.0
+
+.PHONY: bench-fab-3333
+
+bench-fab-3333: grade-source
+	@mkdir -p $(GRADE_FAB_3333_DIR)
+	@python3 scripts/gate_models.py $$(python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_1GHZ_DESIGN)"))["files"]))') \
+		-o $(GRADE_FAB_3333_DIR)/cells.v
+	@python3 -c 'import json; d = json.load(open("$(GRADE_1GHZ_DESIGN)")); \
+		print("\n".join(["$(GRADE_FAB_3333_DIR)/cells.v"] + d["files"] + d["bench"]["files"]))' \
+		> $(GRADE_FAB_3333_DIR)/files.f
+	@$(subst {files},$(GRADE_FAB_3333_DIR)/files.f,$(subst {top},oaken_ha_tb,$(SIM_RUN))) \
+		$(GRADE_FAB_3333_RUN) > $(GRADE_FAB_3333_DIR)/simulator.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(GRADE_FAB_3333_DIR)/simulator.log)" = "BENCH PASS" ]; then \
+		echo "bench-fab-3333: PASS, test=registers with clk_fab at 3.333 ns"; \
+	else \
+		tail -n 5 $(GRADE_FAB_3333_DIR)/simulator.log; echo "bench-fab-3333: FAIL"; exit 1; \
+	fi
