@@ -11,6 +11,8 @@ FLOW_DIR ?= build/flow
 FLOW_KIT ?= build/kit
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
+# signal pins taken from a released layout's DEF, for a grade that takes its slot; empty for the 900 MHz part
+FLOW_PIN_DEF ?=
 
 FLOW_KIT_FILES = $(sort $(wildcard $(FLOW_KIT)/lef/*.lef $(FLOW_KIT)/lib/*_SS_*.lib $(FLOW_KIT)/lib/fake*.lib))
 FLOW_FAST_FILES = $(sort $(wildcard $(FLOW_KIT)/lib/*_FF_*.lib))
@@ -32,6 +34,7 @@ define flow_stage
 		echo "flow: $(1)"; \
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
+			PIN_DEF=$(FLOW_PIN_DEF) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
@@ -53,9 +56,9 @@ flow-stitch: $(FLOW_DIR)/stitch/oaken_ha.odb
 flow-place: $(FLOW_DIR)/place/oaken_ha.odb
 flow-picture: $(FLOW_DIR)/place/oaken_ha.png
 
-$(FLOW_DIR)/floorplan/oaken_ha.odb: FORCE | $(FLOW_NETLIST) $(FLOW_KIT)/files.txt
+$(FLOW_DIR)/floorplan/oaken_ha.odb: FORCE | $(FLOW_NETLIST) $(FLOW_KIT)/files.txt $(FLOW_PIN_DEF)
 	$(call flow_stage,floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl \
-		$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_KIT_FILES),flow/floorplan.tcl,)
+		$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_KIT_FILES) $(FLOW_PIN_DEF),flow/floorplan.tcl,)
 
 $(FLOW_DIR)/swap/oaken_ha.odb: $(FLOW_DIR)/floorplan/oaken_ha.odb FORCE
 	$(call flow_stage,swap,flow/setup.tcl flow/scan_swap.tcl $(FLOW_DIR)/floorplan/inputs.sha256,flow/scan_swap.tcl,$<)
