@@ -24,6 +24,8 @@ EQ_DIR := $(BUILD)/eqcheck-1ghz
 SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_1ghz.toml
 SIGNOFF_NAME := oaken_ha_1ghz
+VIEWS_DIR := views/1.2
+FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 else
 $(error GRADE is empty for the 900 MHz part or 1ghz, not $(GRADE))
 endif

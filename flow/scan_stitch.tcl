@@ -213,8 +213,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     $bterm connect $previous
 
-    move_port "scan_in\[$chain\]" [lindex $order 0 1]
-    move_port "scan_out\[$chain\]" [lindex $order end 1]
+    # Pins taken from a released layout stay where they are.
+    if {![info exists ::env(PIN_DEF)] || $::env(PIN_DEF) eq ""} {
+        move_port "scan_in\[$chain\]" [lindex $order 0 1]
+        move_port "scan_out\[$chain\]" [lindex $order end 1]
+    }
     puts [format "scan_stitch: chain %2d, %s, %d flops" $chain $clock [llength $order]]
 }
 close $listing

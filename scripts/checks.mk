@@ -34,11 +34,11 @@ need_simulator = @test -n '$(SIM_RUN)' -a -n '$(SIM_RUN_GATES)' || \
 
 SIGNOFF_CHECKS := check-scan-flush check-reset-rtl check-reset-netlist check-clock-tree \
 	check-utilization check-slvt check-withdrawn-final check-bench-latency \
-	check-handoff-lef check-handoff-top check-handoff-liberty check-withdrawn-handoff
+	check-handoff-lef check-handoff-top check-handoff-liberty check-withdrawn-handoff $(GRADE_CHECKS)
 CHECK_SELFTESTS := check-scan-flush-selftest check-reset-selftest check-clock-tree-selftest \
 	check-utilization-selftest check-slvt-selftest check-withdrawn-selftest check-bench-latency-selftest \
 	check-handoff-lef-case check-handoff-top-case check-handoff-liberty-case check-withdrawn-handoff-case \
-	bench-random-start-case
+	bench-random-start-case $(GRADE_CHECK_CASES)
 
 .PHONY: project-checks project-checks-selftest $(SIGNOFF_CHECKS) $(CHECK_SELFTESTS)
 

@@ -55,3 +55,34 @@ bench-fab-3333: grade-source
 	else \
 		tail -n 5 $(GRADE_FAB_3333_DIR)/simulator.log; echo "bench-fab-3333: FAIL"; exit 1; \
 	fi
+
+# drop-in: the grade's LEF abstract has the outline and PIN sections of release 1.1's
+GRADE_LEF_REFERENCE = views/1.1/oaken_ha.lef
+
+.PHONY: check-lef-pins check-lef-pins-case
+
+check-lef-pins:
+	@python3 scripts/compare_lef_pins.py $(GRADE_LEF_REFERENCE) $(HANDOFF_DIR)/lef/oaken_ha.lef
+
+# The check must fail on a copy of the abstract with ing_valid moved from the south edge to the north.
+check-lef-pins-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@sed -f tests/cases/lef_pin_moved.sed $(HANDOFF_DIR)/lef/oaken_ha.lef > $(CHECKS_DIR)/cases/pins_moved.lef
+	@python3 scripts/compare_lef_pins.py $(GRADE_LEF_REFERENCE) $(CHECKS_DIR)/cases/pins_moved.lef \
+		> $(CHECKS_DIR)/cases/pins_moved.txt; status=$$?; cat $(CHECKS_DIR)/cases/pins_moved.txt; \
+	if [ $$status -eq 1 ] && grep -q 'pin ing_valid differs' $(CHECKS_DIR)/cases/pins_moved.txt; then \
+		echo "check-lef-pins-case: PASS, the moved pin was caught"; \
+	else \
+		echo "check-lef-pins-case: FAIL, the moved pin was not caught"; exit 1; \
+	fi
+
+ifeq ($(GRADE),1ghz)
+GRADE_CHECKS = check-lef-pins
+GRADE_CHECK_CASES = check-lef-pins-case
+endif
+
+# The grade's pins are those of the release layout, which is built first where it is missing.
+ifeq ($(GRADE),1ghz)
+$(FLOW_PIN_DEF):
+	$(MAKE) final GRADE=
+endif
