@@ -65,10 +65,11 @@ test:
 test-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# the bench of the 1 GHz grade, at its periods
+# the bench of the 1 GHz grade at its periods, also from random start states
 test-grade:
 	$(MAKE) grade-source
 	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) bench-random-start
 
 test-random-start:
 	$(MAKE) bench-random-start

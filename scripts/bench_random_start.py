@@ -86,7 +86,8 @@ def main():
         for start in range(1, args.starts + 1):
             command = args.simulator.format(files=shlex.quote(list_path), top=design["bench"]["top"],
                                             start=start, dut=design["top"])
-            command += " " + plusargs
+            # as the sign-off runs the bench, at the first clock's period
+            command += f" {plusargs} +period_ns={design['clocks'][0]['period_ns']}"
             log = os.path.join(args.out, f"{name}.start{start}.log")
             runs.append((name, start, command, log))
 

@@ -103,7 +103,7 @@ check-bench-latency:
 
 # the RTL testbench from random start states, assertions on
 # The case takes the reset guard off the RTL's assertions, in a copy, and must see them fire.
-RANDOM_START_RUN = $(CHECK_RUN) python3 scripts/bench_random_start.py --simulator '$(SIM_RUN_START)' \
+RANDOM_START_RUN = $(CHECK_RUN) python3 scripts/bench_random_start.py --design $(DESIGN_JSON) --simulator '$(SIM_RUN_START)' \
 	--starts 4 --jobs $(CHECK_JOBS)
 
 .PHONY: bench-random-start bench-random-start-case
