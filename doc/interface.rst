@@ -188,6 +188,8 @@ Completion port
 
 A completion tells the block that the line of that tag is globally observed. The fabric sends it after beat 1 of the line. A completion whose tag is not issued and uncompleted (never issued, already completed, or issued before a reset of the core) is dropped: ``DROPPED`` counts it, ``STATUS.CPL_DROP`` is set, and nothing else changes. An accepted completion frees the entry, so the tag can be used again.
 
+A completion of a write issued before a reset of the core is dropped only until its tag is issued again. From then on it is taken as the completion of the new write, so the fabric must return no completion for a write issued before a reset of the core (clarified in release 1.2).
+
 Pass-through
 ------------
 
@@ -236,6 +238,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With entries free and ``egr_ready`` high, the block accepts one line every two ``clk_core`` cycles and issues one line every two cycles, for one requester ID as for many: 64 bytes per 2.222 ns, or 28.8 GB/s each way.
+
+These rates are for relaxed writes. A strong write is not granted until the completions that it waits for have been transferred, and writes of other lists are granted meanwhile as the other rules allow. While every write of a list is strong, as every write accepted with ``CTRL.STRICT`` at 1 is, the list has at most one write issued and not completed. It then sends at most one line for each round trip of a completion, and the rates depend on the fabric's completion latency and on how many lists have writes waiting (clarified in release 1.2).
 
 With the block idle, ``CTRL`` at 3, a relaxed write without fence, beat 1 directly after beat 0, and ``egr_ready`` high, beat 0 of the write is transferred on egress exactly 8 ``clk_core`` edges after the edge that accepted its beat 0. The specification's bound is 10.
 
@@ -286,7 +290,7 @@ The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started b
 
 A transfer ends with ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, or when the core is in reset as the reset behaviour table states. Such a transfer changes nothing. A transfer to an unused address ends with OKAY: a read returns 0 and a write changes nothing.
 
-A write takes effect in the core before its OKAY response. A register write that has ended applies to every write whose beat 0 is accepted afterwards. A write whose beat 0 is accepted while the register write is in progress may see the old or the new value. A counter read returns the count at one cycle during the transfer.
+A write takes effect in the core before its OKAY response. All fields of the register change at one ``clk_core`` edge (clarified in release 1.2). A register write that has ended applies to every write whose beat 0 is accepted afterwards. A write whose beat 0 is accepted while the register write is in progress may see the old or the new value. A counter read returns the count at one cycle during the transfer.
 
 Registers
 ---------
@@ -367,4 +371,8 @@ Every register is 32 bits, on ``clk_core``, reset by ``rst_core_n`` only.
      - 0
      - bit 0 ``ENABLE``.
 
-Counters are 32 bits and wrap. Writes to read-only registers are ignored and end with OKAY. A line address ``a`` lies inside window ``w`` when ``ENABLE`` is 1 and ``BASE <= a <= LIMIT``, compared as 46-bit unsigned numbers. A window with ``BASE`` above ``LIMIT`` matches nothing.
+Counters are 32 bits and wrap. Writes to read-only registers are ignored and end with OKAY. Bits that the table does not name read 0 and are ignored on write. Software must write them as 0, since a later release can give them a meaning. Release 1.1 made ``CTRL`` bit 2 the ``STRICT`` field, so software written for release 1.0 that sets that bit makes every write strong (clarified in release 1.2).
+
+A line address ``a`` lies inside window ``w`` when ``ENABLE`` is 1 and ``BASE <= a <= LIMIT``, compared as 46-bit unsigned numbers. A window with ``BASE`` above ``LIMIT`` matches nothing.
+
+The five registers of a window are written by separate transfers, and a write whose beat 0 is accepted between two of them is classified by the window as it stands then. To move or resize a window in traffic without letting a flag write leave as relaxed, software sets ``CTRL.STRICT`` or clears ``CTRL.ACCEPT_EN`` before the first of those transfers and restores it after the last has ended (clarified in release 1.2).

@@ -6,7 +6,7 @@ Oaken-HA is the posted-write ordering block of one x8 PCIe Gen5 root port on the
 Function
 --------
 
-Every write carries a requester ID, a relaxed-ordering bit and a fence flag. Writes from different IDs pass each other freely. Writes of one ID issue in arrival order. A strong write waits until every earlier write of its ID has been globally observed, that is, until the fabric has returned its completion. A write is strong when its relaxed bit is clear or when its line address lies inside one of eight programmable flag windows, so a device's completion flag never overtakes its data. A fence holds every younger write, of any ID, until all older writes have completed.
+Every write carries a requester ID, a relaxed-ordering bit and a fence flag. Writes from different IDs pass each other freely. Writes of one ID issue in arrival order. A strong write waits until every earlier write of its ID has been globally observed, that is, until the fabric has returned its completion. A write is strong when its relaxed bit is clear or when its line address lies inside one of eight programmable flag windows, so a device's completion flag never overtakes its data. From release 1.1 a write is also strong when ``CTRL.STRICT`` is 1 as its beat 0 is accepted, which makes every write strong without taking a flag window. A fence holds every younger write, of any ID, until all older writes have completed.
 
 IDs are hashed onto ``NUM_LISTS`` lists. A list is a FIFO of entries in arrival order, so two IDs that collide only gain order. The exact rules at the ports are in the interface document, section Ordering.
 
@@ -217,7 +217,7 @@ Data registers, the reset synchronizers, the ICG latches and the memories have n
    * - ``read_data_q``
      - ``oaken_register_file``
      - Loaded at the edge that executes a read, before the acknowledge that returns it.
-   * - Beat registers (``data0_q`` to ``fence_q``, ``data1_q``, ``be1_q``), window compare bits and ``list_q``
+   * - Beat registers (``data0_q`` to ``fence_q``, ``data1_q``, ``be1_q``), window compare bits, ``list_q`` and, from release 1.1, ``strict_q``
      - ``oaken_ingress``
      - Loaded when their beat is taken, or at the edge after beat 0, and read only for a line whose beat 0 has been taken since the reset.
    * - ``next_q``
