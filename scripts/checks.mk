@@ -99,7 +99,7 @@ check-withdrawn-final:
 
 check-bench-latency:
 	@python3 scripts/bench_latency.py $(SIGNOFF_REPORT) \
-	    --gate-logs $(wildcard $(dir $(SIGNOFF_REPORT))gatesim/final/run.test=latency.*.log)
+	    --gate-logs $(wildcard $(dir $(SIGNOFF_REPORT))gatesim/final/run.test=latency[.,]*.log)
 
 # the RTL testbench from random start states, assertions on
 # The case takes the reset guard off the RTL's assertions, in a copy, and must see them fire.
