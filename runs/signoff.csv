@@ -41,3 +41,24 @@ oaken_ha-eco1,setup_slack_ns,0.109791
 oaken_ha-eco1,synth_cells,36849
 oaken_ha-eco1,timed_endpoints,56587
 oaken_ha-eco1,wire_length_um,504559
+oaken_ha_1ghz,bench_accept_gbps,32
+oaken_ha_1ghz,bench_cycles,7104
+oaken_ha_1ghz,bench_issue_gbps,32
+oaken_ha_1ghz,bench_latency_cycles,8
+oaken_ha_1ghz,bench_single_id_accept_gbps,32
+oaken_ha_1ghz,bench_single_id_issue_gbps,32
+oaken_ha_1ghz,bench_window_end_ns,3400.5
+oaken_ha_1ghz,bench_window_start_ns,1352.5
+oaken_ha_1ghz,cell_area_um2,7805.24
+oaken_ha_1ghz,core_area_um2,27946.8
+oaken_ha_1ghz,die_area_um2,28679.9
+oaken_ha_1ghz,excepted_endpoints,9344
+oaken_ha_1ghz,exceptions,14
+oaken_ha_1ghz,hold_slack_ns,0.006535
+oaken_ha_1ghz,max_delays_ns,1
+oaken_ha_1ghz,period_ns,1
+oaken_ha_1ghz,power_mw,124.48
+oaken_ha_1ghz,setup_slack_ns,0.073452
+oaken_ha_1ghz,synth_cells,35879
+oaken_ha_1ghz,timed_endpoints,56587
+oaken_ha_1ghz,wire_length_um,510811
