@@ -147,3 +147,33 @@ Release 1.1 was reviewed after it had landed by one reviewer, who was given only
      - none (reported low)
      - No change. Section Completion port drops and counts a completion whose tag is not issued and uncompleted, and takes every other completion as that of its line.
      - ``test=registers`` (two completions for tags not in use, then ``DROPPED`` and ``STATUS`` read), ``test=core_reset`` (as in C2).
+
+Review of the 1 GHz grade (release 1.2)
+---------------------------------------
+
+The plan's section on the 1 GHz grade and the grade's limits were read against the requirements and the layout of the 900 MHz part before the grade was built. Rows G1 to G3 are its findings. The macros' own minimum period of 0.157 ns does not bind at 1.0 ns, and the crossings' bound of one clk_core period falls from 1.111 ns to 1.0 ns with the period in the same constraint files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - On the layout of the 900 MHz part ``egr_ready`` takes 414 ps to the enable of the egress output gate, and at 1.0 ns a 555 ps input delay with 33 ps of uncertainty leaves 412 ps, so the path fails by 2 ps. The plan's known limits named only the ingress gate. ``cpl_ready``, driven from the core reset synchronizer, uses all of its 357 ps.
+     - medium
+     - Both paths joined the known limits, with the levers of the ingress gate. The grade was synthesized at 1.0 ns and laid out again, and no lever beyond the flow of the 900 MHz part was needed: on the signed-off layout ``egr_ready`` to the egress output gate keeps +81.7 ps, ``ing_valid`` to the beat-1 gate +67.8 ps and the reset synchronizer to ``cpl_ready`` +126.6 ps at SS.
+     - The first placement's record, with the worst paths by class, and the sign-off's record with the same classes on the final layout (runs ``1ghz-first-placement`` and ``1ghz-signoff``), and the sign-off's slack check.
+   * - G2
+     - The bench holds the single-ID run to 28.8 GB/s, and no goal read its figures. A timing change that stalls one cycle on an append to a busy list would give 30.1 GB/s for one ID at 1 GHz and still pass.
+     - medium
+     - The grade's limits hold ``bench_single_id_accept_gbps`` and ``bench_single_id_issue_gbps`` to at least 32.0 GB/s, beside the workload's rates.
+     - The sign-off's goals check on ``test=single_id`` and ``test=workload`` at 1.0 ns (32.000 GB/s each).
+   * - G3
+     - Registering the macro outputs ahead of the bank select makes accept-to-issue 9 cycles, which fails ``test=latency`` on every write. A second stage between grant and egress makes the credit loop 9 cycles, which four line credits cannot cover at one grant every two cycles (28.4 GB/s).
+     - medium
+     - An RTL change for the grade keeps accept-to-issue at exactly 8 cycles and the credit loop at its length. The grade's one RTL change builds the test bypass of the reset synchronizers as one cell and adds no stage.
+     - ``test=latency`` and ``test=workload`` on the grade's RTL and final netlist (the sign-off's bench and gate-level checks and ``check-bench-latency``).

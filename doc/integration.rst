@@ -177,6 +177,20 @@ Release 1.1 keeps the pins, outline and abstract of release 1.0.1. ``make eco-ha
 * The written constraints take their port budgets from a register inside the block (``-reference_pin``), so they serve to time the block flat, not a top that uses the timing model.
 * The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner. All 60 figures agree within 5 ps, and they are in the run record.
 
+The 1 GHz grade (release 1.2)
+-----------------------------
+
+The 1 GHz grade is placed, connected and tested as release 1.1. Its abstract is pin for pin that of release 1.1: the same outline, and the same 2,005 PIN sections, signal and supply, with the same layers, shapes, directions and uses (``make check-lef-pins GRADE=1ghz``). The inside of the block is laid out again, so the obstructions of the abstract differ, and ``make handoff GRADE=1ghz`` builds its views into ``build/1ghz/handoff``, with the LEF abstract and the timing models committed in ``views/1.2``. A top routed to every pin of the grade's abstract passed with no router violation (run ``1ghz-signoff``).
+
+What differs for integration:
+
+* ``clk_core`` runs at 1 GHz (1.0 ns) at SS. ``clk_fab`` stays at 300 MHz and both clocks at 10 ns in scan shift. The port budgets are the same in ns, and the crossings are bounded to one clk_core period, 1.0 ns. The mean clk_core arrival at the port registers is 270, 198 and 157 ps at SS, TT and FF, and that of clk_fab 157, 115 and 91 ps (run ``1ghz-signoff``).
+* The source constraints read the clk_core period in ps from the environment variable ``CORE_PERIOD_PS``, 1000 for the grade and 1111 for the 900 MHz part, and stop when it is unset. The written constraints in ``sdc/`` and the timing models are resolved at the grade's period.
+* The timing models in ``views/1.2`` are timed at 1.0 ns. The project's Liberty check compared all 60 figures with the flat grade within 5 ps (worst 1.4 ps).
+* The static drop inside the block is 2.15% of VDD and 2.01% of VSS, with the memories taken at 2.23 mW per 128x64 macro and 1.67 mW for the 1R1W macro and the bump grid of the 900 MHz part, and the block's power on the workload is 124.5 mW at TT (estimates, run ``1ghz-signoff``).
+* Scan has the same 16 chains with their ports at the same pins. Chains 0 to 11 hold 831 flip-flops and invert their pattern, chains 12 to 14 hold 830, and chain 15 holds the 88 clk_fab flip-flops.
+* The reset synchronizers' test bypass is one AO22 cell in the grade. Reset behaviour is that of release 1.1.
+
 Estimates
 ---------
 

@@ -8,6 +8,11 @@ Release 1.1
 
 Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every write whose beat 0 is accepted while it is 1 strong, as the interface specification gives it. With the bit at 0 the block behaves as release 1.0.1. The change is a functional ECO on the final database of release 1.0.1: ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy of the frozen RTL, testbench and model, and ``flow/eco_strict.tcl`` adds two scan flip-flops and four gates, with no cell of the start moved or removed and 20 nets rerouted. Scan chains 4 and 6 gain a flip-flop each and no longer invert their pattern. ``signoff/oaken_ha_eco1.toml`` signed it off with SIGNOFF PASS and its goals met (run ``eco1``, commit 3514320, the run that recorded its figures). ``make signoff`` from a fresh clone of commit 96aea2d rebuilt release 1.0.1 and the ECO and gave SIGNOFF PASS on both configurations, with both record checks comparing and every project check passing, in 70 minutes on 15 cores. The ECO's views are built by ``make eco-handoff`` into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``. Its pins and abstract equal those of release 1.0.1.
 
+Release 1.2
+-----------
+
+Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the die: the same function, outline, pins, pin order and supply pins, with clk_core at 1.0 ns at SS. It is synthesized and laid out again from the RTL of release 1.1 with one patch of its own, ``grade/rtl.patch``, which builds the test bypass of the reset synchronizers as one cell so that ``rst_core_n`` leaves the functional timing paths. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=1ghz`` into ``build/1ghz``. ``signoff/oaken_ha_1ghz.toml`` holds it to the grade's limits and freezes its ports, pins, pin order and outline against the release layout. The grade's sign-off gave SIGNOFF PASS with 30 checks, setup +73.5 ps at SS and 32.0 GB/s (run ``1ghz-signoff``, commit 2d45b72), and its LEF abstract and timing models are committed in ``views/1.2``. Building it left release 1.0.1 and release 1.1 byte for byte as released.
+
 Release 1.0.1 against 1.0
 -------------------------
 
@@ -43,7 +48,7 @@ Contents
 Figures
 -------
 
-The README's targets table gives the figures of run ``release-1.0.1`` against the specification. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+The README's targets table gives the figures of run ``release-1.0.1`` against the specification, and its table of the 1 GHz grade those of run ``1ghz-signoff`` against the grade's limits. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
@@ -54,3 +59,4 @@ Known limits
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 * The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, since the interface gives no exact cycle counts for them.
+* The 1 GHz grade's bench runs take clk_fab at 3.334 ns, since at 3.333 ns ``test=registers`` loses one clock fall in Verilator with no error from the design.

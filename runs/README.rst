@@ -203,3 +203,39 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15295
+   * - `1ghz-first-placement <1ghz-first-placement.rst>`_
+     - 37d27b5, without the grade's RTL patch, synthesis setting and pin copy
+     - 1 GHz grade, detailed placement at 1.0 ns
+     - -308.8 (``rst_core_n`` to ``cpl_ready``)
+     - -787.9
+     - -9.8
+     - 0
+     - -
+     - 14839
+   * - `1ghz-first-placement <1ghz-first-placement.rst#fixes>`_, fixed
+     - 37d27b5
+     - 1 GHz grade, detailed placement with the reset bypass as one cell
+     - +153.1
+     - 0
+     - -9.5
+     - 0
+     - -
+     - 14814
+   * - `1ghz-first-route <1ghz-first-route.rst>`_
+     - 7d92fda
+     - 1 GHz grade routed and filled; 822 LEF pins differ from release 1.1's
+     - +66.5 (flow)
+     - 0
+     - +12.4 (flow)
+     - 0
+     - 0, -
+     - 15395
+   * - `1ghz-signoff <1ghz-signoff.rst>`_, with --record
+     - 2d45b72
+     - 1 GHz grade with the release layout's pins, sign-off of oaken_ha_1ghz with --record, SIGNOFF PASS; release bars of oaken_ha-eco1 PASS on 7d92fda
+     - +73.5
+     - 0
+     - +6.5
+     - 0
+     - 0, 0
+     - 15392

@@ -31,13 +31,38 @@ Figures are from run `release-1.0.1`, `make signoff` from a fresh clone of commi
 
 The SRAM macros have a typical-only timing model, so every slack through them is an estimate.
 
+## 1 GHz grade (release 1.2)
+
+The 1 GHz grade has the function of release 1.1 and drops into the slot of the 900 MHz part: the same outline, the same pins on the same layers at the same places, and the same supply pins. It is synthesized and laid out again with clk_core at 1.0 ns at SS, by the same scripts and constraint files with `GRADE=1ghz` (for example `make final GRADE=1ghz`), into `build/1ghz`, and signed off by `signoff/oaken_ha_1ghz.toml`. Its one RTL change, `grade/rtl.patch`, builds the test bypass of the reset synchronizers as one cell, so that the timer can cut `rst_core_n` from the functional paths to `ing_ready`, `egr_valid` and `cpl_ready` (run `1ghz-first-placement`). Its hand-off views are in `build/1ghz/handoff`, and its LEF abstract and timing models are committed in `views/1.2`.
+
+![Routed layout of the 1 GHz grade](runs/1ghz-signoff.png)
+
+Figures are from run `1ghz-signoff` (`signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72), unless the row names another.
+
+| Target | Grade's limit | Measured | State |
+|---|---|---|---|
+| Clock | clk_core 1.0 ns at SS with 5% OCV, clk_fab 3.333 ns, shift 10 ns | +73.5 ps worst setup slack at SS in functional mode (`ing_valid` to the beat-1 clock gate), +191.0 ps in shift, TNS 0, routed and extracted | met |
+| Hold | met at SS and FF, 8 ps uncertainty | +27.5 ps at SS, +6.5 ps at FF, both modes (the FF figure is at a macro input, an estimate) | met |
+| Port budgets | as the 900 MHz part, in ns | in the same constraints, at the registers' mean clock arrival; port skew 25.6 ps against 50 ps | met |
+| Longest `set_max_delay` | at most 1.0 ns | 1.0 ns, the crossings' bound of one clk_core period | met |
+| Throughput | at least 32.0 GB/s accepted and issued, also for one ID | 32.000 GB/s in `test=workload` and in `test=single_id` | met |
+| Accept to issue | at most 10 cycles, exactly 8 in the bench | 8 cycles on the RTL and on the final netlist | met |
+| Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=1ghz`) | met |
+| Static IR drop | within 3% with 2.23 and 1.67 mW per macro | 2.15% on VDD, 2.01% on VSS (estimate) | met |
+| SLVT share | at most 35% of instances | 0.2% of 45,335 instances | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router and deck violations | met |
+| Cells | synthesis at most 100,000 | 35,879 synthesized; 49,772 instances routed without fill | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF | met |
+
+The grade's bench runs take clk_fab at 3.334 ns (`+fab_ratio=1.1113`), the period of the 900 MHz runs. At 3.333 ns `test=registers` loses one clock fall in Verilator, as the sign-off builds the bench, with no error from the design, and passes in the project's simulator (`make bench-fab-3333 GRADE=1ghz`). That Verilator run is a listed miss.
+
 ## Building and testing
 
 The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
 Other targets:
 
@@ -55,7 +80,9 @@ Other targets:
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 (outside CI; the release layout alone took 35 minutes on 15 cores in run `release-1.0.1`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 and for the 1 GHz grade (outside CI; the release layout alone took 35 minutes on 15 cores in run `release-1.0.1`) |
+| `GRADE=1ghz` | with any target of the flow, hand-off, checks or sign-off, the 1 GHz grade in `build/1ghz`, with `views/1.2` and `signoff/oaken_ha_1ghz.toml`; `make signoff-layout GRADE=1ghz` signs off the grade alone |
+| `make check-lef-pins GRADE=1ghz` | the grade's LEF abstract against release 1.1's outline and PIN sections, with `check-lef-pins-case` |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make model` | the Murphi models of the ordering protocol and the list-table pipeline (outside CI) |
 
@@ -92,6 +119,8 @@ Release 1.0.1 keeps that layout and opens the LEF abstract at each signal pin (r
 
 Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as a functional ECO on that layout (run `eco1`). The frozen RTL, testbench and layout scripts are unchanged; the RTL and test changes are patches in `eco/`, and `flow/eco_strict.tcl` adds 6 cells to the final database with no other cell moved or removed, and reroutes 20 nets. Its own configuration, `signoff/oaken_ha_eco1.toml` (`oaken_ha-eco1`), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL; setup at SS is +109.8 ps and hold at FF +7.6 ps. That run, with `--record` on commit 3514320, wrote the ECO's rows of `runs/signoff.csv`. `make signoff` from a fresh clone of commit 96aea2d then rebuilt the release layout and the ECO and gave SIGNOFF PASS on both configurations (29 and 30 checks), each record check comparing, and every project check passed on both layouts; it took 70 minutes on 15 cores. The ECO's hand-off views are in `build/handoff/eco1` and its LEF abstract and timing models are committed in `views/1.1`.
 
+Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars of the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`) passed with 31 checks on commit 7d92fda. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record).
+
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
 Open:
@@ -100,6 +129,7 @@ Open:
 - The bench's random stimulus repeats only within one build of one simulator, since several processes draw from one generator when they wake at the same time.
 - The entry order after a completion is checked within bounds, not exactly, because the interface does not give the number of cycles from an accepted completion to the reuse of its entry. The reset timing in test mode is checked against the functional bounds for the same reason.
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
-- The ECO's change to the ordering rules was not put through a separate review of the plan.
+- The review of `CTRL.STRICT` (design review rows C1 to C9) found no design fault. The requirements name no need for `STRICT`, and these cases are not covered by a test: a completion whose tag was issued again after a core reset, a `CTRL` write with `STRICT` cut off by `rst_fab_n`, a flag window moved in traffic, and the rates with `STRICT` at 1.
+- At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator, with no error from the design; the grade's runs take 3.334 ns (listed miss, run `1ghz-first-placement`).
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
