@@ -172,6 +172,19 @@ The release bars of the ECO, ``signoff run signoff/oaken_ha_eco1.toml --release`
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS oaken_ha-eco1: 31 passed; not applicable: antenna, levels, faults
 
+Release bars
+------------
+
+``signoff run signoff/oaken_ha_1ghz.toml --release`` on commit 364187b, with the grade's views committed, gave SIGNOFF PASS with 31 checks, the record check comparing every figure with the rows written above:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 7 s
+   PASS  frozen       4 of 4 items passed, 215 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_1ghz: 31 passed; not applicable: antenna, levels, faults
+
 Not checked
 -----------
 

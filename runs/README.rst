@@ -239,3 +239,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15392
+   * - `1ghz-signoff <1ghz-signoff.rst#release-bars>`_, --release
+     - 364187b
+     - release bars of oaken_ha_1ghz, record compared, SIGNOFF PASS
+     - +73.5
+     - 0
+     - +6.5
+     - 0
+     - 0, 0
+     - 15392

@@ -50,7 +50,7 @@ Figures are from run `1ghz-signoff` (`signoff run signoff/oaken_ha_1ghz.toml --r
 | Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=1ghz`) | met |
 | Static IR drop | within 3% with 2.23 and 1.67 mW per macro | 2.15% on VDD, 2.01% on VSS (estimate) | met |
 | SLVT share | at most 35% of instances | 0.2% of 45,335 instances | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router and deck violations | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router violations, the DRC deck passed | met |
 | Cells | synthesis at most 100,000 | 35,879 synthesized; 49,772 instances routed without fill | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF | met |
 
@@ -119,7 +119,7 @@ Release 1.0.1 keeps that layout and opens the LEF abstract at each signal pin (r
 
 Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as a functional ECO on that layout (run `eco1`). The frozen RTL, testbench and layout scripts are unchanged; the RTL and test changes are patches in `eco/`, and `flow/eco_strict.tcl` adds 6 cells to the final database with no other cell moved or removed, and reroutes 20 nets. Its own configuration, `signoff/oaken_ha_eco1.toml` (`oaken_ha-eco1`), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL; setup at SS is +109.8 ps and hold at FF +7.6 ps. That run, with `--record` on commit 3514320, wrote the ECO's rows of `runs/signoff.csv`. `make signoff` from a fresh clone of commit 96aea2d then rebuilt the release layout and the ECO and gave SIGNOFF PASS on both configurations (29 and 30 checks), each record check comparing, and every project check passed on both layouts; it took 70 minutes on 15 cores. The ECO's hand-off views are in `build/handoff/eco1` and its LEF abstract and timing models are committed in `views/1.1`.
 
-Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars of the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`) passed with 31 checks on commit 7d92fda. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record).
+Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars passed on the grade (`signoff run signoff/oaken_ha_1ghz.toml --release`, 31 checks, commit 364187b) and on the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`, 31 checks, commit 7d92fda), each with the record check comparing. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record).
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
