@@ -65,11 +65,13 @@ test:
 test-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# the bench of the 1 GHz grade at its periods, also from random start states
+# the bench of the 1 GHz grade at its periods, also from random start states, and its committed abstract
 test-grade:
 	$(MAKE) grade-source
 	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
 	$(MAKE) bench-random-start
+	python3 scripts/compare_lef_pins.py views/1.1/oaken_ha.lef views/1.2/oaken_ha.lef
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.2/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
 test-random-start:
 	$(MAKE) bench-random-start

@@ -62,7 +62,7 @@ The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, with its committed abstract against release 1.1's pins and routed at a top, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
 Other targets:
 
