@@ -11,7 +11,7 @@ Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every wr
 Release 1.2
 -----------
 
-Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the die: the same function, outline, pins, pin order and supply pins, with clk_core at 1.0 ns at SS. It is synthesized and laid out again from the RTL of release 1.1 with one patch of its own, ``grade/rtl.patch``, which builds the test bypass of the reset synchronizers as one cell so that ``rst_core_n`` leaves the functional timing paths. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=1ghz`` into ``build/1ghz``. ``signoff/oaken_ha_1ghz.toml`` holds it to the grade's limits and freezes its ports, pins, pin order and outline against the release layout. The grade's sign-off gave SIGNOFF PASS with 30 checks, setup +73.5 ps at SS and 32.0 GB/s (run ``1ghz-signoff``, commit 2d45b72), and its LEF abstract and timing models are committed in ``views/1.2``. Building it left release 1.0.1 and release 1.1 byte for byte as released.
+Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the die: the same function, outline, pins, pin order and supply pins, with clk_core at 1.0 ns at SS. It is synthesized and laid out again from the RTL of release 1.1 with one patch of its own, ``grade/rtl.patch``, which builds the test bypass of the reset synchronizers as one cell so that ``rst_core_n`` leaves the functional timing paths. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=1ghz`` into ``build/1ghz``. ``signoff/oaken_ha_1ghz.toml`` holds it to the grade's limits and freezes its ports, pins, pin order and outline against the release layout. The grade's sign-off gave SIGNOFF PASS with 30 checks, setup +73.5 ps at SS and 32.0 GB/s (run ``1ghz-signoff``, commit 2d45b72), and its LEF abstract and timing models are committed in ``views/1.2``. Building it left release 1.0.1 and release 1.1 byte for byte as released. ``make signoff`` from a fresh clone of commit d9982c1 rebuilt all three and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 104 minutes on 15 cores.
 
 Release 1.0.1 against 1.0
 -------------------------

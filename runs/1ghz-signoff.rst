@@ -185,6 +185,24 @@ Release bars
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS oaken_ha_1ghz: 31 passed; not applicable: antenna, levels, faults
 
+Fresh clone, commit d9982c1
+---------------------------
+
+``make signoff`` from a fresh clone of commit d9982c1, with an empty build folder and an empty home, rebuilt release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, with their hand-off views, and signed off all three, each followed by its project checks. It took 104 minutes (6,236 s) on this machine's 15 cores and ended with exit status 0. All 34 project checks passed, and the grade's DEF, GDS and synthesized netlist are those of the run above, byte for byte, as are the release layout's and the ECO's against release 1.1.
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS oaken_ha-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  frozen       4 of 4 items passed, 223 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_1ghz: 30 passed; not applicable: lock, antenna, levels, faults
+   CHECK lef_pins: PASS 2005 pins and the outline as in views/1.1/oaken_ha.lef
+   CHECK bench_latency: PASS RTL 8 cycles and final netlist 8 cycles (4 start states) of at most 10, run oaken_ha_1ghz
+
+The lock check is not applicable in a clone outside the project's workspace. Every record check compared.
+
 Not checked
 -----------
 

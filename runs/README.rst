@@ -248,3 +248,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15392
+   * - `1ghz-signoff <1ghz-signoff.rst#fresh-clone-commit-d9982c1>`_, fresh clone
+     - d9982c1
+     - make signoff from a fresh clone: release 1.0.1, ECO and grade, records compared, SIGNOFF PASS on all three, 104 minutes
+     - +73.5
+     - 0
+     - +6.5
+     - 0
+     - 0, 0
+     - 15392

@@ -80,7 +80,7 @@ Other targets:
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 and for the 1 GHz grade (outside CI; the release layout alone took 35 minutes on 15 cores in run `release-1.0.1`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 and for the 1 GHz grade (outside CI; all three took 104 minutes on 15 cores in run `1ghz-signoff`) |
 | `GRADE=1ghz` | with any target of the flow, hand-off, checks or sign-off, the 1 GHz grade in `build/1ghz`, with `views/1.2` and `signoff/oaken_ha_1ghz.toml`; `make signoff-layout GRADE=1ghz` signs off the grade alone |
 | `make check-lef-pins GRADE=1ghz` | the grade's LEF abstract against release 1.1's outline and PIN sections, with `check-lef-pins-case` |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
@@ -119,7 +119,7 @@ Release 1.0.1 keeps that layout and opens the LEF abstract at each signal pin (r
 
 Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as a functional ECO on that layout (run `eco1`). The frozen RTL, testbench and layout scripts are unchanged; the RTL and test changes are patches in `eco/`, and `flow/eco_strict.tcl` adds 6 cells to the final database with no other cell moved or removed, and reroutes 20 nets. Its own configuration, `signoff/oaken_ha_eco1.toml` (`oaken_ha-eco1`), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL; setup at SS is +109.8 ps and hold at FF +7.6 ps. That run, with `--record` on commit 3514320, wrote the ECO's rows of `runs/signoff.csv`. `make signoff` from a fresh clone of commit 96aea2d then rebuilt the release layout and the ECO and gave SIGNOFF PASS on both configurations (29 and 30 checks), each record check comparing, and every project check passed on both layouts; it took 70 minutes on 15 cores. The ECO's hand-off views are in `build/handoff/eco1` and its LEF abstract and timing models are committed in `views/1.1`.
 
-Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars passed on the grade (`signoff run signoff/oaken_ha_1ghz.toml --release`, 31 checks, commit 364187b) and on the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`, 31 checks, commit 7d92fda), each with the record check comparing. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record).
+Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars passed on the grade (`signoff run signoff/oaken_ha_1ghz.toml --release`, 31 checks, commit 364187b) and on the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`, 31 checks, commit 7d92fda), each with the record check comparing. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit d9982c1 then rebuilt release 1.0.1, the ECO and the grade and gave SIGNOFF PASS on all three configurations (29, 30 and 30 checks), each record check comparing, and all 34 project checks passed; it took 104 minutes on 15 cores.
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
