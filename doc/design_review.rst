@@ -91,7 +91,7 @@ The plan was reviewed before design work by reading it against the requirements,
 Review of CTRL.STRICT (release 1.1)
 -----------------------------------
 
-Release 1.1 was reviewed after it had landed by one reviewer, who was given only the requirements and the interface's ordering rules (sections Ordering, Fences and Registers) and worked concrete cases through them. No fault was found when ``STRICT`` changes between the two beats of a line, when it is set while relaxed writes of a list are held or cleared while writes that it made strong are held, when it meets a flag window or a fence, for a strong write to an idle list, for a device's flag behind its data, or when a completion and a strong append meet on one list. A duplicated Registers heading came from the excerpt given for the review and is not in the interface. Rows C1, C7 and C9 were already answered by sections of the interface that the review did not have.
+Release 1.1 was reviewed after it had landed, from the requirements and the interface's ordering rules alone (sections Ordering, Fences and Registers), by working concrete cases through them. No fault was found when ``STRICT`` changes between the two beats of a line, when it is set while relaxed writes of a list are held or cleared while writes that it made strong are held, when it meets a flag window or a fence, for a strong write to an idle list, for a device's flag behind its data, or when a completion and a strong append meet on one list. A duplicated Registers heading came from the excerpt given for the review and is not in the interface. Rows C1, C7 and C9 were already answered by sections of the interface that the review did not have.
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +104,17 @@ Release 1.1 was reviewed after it had landed by one reviewer, who was given only
      - Covered by
    * - C1
      - AHB writes ``CTRL`` with 0x7, and ``rst_core_n`` or ``rst_fab_n`` alone falls while the write crosses the bridge. The ordering rules do not say whether the write lands, what the bus sees, how long each reset must be, or which registers survive.
-     - none (reported high)
+     - none (high as first read)
      - No change. Sections Minimum reset lengths and Reset behaviour give each reset's length (``rst_core_n`` 4 ``clk_fab`` periods), ERROR while the ``clk_fab`` copy of ``rst_core_n`` is low or when it falls during a transfer, the first transfer taken after each reset, and that a write already in the core when ``rst_fab_n`` falls takes effect with its own address and data. Section Registers resets every register by ``rst_core_n`` only, so ``STRICT`` and the windows keep their values through ``rst_fab_n``.
      - ``test=core_reset`` (``rst_core_n`` at its minimum in each of 7 cycles of a bridge write at 3 phases, and transfers during the reset), ``test=fab_reset`` (``rst_fab_n`` in each cycle of a bridge transfer at 4 phases, and a write and read in the first cycle after it), ``test=strict`` (``CTRL`` read after each reset). The bridge write in these runs is to a window register. A ``CTRL`` write abandoned by ``rst_fab_n`` is not tested with ``STRICT``.
    * - C2
      - Write W0 is issued in entry 5 and ``rst_core_n`` falls. After the reset D is issued in entry 5, and a strong write F of D's list follows. A late completion of W0 is taken as D's, and F leaves before D is observed.
-     - low (reported high)
+     - low (high as first read)
      - The case needs a fabric that returns a completion for a write issued before the reset, which the integration notes (section A reset of the core alone) forbid. Section Completion port listed such a completion among those dropped. It now says that the completion is dropped only until its tag is issued again and that the fabric must return none. The block cannot tell it from a genuine completion, as rule 10 of the plan's section Rules settled by model checking states.
      - ``test=core_reset`` (after each reset, completions for up to six tags that were outstanding at the reset are sent before any write is issued, then ``DROPPED`` and ``STATUS`` are read). A completion whose tag has been issued again is not covered by a test.
    * - C3
      - A ``CTRL`` write changes ``STRICT`` together with ``ACCEPT_EN`` or ``ISSUE_EN`` while writes arrive. The ordering rules do not say when the change takes effect, whether a read returns it, or whether the fields change together.
-     - low (reported medium)
+     - low (medium as first read)
      - Section AHB-Lite slave already gave all but the last point. It says that a write takes effect before its OKAY, which comes 8 ``clk_fab`` cycles after the address phase, and that it applies to every later beat 0. A sentence now adds that all fields of a register change at one ``clk_core`` edge.
      - ``test=strict`` (``CTRL`` read back after eight writes that set and clear bit 2, ``STRICT`` flipped between the beats of a line 8 times, 60 ``CTRL`` writes in traffic against the reference model), and the check in every run that an OKAY transfer takes 8 ``clk_fab`` edges. The change at one edge is not covered by a test.
    * - C4
@@ -134,7 +134,7 @@ Release 1.1 was reviewed after it had landed by one reviewer, who was given only
      - ``test=strict`` (0xFFFF_FFFF and 0xFFFF_FFFB written to ``CTRL`` and read back), ``test=registers`` (five patterns, all ones among them, written to ``CTRL`` and the 40 window registers and read back). The rule for software is not covered by a test.
    * - C7
      - Software sets ``STRICT`` while relaxed writes are held and has no way to see which earlier writes a later write is ordered after, other than ``STATUS.EMPTY``.
-     - none (reported low)
+     - none (low as first read)
      - No change. The strong write rule in section Ordering counts every earlier write of the list, whatever its class, and section AHB-Lite slave applies a finished register write to every later beat 0, so no drain is needed for the order within a list.
      - ``test=strict`` (two writes in each of 6 lists issued with ``STRICT`` at 0 and their completions held, then relaxed writes with ``STRICT`` at 1 held until both completions, in two rounds).
    * - C8
@@ -144,7 +144,7 @@ Release 1.1 was reviewed after it had landed by one reviewer, who was given only
      - Not covered by a test. ``test=strict`` checks that writes outside every window are strong with ``STRICT`` at 1.
    * - C9
      - The ordering rules do not say when a completion is dropped.
-     - none (reported low)
+     - none (low as first read)
      - No change. Section Completion port drops and counts a completion whose tag is not issued and uncompleted, and takes every other completion as that of its line.
      - ``test=registers`` (two completions for tags not in use, then ``DROPPED`` and ``STATUS`` read), ``test=core_reset`` (as in C2).
 
