@@ -26,8 +26,25 @@ CONFIG := signoff/oaken_ha_1ghz.toml
 SIGNOFF_NAME := oaken_ha_1ghz
 VIEWS_DIR := views/1.2
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
+else ifeq ($(GRADE),lp)
+GRADE_BUILD := $(BUILD)/lp
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+EQ_DIR := $(BUILD)/eqcheck-lp
+CONFIG := signoff/oaken_ha_lp.toml
+SIGNOFF_NAME := oaken_ha_lp
+VIEWS_DIR := views/1.3
+FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
+else ifeq ($(GRADE),lp-control)
+GRADE_BUILD := $(BUILD)/lp-control
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+EQ_DIR := $(BUILD)/eqcheck-lp-control
+CONFIG := signoff/oaken_ha_lp_control.toml
+SIGNOFF_NAME := oaken_ha_lp_control
+FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 else
-$(error GRADE is empty for the 900 MHz part or 1ghz, not $(GRADE))
+$(error GRADE is empty for the 900 MHz part, 1ghz, lp or lp-control, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
 SYNTH_DIR := $(GRADE_BUILD)/synth
@@ -49,6 +66,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include tools/handoff.mk
 -include scripts/eco.mk
 -include scripts/grade.mk
+-include scripts/lowpower.mk
 -include tools/eco.mk
 -include model/murphi/model.mk
 

@@ -1,0 +1,51 @@
+# the low-power part (release 1.3)
+# Its RTL and bench are those of release 1.1, the frozen files with the ECO's patches, in build/lp/src with
+# two patches on the RTL: the one-cell reset bypass of release 1.2 (grade/rtl.patch), without which a fresh
+# synthesis puts rst_core_n into the paths to cpl_ready, egr_valid and ing_ready, and the part's own
+# (lp/rtl.patch), which gates each memory clock by its access enable. It runs at the periods of the 900 MHz
+# part. The control build (GRADE=lp-control) takes the same sources without the part's own patch through
+# the same flow, so that the effect of the gates is told from the spread of a rebuild.
+
+LP_DIR = $(BUILD)/lp
+LP_PATCHES = grade/rtl.patch lp/rtl.patch
+LP_CONTROL_DIR = $(BUILD)/lp-control
+LP_CONTROL_PATCHES = grade/rtl.patch
+
+.PHONY: lp-source lp-control-source
+
+lp-source: $(LP_DIR)/design.json
+lp-control-source: $(LP_CONTROL_DIR)/design.json
+
+# a patched copy of release 1.1's sources and its design description at the 900 MHz periods
+# $(1) folder, $(2) patches, $(3) files that the patches add, each with the file it follows
+# The copy is made again only when the content of release 1.1's sources or the patches changes.
+define lp_copy
+	@set -e; \
+	sum=$$(cat $(ECO_DIR)/src.sha256 $(2) | sha256sum | cut -c1-64); \
+	if [ -d $(1)/src ] && [ "$$sum" = "$$(cat $(1)/src.sha256 2>/dev/null)" ]; then \
+		echo "lp: patched sources in $(1) are up to date"; \
+	else \
+		rm -rf $(1)/src; \
+		mkdir -p $(1); \
+		cp -r $(ECO_DIR)/src $(1)/src; \
+		for patch in $(2); do \
+			patch -d $(1)/src -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch; \
+		done; \
+		echo "$$sum" > $(1)/src.sha256; \
+		echo "lp: patched sources in $(1)/src"; \
+	fi
+	@python3 scripts/grade_design.py $(ECO_DIR)/design.json $(1)/design.json --sources $(ECO_DIR)/src=$(1)/src \
+		--period-ns 1.111 --claimed-gbps 28.8 $(3)
+endef
+
+$(LP_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
+	$(call lp_copy,$(LP_DIR),$(LP_PATCHES),--add-file $(LP_DIR)/src/rtl/oaken_clock_buffer.sv $(LP_DIR)/src/rtl/oaken_clock_gate.sv)
+
+$(LP_CONTROL_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
+	$(call lp_copy,$(LP_CONTROL_DIR),$(LP_CONTROL_PATCHES),)
+
+# The part's pins are those of the release layout, which is built first where it is missing.
+ifneq ($(filter lp lp-control,$(GRADE)),)
+$(FLOW_PIN_DEF):
+	$(MAKE) final GRADE=
+endif

@@ -1,0 +1,51 @@
+# the low-power part (release 1.3): the function of release 1.1 with its memory clocks gated by their access
+# enables, laid out again from synthesis at 900 MHz, on the outline and pins of the 900 MHz part
+include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml"]
+name = "oaken_ha_lp"
+design = "build/lp/design.json"
+
+# modes, from the same constraint files for every part, with the clk_core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[files]
+synth = "build/lp/synth/oaken_ha.v"
+def = "build/lp/flow/final/oaken_ha.def"
+gds = "build/lp/flow/final/oaken_ha.gds"
+
+# drop-in: the part takes the slot of the 900 MHz part
+[frozen]
+start = "build/flow/final/oaken_ha.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power part drops into the slot of the 900 MHz part, with its outline, pins and pin order"
+
+# directed test of CTRL.STRICT, beside the twelve runs of the bench of release 1.1
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/lp/src/model/oaken_ref.sv",
+         "build/lp/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict +seed=10"]
+
+# hand-off views of the part, committed beside those of releases 1.0.1, 1.1 and 1.2
+[[rebuilt]]
+committed = "views/1.3/oaken_ha.lef"
+built = "build/lp/handoff/lef/oaken_ha.lef"
+
+[[rebuilt]]
+committed = "views/1.3/oaken_ha_ss.lib"
+built = "build/lp/handoff/lib/oaken_ha_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.3/oaken_ha_tt.lib"
+built = "build/lp/handoff/lib/oaken_ha_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.3/oaken_ha_ff.lib"
+built = "build/lp/handoff/lib/oaken_ha_ff.lib"
