@@ -19,6 +19,18 @@ foreach iterm $memory_pins {
 }
 puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 
+# memory clock gates
+# Where the memory clocks are gated, the tree builder would take each gate as a sink and clock its macros
+# later than the registers at their pins by the gate and its buffer. The gates' clock pins leave clk_core
+# here, and each joins the register tree once it is built, at the level that clocks its macros with the
+# registers around them.
+source flow/memory_clocks.tcl
+set memory_gates [memory_clock_gates]
+foreach entry $memory_gates {
+    [[dict get $entry gate] findITerm CLK] disconnect
+}
+puts "cts: [llength $memory_gates] memory clock gates held off the tree"
+
 # tree rules
 # Trunks get twice the spacing of the layer at its least width, which halves their coupling. The kit's
 # width tables allow no width between the least and five times it, and the router writes a wider rule
@@ -150,6 +162,82 @@ set ::clock_tree_built 1
 read_constraints
 free_scan_enable
 estimate_parasitics -placement
+
+# memory clock gates on the register tree
+# Each gate is tried on the input net of the ungated leaf buffer nearest to it and on the input nets of the
+# two buffers above that leaf. It stays on the net that brings the mean clock arrival at its macro clock
+# pins nearest to the mean arrival at the registers of that leaf, the registers around the macros.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+if {[llength $memory_gates] > 0} {
+    set leaves [ungated_leaves]
+    if {[llength $leaves] == 0} {
+        error "cts: clk_core has no ungated leaf buffer"
+    }
+}
+foreach entry $memory_gates {
+    set gate [dict get $entry gate]
+    set clock_pin [$gate findITerm CLK]
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    set nearest ""
+    set distance 0
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found x y
+        set here [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$nearest eq "" || $here < $distance} {
+            set nearest $leaf
+            set distance $here
+        }
+    }
+    set registers {}
+    foreach iterm [[[$nearest findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend registers [pin_of $iterm]
+        }
+    }
+    set target [mean_arrival $registers]
+    set macro_pins [lmap iterm [dict get $entry pins] {pin_of $iterm}]
+
+    set candidates {}
+    set buffer $nearest
+    for {set level 1} {$level <= 3 && $buffer ne "NULL"} {incr level} {
+        set net [[$buffer findITerm A] getNet]
+        lappend candidates $level $net
+        set driver [$net getFirstOutput]
+        set buffer [expr {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]] ? "NULL" : [$driver getInst]}]
+    }
+    set best ""
+    foreach {level net} $candidates {
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [mean_arrival $macro_pins]
+        set offset [expr {$arrival - $target}]
+        puts [format "cts: %s on %s, %d above leaf %s: macros at %.1f ps, registers at %.1f ps" \
+            [$gate getName] [$net getName] $level [$nearest getName] $arrival $target]
+        if {$best eq "" || abs($offset) < abs($best_offset)} {
+            set best $net
+            set best_level $level
+            set best_offset $offset
+        }
+        $clock_pin disconnect
+    }
+    $clock_pin connect $best
+    puts [format "cts: %s joins %s, %d above its leaf, macros %+.1f ps from the registers" \
+        [$gate getName] [$best getName] $best_level $best_offset]
+}
+if {[llength $memory_gates] > 0} {
+    estimate_parasitics -placement
+}
 puts "cts: before repair"
 puts [corner_slacks]
 
