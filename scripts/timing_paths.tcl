@@ -1,13 +1,18 @@
 # worst setup path of each endpoint at the slow corner, functional mode, for scripts/path_classes.py
-# IN_DB a stage's database, ROUTED 1 for extracted wires and the built tree, SLACK_MAX in ps
+# IN_DB a stage's database, ROUTED 1 for extracted wires and the built tree, TREE 1 (optional) for the
+# built tree with wires estimated from placement, SLACK_MAX in ps
 set corners {slow}
-if {$::env(ROUTED)} {
+set tree [expr {[info exists ::env(TREE)] && $::env(TREE)}]
+if {$::env(ROUTED) || $tree} {
     set ::clock_tree_built 1
 }
 source flow/setup.tcl
 if {$::env(ROUTED)} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     read_constraints
+} elseif {$tree} {
+    read_constraints
+    estimate_parasitics -placement
 } else {
     estimate_parasitics -placement
 }
