@@ -64,7 +64,7 @@ $(FLOW_DIR)/swap/oaken_ha.odb: $(FLOW_DIR)/floorplan/oaken_ha.odb FORCE
 	$(call flow_stage,swap,flow/setup.tcl flow/scan_swap.tcl $(FLOW_DIR)/floorplan/inputs.sha256,flow/scan_swap.tcl,$<)
 
 $(FLOW_DIR)/global/oaken_ha.odb: $(FLOW_DIR)/swap/oaken_ha.odb FORCE
-	$(call flow_stage,global,flow/setup.tcl flow/place.tcl $(FLOW_DIR)/swap/inputs.sha256,flow/place.tcl,$<)
+	$(call flow_stage,global,flow/setup.tcl flow/place.tcl flow/memory_clocks.tcl $(FLOW_DIR)/swap/inputs.sha256,flow/place.tcl,$<)
 
 $(FLOW_DIR)/stitch/oaken_ha.odb: $(FLOW_DIR)/global/oaken_ha.odb FORCE
 	$(call flow_stage,stitch,flow/setup.tcl flow/scan_stitch.tcl $(FLOW_DIR)/global/inputs.sha256,flow/scan_stitch.tcl,$<)
@@ -126,7 +126,7 @@ flow-final-picture: $(FLOW_DIR)/final/oaken_ha.png
 FLOW_LATE = flow/setup.tcl flow/timing.tcl $(FLOW_RCX) $(FLOW_FAST_FILES)
 
 $(FLOW_DIR)/cts/oaken_ha.odb: $(FLOW_DIR)/place/oaken_ha.odb FORCE
-	$(call flow_stage,cts,$(FLOW_LATE) flow/cts.tcl flow/scan_reorder.tcl $(FLOW_DIR)/place/inputs.sha256,flow/cts.tcl,$<)
+	$(call flow_stage,cts,$(FLOW_LATE) flow/cts.tcl flow/scan_reorder.tcl flow/memory_clocks.tcl $(FLOW_DIR)/place/inputs.sha256,flow/cts.tcl,$<)
 
 $(FLOW_DIR)/route/oaken_ha.odb: $(FLOW_DIR)/cts/oaken_ha.odb FORCE
 	$(call flow_stage,route,$(FLOW_LATE) flow/route.tcl $(FLOW_DIR)/cts/inputs.sha256,flow/route.tcl,$<)
