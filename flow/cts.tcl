@@ -165,8 +165,15 @@ estimate_parasitics -placement
 
 # memory clock gates on the register tree
 # Each gate is tried on the input net of the ungated leaf buffer nearest to it and on the input nets of the
-# two buffers above that leaf. It stays on the net that brings the mean clock arrival at its macro clock
-# pins nearest to the mean arrival at the registers of that leaf, the registers around the macros.
+# buffers above that leaf, up to five. It stays on the net that brings the mean clock arrival at its macro clock
+# pins nearest to the mean arrival at the registers of that leaf, the registers around the macros, less
+# a lead of 25 ps. The memory model asks 50 ps of hold at every input, so macros clocked with the
+# registers that feed them took about 1,000 delay cells at their inputs; the lead halves that, and the
+# setup paths into the macros, with 100 ps and more to spare at the first tree, pay for it. A lead of
+# 50 ps took the gates onto the root net of the tree, where their wires moved its branches, and the
+# pass-through outputs then took 1,100 delay cells for hold. Arrivals are in the libraries' time unit,
+# ps for the kit.
+set memory_clock_lead 25.0
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -205,12 +212,13 @@ foreach entry $memory_gates {
             lappend registers [pin_of $iterm]
         }
     }
-    set target [mean_arrival $registers]
+    set registers_arrival [mean_arrival $registers]
+    set target [expr {$registers_arrival - $memory_clock_lead}]
     set macro_pins [lmap iterm [dict get $entry pins] {pin_of $iterm}]
 
     set candidates {}
     set buffer $nearest
-    for {set level 1} {$level <= 3 && $buffer ne "NULL"} {incr level} {
+    for {set level 1} {$level <= 6 && $buffer ne "NULL"} {incr level} {
         set net [[$buffer findITerm A] getNet]
         lappend candidates $level $net
         set driver [$net getFirstOutput]
@@ -222,18 +230,20 @@ foreach entry $memory_gates {
         estimate_parasitics -placement
         set arrival [mean_arrival $macro_pins]
         set offset [expr {$arrival - $target}]
+        set lead [expr {$registers_arrival - $arrival}]
         puts [format "cts: %s on %s, %d above leaf %s: macros at %.1f ps, registers at %.1f ps" \
-            [$gate getName] [$net getName] $level [$nearest getName] $arrival $target]
+            [$gate getName] [$net getName] $level [$nearest getName] $arrival $registers_arrival]
         if {$best eq "" || abs($offset) < abs($best_offset)} {
             set best $net
             set best_level $level
             set best_offset $offset
+            set best_lead $lead
         }
         $clock_pin disconnect
     }
     $clock_pin connect $best
-    puts [format "cts: %s joins %s, %d above its leaf, macros %+.1f ps from the registers" \
-        [$gate getName] [$best getName] $best_level $best_offset]
+    puts [format "cts: %s joins %s, %d above its leaf, macros %.1f ps ahead of the registers" \
+        [$gate getName] [$best getName] $best_level $best_lead]
 }
 if {[llength $memory_gates] > 0} {
     estimate_parasitics -placement
