@@ -6,9 +6,12 @@ SHELL := /bin/bash
 BUILD := build
 
 # grade
-# GRADE is empty for the 900 MHz part. GRADE=1ghz builds the 1 GHz grade, from the RTL of release 1.1 (the
-# frozen RTL with the ECO's patch), into a folder of its own, and signs it off by its own configuration.
-# The constraints are the same files for both, with the clk_core period taken from CORE_PERIOD_PS.
+# GRADE is empty for the 900 MHz part. GRADE=1ghz builds the 1 GHz grade and GRADE=lp the low-power part,
+# each from the RTL of release 1.1 (the frozen RTL with the ECO's patch) with patches of its own, into a
+# folder of its own, and signs it off by its own configuration. GRADE=lp-control builds the low-power
+# part's sources without its memory clock gates, as a control, and is no release. The constraints are the
+# same files for all, with the clk_core period taken from CORE_PERIOD_PS. Synthesis of the parts that
+# have the one-cell reset bypass times rst_core_n from the clock edge (SYNTH_RESET_PIN_EARLY).
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -31,6 +34,7 @@ GRADE_BUILD := $(BUILD)/lp
 CORE_PERIOD_PS := 1111
 DESIGN_JSON := $(GRADE_BUILD)/design.json
 EQ_DIR := $(BUILD)/eqcheck-lp
+SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_lp.toml
 SIGNOFF_NAME := oaken_ha_lp
 VIEWS_DIR := views/1.3
@@ -40,6 +44,7 @@ GRADE_BUILD := $(BUILD)/lp-control
 CORE_PERIOD_PS := 1111
 DESIGN_JSON := $(GRADE_BUILD)/design.json
 EQ_DIR := $(BUILD)/eqcheck-lp-control
+SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_lp_control.toml
 SIGNOFF_NAME := oaken_ha_lp_control
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
@@ -70,7 +75,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include tools/eco.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-grade test-layout test-random-start early ci
+.PHONY: all test test-function test-grade test-lp test-layout test-random-start early ci
 
 all: place
 
@@ -78,6 +83,7 @@ all: place
 test:
 	$(MAKE) -j3 test-function test-layout test-random-start
 	$(MAKE) test-grade GRADE=1ghz
+	$(MAKE) test-lp GRADE=lp
 	@echo "test: PASS"
 
 test-function:
@@ -90,6 +96,16 @@ test-grade:
 	$(MAKE) bench-random-start
 	python3 scripts/compare_lef_pins.py views/1.1/oaken_ha.lef views/1.2/oaken_ha.lef
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.2/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
+
+# the bench of the low-power part on its patched RTL, also from random start states, its gates' assertions
+# on a bad input, and its committed abstract
+test-lp:
+	$(MAKE) lp-source
+	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) bench-random-start
+	$(MAKE) check-memory-gates-case
+	python3 scripts/compare_lef_pins.py views/1.1/oaken_ha.lef views/1.3/oaken_ha.lef
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.3/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
 test-random-start:
 	$(MAKE) bench-random-start
@@ -114,7 +130,8 @@ ci:
 # sign-off
 # Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
 # layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
-# off by its own configuration, and the 1 GHz grade is built from synthesis and signed off by its own.
+# off by its own configuration, and the 1 GHz grade and the low-power part are each built from synthesis
+# and signed off by their own.
 # The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
 # verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the rows of
 # runs/signoff.csv, which the record check holds later runs to.
@@ -126,13 +143,14 @@ SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 
 .PHONY: signoff signoff-layout
 
-# the release layout, its ECO and the 1 GHz grade, each signed off whatever the others give
+# the release layout, its ECO, the 1 GHz grade and the low-power part, each signed off whatever the others give
 signoff:
 ifeq ($(GRADE),)
 	@status=0; \
 	$(MAKE) signoff-layout || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) signoff-layout GRADE=1ghz || status=1; \
+	$(MAKE) signoff-layout GRADE=lp || status=1; \
 	exit $$status
 else
 	$(MAKE) signoff-layout

@@ -76,7 +76,7 @@ check-lef-pins-case:
 		echo "check-lef-pins-case: FAIL, the moved pin was not caught"; exit 1; \
 	fi
 
-ifeq ($(GRADE),1ghz)
+ifneq ($(filter 1ghz lp,$(GRADE)),)
 GRADE_CHECKS = check-lef-pins
 GRADE_CHECK_CASES = check-lef-pins-case
 endif

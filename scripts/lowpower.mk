@@ -44,6 +44,26 @@ $(LP_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
 $(LP_CONTROL_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
 	$(call lp_copy,$(LP_CONTROL_DIR),$(LP_CONTROL_PATCHES),)
 
+# The memory clock gates' assertions must fire in the bench on RTL whose gates miss the held read after a
+# stall and whose next-pointer read gate never opens, one random start state for each bench run.
+LP_GATES_CASE_DIR = $(CHECKS_DIR)/cases/memory_gates
+
+.PHONY: check-memory-gates-case
+
+check-memory-gates-case: lp-source
+	@mkdir -p $(LP_GATES_CASE_DIR)
+	@$(CHECK_RUN) python3 scripts/bench_random_start.py --design $(LP_DIR)/design.json --simulator '$(SIM_RUN_START)' \
+		--starts 1 --jobs $(CHECK_JOBS) --rtl-sed tests/cases/memory_gates_inexact.sed --out $(LP_GATES_CASE_DIR) \
+		> $(LP_GATES_CASE_DIR).txt; status=$$?; \
+	banks=$$(grep -l 'accessed with its clock gated' $(LP_GATES_CASE_DIR)/*.log | wc -l); \
+	reads=$$(grep -l 'read with the read clock gated' $(LP_GATES_CASE_DIR)/*.log | wc -l); \
+	echo "check-memory-gates-case: bank assertion in $$banks runs, next-pointer read assertion in $$reads runs"; \
+	if [ $$status -eq 1 ] && [ $$banks -gt 0 ] && [ $$reads -gt 0 ]; then \
+		echo "check-memory-gates-case: PASS, both inexact gates were caught"; \
+	else \
+		echo "check-memory-gates-case: FAIL, an inexact gate was not caught"; exit 1; \
+	fi
+
 # The part's pins are those of the release layout, which is built first where it is missing.
 ifneq ($(filter lp lp-control,$(GRADE)),)
 $(FLOW_PIN_DEF):
