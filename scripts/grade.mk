@@ -5,7 +5,11 @@
 # the 900 MHz part, drifting against clk_core.
 # At +fab_ratio=1.111 (clk_fab 3.333 ns) the bench's own count of clk_fab falls misses one under Verilator
 # in test=registers, at 23,755 ns, with no error from the design; the project's simulator runs that case
-# clean (bench-fab-3333 below).
+# clean (bench-fab-3333 below). The fall is lost by Verilator, not by the bench: at 23,752.070 ns the clock
+# process sets clk_fab to 0 and, later in the same pass, a test process starts to wait on @(posedge
+# clk_fab); Verilator's trigger update for that wait overwrites the previous value that the
+# @(negedge clk_fab) trigger also reads, so the bench's fall counter never wakes for that fall, which
+# IEEE 1800 does not allow. simulator-lost-fall runs a stand-alone case of it.
 
 GRADE_1GHZ_DIR = $(BUILD)/1ghz
 GRADE_1GHZ_PATCHES = grade/rtl.patch
@@ -86,3 +90,35 @@ ifeq ($(GRADE),1ghz)
 $(FLOW_PIN_DEF):
 	$(MAKE) final GRADE=
 endif
+
+# the lost clock fall in Verilator, stand-alone: tests/simulator/fall_lost.sv counts the falls of a clock
+# while another process starts to wait on its rising edge in the time step of a fall, and its control
+# waits on a delay instead. The target passes when the project's simulator counts every fall of the case
+# and Verilator counts every fall of the control, and it reports whether Verilator loses one in the case.
+SIM_FAULT_DIR = $(BUILD)/checks/simulator_lost_fall
+
+.PHONY: simulator-lost-fall
+
+simulator-lost-fall:
+	@mkdir -p $(SIM_FAULT_DIR)
+	@verilator --version
+	@set -e; for top in fall_lost fall_lost_control; do \
+		verilator --binary --timing -Wno-fatal --top-module $$top tests/simulator/$$top.sv \
+			-Mdir $(SIM_FAULT_DIR)/obj_$$top -o $$top > $(SIM_FAULT_DIR)/$$top.build.log 2>&1; \
+		$(SIM_FAULT_DIR)/obj_$$top/$$top > $(SIM_FAULT_DIR)/$$top.verilator.log; \
+	done
+	@$(subst {files},tests/simulator/fall_lost.sv,$(subst -f {files},{files},$(subst {top},fall_lost,$(SIM_RUN)))) \
+		> $(SIM_FAULT_DIR)/fall_lost.simulator.log 2>&1
+	@grep -h 'falls made' $(SIM_FAULT_DIR)/fall_lost.verilator.log | sed 's/^/verilator, case: /'
+	@grep -h 'falls made' $(SIM_FAULT_DIR)/fall_lost_control.verilator.log | sed 's/^/verilator, control: /'
+	@grep -h 'falls made' $(SIM_FAULT_DIR)/fall_lost.simulator.log | sed 's/^/simulator, case: /'
+	@if grep -q 'REPRO PASS' $(SIM_FAULT_DIR)/fall_lost.simulator.log && \
+	    grep -q 'REPRO PASS' $(SIM_FAULT_DIR)/fall_lost_control.verilator.log; then \
+		if grep -q 'REPRO FAIL' $(SIM_FAULT_DIR)/fall_lost.verilator.log; then \
+			echo "simulator-lost-fall: PASS, Verilator loses the fall of the case, as in the grade's bench"; \
+		else \
+			echo "simulator-lost-fall: PASS, this Verilator counts every fall of the case"; \
+		fi; \
+	else \
+		echo "simulator-lost-fall: FAIL, the case or its control did not run as expected"; exit 1; \
+	fi
