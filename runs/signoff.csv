@@ -62,3 +62,24 @@ oaken_ha_1ghz,setup_slack_ns,0.073452
 oaken_ha_1ghz,synth_cells,35879
 oaken_ha_1ghz,timed_endpoints,56587
 oaken_ha_1ghz,wire_length_um,510811
+oaken_ha_lp,bench_accept_gbps,28.803
+oaken_ha_lp,bench_cycles,6683
+oaken_ha_lp,bench_issue_gbps,28.803
+oaken_ha_lp,bench_latency_cycles,8
+oaken_ha_lp,bench_single_id_accept_gbps,28.803
+oaken_ha_lp,bench_single_id_issue_gbps,28.803
+oaken_ha_lp,bench_window_end_ns,3715.74
+oaken_ha_lp,bench_window_start_ns,1440.41
+oaken_ha_lp,cell_area_um2,7737.64
+oaken_ha_lp,core_area_um2,27946.8
+oaken_ha_lp,die_area_um2,28679.9
+oaken_ha_lp,excepted_endpoints,9344
+oaken_ha_lp,exceptions,14
+oaken_ha_lp,hold_slack_ns,0.012706
+oaken_ha_lp,max_delays_ns,1.111
+oaken_ha_lp,period_ns,1.111
+oaken_ha_lp,power_mw,74.3796
+oaken_ha_lp,setup_slack_ns,0.091746
+oaken_ha_lp,synth_cells,35956
+oaken_ha_lp,timed_endpoints,56599
+oaken_ha_lp,wire_length_um,506952
