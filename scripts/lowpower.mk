@@ -64,6 +64,14 @@ check-memory-gates-case: lp-source
 		echo "check-memory-gates-case: FAIL, an inexact gate was not caught"; exit 1; \
 	fi
 
+# layout picture with the memory clock gates and their buffers marked, and their list
+.PHONY: lp-picture
+
+lp-picture:
+	python3 scripts/memory_gates.py $(FLOW_DIR)/final/oaken_ha.def > $(FLOW_DIR)/final/memory_gates.txt
+	python3 scripts/mark_picture.py --picture $(FLOW_DIR)/final/oaken_ha.png --report $(FLOW_DIR)/final/memory_gates.txt \
+		--die 192.78 148.77 --out $(FLOW_DIR)/final/oaken_ha_gates.png
+
 # The part's pins are those of the release layout, which is built first where it is missing.
 ifneq ($(filter lp lp-control,$(GRADE)),)
 $(FLOW_PIN_DEF):
