@@ -177,3 +177,38 @@ The plan's section on the 1 GHz grade and the grade's limits were read against t
      - medium
      - An RTL change for the grade keeps accept-to-issue at exactly 8 cycles and the credit loop at its length. The grade's one RTL change builds the test bypass of the reset synchronizers as one cell and adds no stage.
      - ``test=latency`` and ``test=workload`` on the grade's RTL and final netlist (the sign-off's bench and gate-level checks and ``check-bench-latency``).
+
+Review of the low-power part (release 1.3)
+------------------------------------------
+
+The plan's section on the low-power part, its locked limits and the released design were read against the requirements before the part was built. The gating of each bank by its chip enable was worked through reads, writes, the held read after a stall, the 1R1W macro's fill lane, reset, a random start state and scan shift, and found sound. The power split was recomputed from release 1.1's sign-off (41.5 + 2.7 + 22 x 2.42 mW gives 97.4 of the 97.7 mW in the memories; ``scripts/power_groups.py`` gives 53.27 mW on the 22 clock pins from their activity). Rows L1 to L4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release 1.1 has 7,708.81 um2 of cells, the 1.0.1 layout with a six-cell ECO, and a goal at that figure left 0.19 um2 for a layout built again. Four ICGx1 cells alone take 1.05 um2, and a rebuild moves the area by more than that: the 1.2 rebuild came to 7,805 um2, and the control build of this part to 7,813.9 um2, 24 um2 above the goal of 7,790 before any gate was added.
+     - high
+     - The goal is 7,790 um2, 1% above release 1.1. The control build, the part's sources without the gates through the same flow, separates the rebuild's spread from the gates' effect, and the leaf-buffer copies that drove the macro clock pins are gone. The layout closes the goal by clocking the memories 25 ps ahead of the registers around them, which takes most of the delay cells off the memory inputs.
+     - The control build's figures and each layout's area in the clock-tree record (run ``lp-first-tree``), and the sign-off's goals check (run ``lp-signoff``).
+   * - L2
+     - Two builds of the 1.0.1 flow gave 4,629 and 4,662 delay cells, and only 843 are at memory inputs, so a cap of 4,662 on all of them could fail with the memory class unchanged or pass with it grown. A gate and its buffer add about 40 ps of clock path that the registers do not share, and 5% OCV takes about 4 ps from the +7.6 ps of hold at FF at a data macro's write-data pin.
+     - medium
+     - The memory-input class, sorted by the project's own delay-cell classes (``scripts/hold_cells.py``), must not grow against the control build, and the total is reported beside it. A build with the macros clocked within 6 ps of their registers gave 562 cells at the memory inputs against its control's 949, and one with them 16 to 23 ps late gave 1,086 against 1,035, so the class was not held by balance alone. With the macros clocked 25 ps ahead it has 462 cells against the control's 1,035.
+     - The delay-cell classes of the control build and of each low-power layout (run ``lp-first-tree``), and those of the signed-off layout (run ``lp-signoff``).
+   * - L3
+     - With exact enables each bank is clocked on 2 of 4 edges, which saves 24.2 mW on the buffers and 2.4 mW on the 1R1W macro (85.6 mW). A registered grant that opens both banks clocks each on 3 of 4 edges, saves 14.5 mW and gives 97.7 mW, above the goal of 95 mW.
+     - medium
+     - The enables are exact: each bank's gates take that bank's chip enable (a write to the bank, a read of it, or the held read after a stall), and the 1R1W macro's gates its write and read enables. The combinational enable met timing at the first tree, so the registered fallback was not needed. Assertions in the patched RTL check that no macro is accessed with its clock gated, and fail on a gate that misses the held read (``check-memory-gates-case``).
+     - The sign-off's power figure against the goal, the bench on the patched RTL and the final netlist with the assertions on, and the memory clock edges per clk_core edge in the power record (run ``lp-signoff``).
+   * - L4
+     - The wrapper's ICGx1 has a max_capacitance of 46 fF, and ten clock pins are about 250 fF before wire; at 46 fF its rise transition at SS is already 653 ps against the memory tables' 227 ps. A bank's macros stand in two columns, with the other bank's column between them.
+     - medium
+     - One gate per bank per column, kept in a region beside the middle of its five clock pins, followed by a BUFx12 for about 125 fF. The clock-tree stage joins each gate to the register tree at the level that clocks its macros 25 ps ahead of the nearest registers. The enable's loss was measured at the first tree: the worst gate enable kept +111.7 ps where the control build's worst ``ce_in`` kept +234.1 ps, a loss of 122 ps, and +135.8 ps on the layout that was signed off.
+     - The first tree's timing of the gate enables (run ``lp-first-tree``), and the sign-off's slew, capacitance and clock checks on the final layout (run ``lp-signoff``).

@@ -84,7 +84,7 @@ Entry ``e`` (0 to 255) lives in bank ``e[7]`` at row ``e[6:0]``.
      - 1
      - Word ``e[7:2]``, 16-bit lane ``e[1:0]`` written by mask. A lane holds the next entry, its strong bit and its epoch.
 
-Both clocks of the 1R1W macro run on ``clk_core``. The kit's single-port 256x64 macro, around which the buffers were first sized, is withdrawn in the memory release that this design uses. The build removes it from a run-time copy of the kit's library set, and a project check shows that no netlist, library set or GDS of the build names a 256x64 shape. The data and header buffers are therefore banked two deep on the 128x64 macro. The bank select lies inside the read cycle, so no latency moves.
+Both clocks of the 1R1W macro run on ``clk_core``; in the low-power part (release 1.3) both are gated by their enables. The kit's single-port 256x64 macro, around which the buffers were first sized, is withdrawn in the memory release that this design uses. The build removes it from a run-time copy of the kit's library set, and a project check shows that no netlist, library set or GDS of the build names a 256x64 shape. The data and header buffers are therefore banked two deep on the 128x64 macro. The bank select lies inside the read cycle, so no latency moves.
 
 A line is written in one cycle to the 8 data and 2 header macros of its bank, once both beats are in. A read also uses one whole bank. A single-port macro cannot read and write in one cycle, so a write has priority and a read of the bank being written waits one cycle. Writes come at most every second cycle and grants at most every second cycle, so a read waits at most once and never meets another read.
 
@@ -290,11 +290,31 @@ The grid has M1 and M2 rails, M5 vertical straps that also run over the macros t
 
 The bumps of each rail stand 43.2 um apart east to west and 45 um apart south to north, staggered against those of the other rail, which gives 12 bumps a rail over the die. A bump's 16 um pad covers three M9 straps of its net and is fed along each of them. The M8 and M9 straps are 2 um wide, the most that the rules allow, with M8 every 10.8 um and M9 every 7.2 um for each net, because the sign-off reads about 0.4 ohm a square on both and their spread of each bump's current sets most of the drop. The buffer macros draw about 6.5 mA each at sign-off (their Liberty power plus the 2.0 mW above), so their own M5 straps are 0.312 um wide at a pitch of 2.7 um.
 
-``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. ``clk_fab`` drives only the south control region.
+``clk_core`` enters at the middle of the south edge. Its tree drives registers, clock gates and the SRAM clock pins as one tree, so that the macros are not clocked ahead of their registers. The low-power part clocks its macros through gates, 16 to 34 ps ahead of their registers (section on the low-power part below). ``clk_fab`` drives only the south control region.
 
 The tree is built of LVT buffers, BUFx12 at the root. Its trunks route on M4 to M7 and its leaves on the signal layers. Trunk nets, which reach only other cells of the tree, take twice the least spacing, which halves their coupling. They keep the least width, because the kit's width tables allow no width between the least and five times it. The tree builder holds skew to 40 ps, within the sign-off's 55.6 ps (5% of the period) for registers on port paths, and clock slew at the registers to 60 ps at SS, the sign-off's limit at TT. The root stands at its sinks' centre, 46 um from the ``clk_core`` pin, so once the tree is built a BUFx12 is added beside each clock pin to drive that wire. The port then sees one cell input and a short wire, which the block's timing model takes as it is, and every sink moves by the same delay.
 
 The memory clock pins are taken off ``clk_core`` while the tree is built, since the tree builder would give the macros a tree of their own. Each then gets a copy of the nearest ungated leaf buffer, fed from the net that feeds that leaf. Hold is repaired at SS and FF with ``scan_en`` free, so that the shift paths are repaired beside the functional ones, with 10 ps of margin after the tree, at global route and on extracted wires. The margin leaves room for a top that times the block flat, where hold inside a block reads a few ps worse than alone. The kit's delay cells (HB1 to HB4) are allowed for hold repair alone.
+
+Low-power part (release 1.3)
+----------------------------
+
+The low-power part has the function of release 1.1 at 900 MHz and is implemented again from synthesis, on the outline and with the pins of the 900 MHz part. Its sources are those of release 1.1 with two patches on a copy: the one-cell reset bypass of release 1.2 (``grade/rtl.patch``), without which a fresh synthesis puts ``rst_core_n`` into the paths to three outputs (run ``lp-first-placement``), and its own ``lp/rtl.patch``. ``GRADE=lp`` builds it into ``build/lp``, and ``signoff/oaken_ha_lp.toml`` signs it off.
+
+**Why.** In release 1.1, 53.3 of the 112.2 mW on the workload at TT are the 22 memory clock pins, which the memory model charges on every edge whether ``ce_in`` is high or not, and every pin was clocked on every edge (run ``lp-power``).
+
+**Memory clocking.** ``lp/rtl.patch`` gates each memory clock by its access enable and adds no function and no cycle:
+
+* Each bank of the data and header buffers is clocked by its chip enable (a write to the bank, a read of it, or the held read after a stall), through one clock gate for each of its two macro columns (data slices 0 to 3 with header half 0, slices 4 to 7 with header half 1), each followed by a BUFx12 for the column's five clock pins. The wrapper's ICGx1 drives at most 46 fF, and a column is about 125 fF with its wire.
+* The 1R1W macro's write clock is gated by its write enable (a link) and its read clock by its read enable (a grant), each through its own gate and BUFx12.
+* Every gate is the project's clock-gate wrapper, opened by ``scan_en`` in shift. The macros keep their enables on ``ce_in``, ``we_in``, ``ren_in`` and ``wen_in``. The buffer read is still registered in its read cycle with the bank select, accept-to-issue stays 8 cycles, and the credit loop keeps its length.
+* Assertions in the patched RTL check at each edge that a macro accessed at that edge sees an edge of its clock; ``check-memory-gates-case`` shows them failing on a gate that misses the held read and on a read gate that never opens.
+
+In the layout each gate and its buffer are kept in a region beside the middle of the clock pins that they drive (``flow/place.tcl``). The clock-tree stage takes the gates' clock pins off ``clk_core`` while the tree is built, and then joins each gate to the tree on the net, at the nearest leaf or up to five levels above it, that clocks its macros nearest to 25 ps ahead of the registers of that leaf (``flow/cts.tcl``). The lead halves the delay cells at the memory inputs, which the memory model's 50 ps of hold asks for, and the setup paths into the macros pay for it (run ``lp-first-tree``). The leaf-buffer copies that drove the macro clock pins in release 1.1 are gone.
+
+**Power.** On the workload at TT the part draws 74.4 mW: the memory clock pins take 15.5 mW, since each bank is clocked on 30% of the edges of the workload, and the rest is as in release 1.1 (run ``lp-signoff``; estimates, from the memories' typical-only model and the specification's memory power).
+
+**Timing models and abstract.** The part's LEF abstract is pin for pin that of release 1.1, and its timing models are characterized from its own layout at 1.111 ns (``views/1.3``).
 
 Size
 ----

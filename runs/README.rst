@@ -257,3 +257,66 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15392
+   * - `lp-first-placement <lp-first-placement.rst>`_
+     - 56c0b2d, ``LP_PATCHES=lp/rtl.patch``
+     - low-power part, detailed placement; ``rst_core_n`` reaches three outputs through the reset bypass, as in the control build
+     - -200.3
+     - -381.8
+     - -
+     - -
+     - -
+     - -
+   * - `lp-first-placement <lp-first-placement.rst#fixes>`_, fixed
+     - 882e41e
+     - low-power part, detailed placement with the one-cell reset bypass and the gates' regions
+     - +148.3
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `lp-first-tree <lp-first-tree.rst>`_, build 1
+     - 25c817a
+     - low-power part routed, gates balanced against their registers; 6,062 cells of hold repair, 7,851.5 um2 of cells
+     - +84.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0, -
+     - 15438
+   * - `lp-first-tree <lp-first-tree.rst>`_, build 3
+     - trial, not committed
+     - gates on the tree's root net, macros 64 to 71 ps ahead; 1,131 delay cells at the pass-through outputs, 7,800.5 um2 of cells, over the goal
+     - +104.6 (flow)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0, -
+     - 15387
+   * - `lp-first-tree <lp-first-tree.rst>`_, control build
+     - 5dc8675, ``GRADE=lp-control``
+     - the part's sources without the gates; 5,526 cells of hold repair, 1,035 at memory inputs, 7,813.9 um2 of cells
+     - +144.1 (flow)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0, -
+     - 15400
+   * - `lp-first-tree <lp-first-tree.rst>`_, build 4
+     - 0c649ed
+     - macros 16 to 34 ps ahead of their registers; 4,129 cells of hold repair, 462 at memory inputs, 7,737.6 um2 of cells
+     - +87.4 (flow)
+     - 0
+     - +13.0 (flow)
+     - 0
+     - 0, -
+     - 15324
+   * - `lp-signoff <lp-signoff.rst>`_, with --record
+     - 11e3abb
+     - low-power part, sign-off of oaken_ha_lp with --record, SIGNOFF PASS, 74.38 mW, 7,737.6 um2
+     - +91.7
+     - 0
+     - +12.7
+     - 0
+     - 0, 0
+     - 15324

@@ -54,7 +54,46 @@ Figures are from run `1ghz-signoff` (`signoff run signoff/oaken_ha_1ghz.toml --r
 | Cells | synthesis at most 100,000 | 35,879 synthesized; 49,772 instances routed without fill | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF | met |
 
-The grade's bench runs take clk_fab at 3.334 ns (`+fab_ratio=1.1113`), the period of the 900 MHz runs. At 3.333 ns `test=registers` loses one clock fall in Verilator, as the sign-off builds the bench, with no error from the design, and passes in the project's simulator (`make bench-fab-3333 GRADE=1ghz`). That Verilator run is a listed miss.
+The grade's bench runs take clk_fab at 3.334 ns (`+fab_ratio=1.1113`), the period of the 900 MHz runs. At 3.333 ns `test=registers` loses one clock fall in Verilator, as the sign-off builds the bench, with no error from the design, and passes in the project's simulator (`make bench-fab-3333 GRADE=1ghz`). Verilator 5.046 loses the fall, not the bench: when a process starts to wait on `@(posedge clk_fab)` in the time step of a fall, after the fall, Verilator's trigger update for that wait overwrites the previous value that the `@(negedge clk_fab)` trigger also reads, which IEEE 1800 does not allow. `make simulator-lost-fall` runs a stand-alone case of it. That Verilator run stays a listed miss.
+
+## Low-power part (release 1.3)
+
+The low-power part has the function of release 1.1 at 900 MHz and drops into the slot of the 900 MHz part: the same outline, the same pins on the same layers at the same places, and the same supply pins. Each memory clock is gated by its access enable: each bank of the data and header buffers by its chip enable, with one clock gate and one BUFx12 for each of the bank's two macro columns, and the 1R1W macro's write and read clocks by its write and read enables (`lp/rtl.patch`, beside the one-cell reset bypass of release 1.2). The gates join the clock tree so that the macros are clocked 16 to 34 ps ahead of the registers around them. It is synthesized and laid out again by the same scripts with `GRADE=lp`, into `build/lp`, and signed off by `signoff/oaken_ha_lp.toml`; its LEF abstract and timing models are committed in `views/1.3`. `GRADE=lp-control` builds the same sources without the gates, as a control.
+
+![Routed layout of the low-power part, memory clock gates marked](runs/lp-signoff.png)
+
+The yellow boxes mark the six memory clock gates and their buffers, beside the middle of the clock pins that each drives (run `lp-signoff`).
+
+Figures are from run `lp-signoff` (`signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb), unless the row names another.
+
+| Target | Part's limit | Measured | State |
+|---|---|---|---|
+| Clock | clk_core 1.111 ns at SS with 5% OCV, clk_fab 3.333 ns, shift 10 ns | +91.7 ps worst setup slack at SS in functional mode, +344.4 ps in shift, TNS 0, routed and extracted | met |
+| Hold | met at SS and FF, 8 ps uncertainty | +23.9 ps at SS, +12.7 ps at FF, both modes | met |
+| Port budgets | as the 900 MHz part; longest `set_max_delay` at most 1.111 ns | the same constraints; port skew 21.8 ps against 55.6 ps; longest max delay 1.111 ns | met |
+| Power on the workload, TT | at most 95 mW (release 1.1: 112.2 mW) | 74.38 mW; memory clock pins 15.54 mW against 53.27 mW in release 1.1 and in the control build (estimate, run `lp-power`) | met |
+| Cell area | at most 7,790 um2 (release 1.1: 7,709 um2) | 7,737.6 um2; control build 7,813.9 um2 (run `lp-first-tree`) | met |
+| Delay cells at memory inputs | no more than the control build | 462 against the control's 1,035; 4,129 in the hold repair in all, against 5,526 (run `lp-signoff`) | met |
+| Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=lp`) | met |
+| Throughput | at least 28.8 GB/s accepted and issued, also for one ID | 28.803 GB/s in `test=workload` and in `test=single_id` | met |
+| Accept to issue | at most 10 cycles, exactly 8 in the bench | 8 cycles on the RTL and on the final netlist | met |
+| Static IR drop | within 3% with 2.0 and 1.5 mW per macro | 1.11% on VDD, 0.87% on VSS (estimate) | met |
+| SLVT share | at most 35% of instances | 0.1% of 44,304 instances | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router violations, the DRC deck passed | met |
+| Cells | synthesis at most 100,000 | 35,956 synthesized; 48,741 instances routed without fill | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF | met |
+
+Power by group on the workload at TT, in mW (run `lp-power`; estimates, from the memories' typical-only model and the specification's memory power):
+
+| Group | Release 1.1 | Control build | Low-power part |
+|---|---|---|---|
+| macro power that the specification adds | 41.50 | 41.50 | 41.50 |
+| memory clock pins | 53.27 | 53.27 | 15.54 |
+| memory leakage, other pins and outputs | 2.93 | 2.93 | 2.93 |
+| cells that clock the memories | 0.32 | 0.30 | 0.09 |
+| register clock tree | 2.87 | 2.84 | 3.02 |
+| logic | 11.30 | 11.46 | 11.30 |
+| total | 112.18 | 112.30 | 74.38 |
 
 ## Building and testing
 
@@ -62,7 +101,7 @@ The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, with its committed abstract against release 1.1's pins and routed at a top, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, with its committed abstract against release 1.1's pins and routed at a top, the low-power part's bench on its patched RTL, also from four random start states, with the failing case of its memory gates' assertions and its committed abstract against release 1.1's pins and routed at a top, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
 Other targets:
 
@@ -80,9 +119,13 @@ Other targets:
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1 and for the 1 GHz grade (outside CI; all three took 104 minutes on 15 cores in run `1ghz-signoff`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade and the low-power part (outside CI) |
 | `GRADE=1ghz` | with any target of the flow, hand-off, checks or sign-off, the 1 GHz grade in `build/1ghz`, with `views/1.2` and `signoff/oaken_ha_1ghz.toml`; `make signoff-layout GRADE=1ghz` signs off the grade alone |
 | `make check-lef-pins GRADE=1ghz` | the grade's LEF abstract against release 1.1's outline and PIN sections, with `check-lef-pins-case` |
+| `GRADE=lp`, `GRADE=lp-control` | with any target of the flow, hand-off, checks or sign-off, the low-power part in `build/lp`, with `views/1.3` and `signoff/oaken_ha_lp.toml`, or its control build in `build/lp-control`; `make signoff-layout GRADE=lp` signs off the part alone |
+| `make check-memory-gates-case GRADE=lp` | the memory gates' assertions on RTL whose gates miss the held read or never open |
+| `make lp-picture GRADE=lp` | lists the memory clock gates of the final DEF and marks them on the layout picture |
+| `make simulator-lost-fall` | the stand-alone case of the clock fall that Verilator loses |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make model` | the Murphi models of the ordering protocol and the list-table pipeline (outside CI) |
 
@@ -121,6 +164,8 @@ Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as 
 
 Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars passed on the grade (`signoff run signoff/oaken_ha_1ghz.toml --release`, 31 checks, commit 364187b) and on the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`, 31 checks, commit 7d92fda), each with the record check comparing. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit d9982c1 then rebuilt release 1.0.1, the ECO and the grade and gave SIGNOFF PASS on all three configurations (29, 30 and 30 checks), each record check comparing, and all 34 project checks passed; it took 104 minutes on 15 cores.
 
+Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of that commit, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record).
+
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
 Open:
@@ -130,6 +175,7 @@ Open:
 - The entry order after a completion is checked within bounds, not exactly, because the interface does not give the number of cycles from an accepted completion to the reuse of its entry. The reset timing in test mode is checked against the functional bounds for the same reason.
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 - The review of `CTRL.STRICT` (design review rows C1 to C9) found no design fault. The requirements name no need for `STRICT`, and these cases are not covered by a test: a completion whose tag was issued again after a core reset, a `CTRL` write with `STRICT` cut off by `rst_fab_n`, a flag window moved in traffic, and the rates with `STRICT` at 1.
-- At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator, with no error from the design; the grade's runs take 3.334 ns (listed miss, run `1ghz-first-placement`).
+- At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator, with no error from the design; the grade's runs take 3.334 ns (listed miss). Verilator 5.046 loses the fall, not the bench (`make simulator-lost-fall`).
+- The low-power part's workload power, 74.38 mW, is the mean over the bench's workload, in which the banks are clocked on 30% of the edges; at the sustained rate they are clocked on about one edge in two, and the plan puts the block near 85.6 mW there. No run measured power at the sustained rate alone.
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
