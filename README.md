@@ -95,6 +95,17 @@ Power by group on the workload at TT, in mW (run `lp-power`; estimates, from the
 | logic | 11.30 | 11.46 | 11.30 |
 | total | 112.18 | 112.30 | 74.38 |
 
+Cells of the hold repair by class, from `scripts/hold_cells.py` on the final DEF (runs `lp-first-tree` and `lp-signoff`):
+
+| Class | Release 1.1 | Control build | Low-power part |
+|---|---|---|---|
+| input port to register data | 1,906 | 2,416 | 1,958 |
+| register to scan input | 1,193 | 1,195 | 1,178 |
+| logic to memory input | 842 | 1,035 | 462 |
+| logic to register data | 461 | 610 | 428 |
+| others | 283 | 270 | 103 |
+| total | 4,685 | 5,526 | 4,129 |
+
 ## Building and testing
 
 The test command, which CI runs from a clean clone, is
