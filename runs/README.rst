@@ -320,3 +320,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15324
+   * - `lp-signoff <lp-signoff.rst#release-bars>`_, --release
+     - 01225f7
+     - release bars of oaken_ha_lp, record compared, SIGNOFF PASS
+     - +91.7
+     - 0
+     - +12.7
+     - 0
+     - 0, 0
+     - 15324

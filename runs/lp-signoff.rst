@@ -200,3 +200,17 @@ The part changed the placement and clock-tree scripts and the make files. A fres
      - ``aa2bda0473979ff46e954365c1dde0f84a48242af38dacfb507cb5d8251b7f62``
    * - final netlist of release 1.2
      - ``028ef023b0fe51015dd6049e3a65c7d9baba589a7e401ce45bb12722fce5e81c``
+
+Release bars
+------------
+
+``signoff run signoff/oaken_ha_lp.toml --release`` on commit 01225f7, with the part's views committed, in its own output folder, gave SIGNOFF PASS with 31 checks, the record check comparing every figure with the rows written above:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 9 s
+   PASS  equiv        6 of 6 items passed, 220 s
+   PASS  frozen       4 of 4 items passed, 276 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_lp: 31 passed; not applicable: antenna, levels, faults

@@ -175,7 +175,7 @@ Release 1.1 adds `CTRL.STRICT`, a control bit that makes every write strong, as 
 
 Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1ghz.toml --record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks and wrote the grade's rows of `runs/signoff.csv`, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them (run `1ghz-signoff`). The release bars passed on the grade (`signoff run signoff/oaken_ha_1ghz.toml --release`, 31 checks, commit 364187b) and on the ECO (`signoff run signoff/oaken_ha_eco1.toml --release`, 31 checks, commit 7d92fda), each with the record check comparing. The constraint files now take the clk_core period from `CORE_PERIOD_PS`, which each configuration gives its modes. The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with these scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit d9982c1 then rebuilt release 1.0.1, the ECO and the grade and gave SIGNOFF PASS on all three configurations (29, 30 and 30 checks), each record check comparing, and all 34 project checks passed; it took 104 minutes on 15 cores.
 
-Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of that commit, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record).
+Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). The release bars passed on the part (`signoff run signoff/oaken_ha_lp.toml --release`, 31 checks, commit 01225f7), with the record check comparing. Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of commit 11e3abb, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record).
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
