@@ -73,7 +73,7 @@ Figures are from run `lp-signoff` (`signoff run signoff/oaken_ha_lp.toml --recor
 | Port budgets | as the 900 MHz part; longest `set_max_delay` at most 1.111 ns | the same constraints; port skew 21.8 ps against 55.6 ps; longest max delay 1.111 ns | met |
 | Power on the workload, TT | at most 95 mW (release 1.1: 112.2 mW) | 74.38 mW; memory clock pins 15.54 mW against 53.27 mW in release 1.1 and in the control build (estimate, run `lp-power`) | met |
 | Cell area | at most 7,790 um2 (release 1.1: 7,709 um2) | 7,737.6 um2; control build 7,813.9 um2 (run `lp-first-tree`) | met |
-| Delay cells at memory inputs | no more than the control build | 462 against the control's 1,035; 4,129 in the hold repair in all, against 5,526 (run `lp-signoff`) | met |
+| Hold-repair cells at memory inputs | no more than the control build | 462 against the control's 1,035; 4,129 in the hold repair in all, against 5,526 (run `lp-signoff`) | met |
 | Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=lp`) | met |
 | Throughput | at least 28.8 GB/s accepted and issued, also for one ID | 28.803 GB/s in `test=workload` and in `test=single_id` | met |
 | Accept to issue | at most 10 cycles, exactly 8 in the bench | 8 cycles on the RTL and on the final netlist | met |
