@@ -329,3 +329,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15324
+   * - `lp-signoff <lp-signoff.rst#fresh-clone-commit-c07d56a>`_, fresh clone
+     - c07d56a
+     - make signoff from a fresh clone: release 1.0.1, ECO, grade and low-power part, records compared, SIGNOFF PASS on all four, 118 minutes
+     - +91.7
+     - 0
+     - +12.7
+     - 0
+     - 0, 0
+     - 15324

@@ -214,3 +214,17 @@ Release bars
    PASS  goals        8 of 8 items passed, 0 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS oaken_ha_lp: 31 passed; not applicable: antenna, levels, faults
+
+Fresh clone, commit c07d56a
+---------------------------
+
+``make signoff`` from a fresh clone of commit c07d56a, with an empty build folder and an empty home, rebuilt release 1.0.1, the ECO of release 1.1, the 1 GHz grade and the low-power part, with their hand-off views, and signed off all four, each followed by its project checks. It took 118 minutes (7,085 s) on this machine's 15 cores and ended with exit status 0. Every project check of the four layouts passed (50 in all), and each record check compared every figure with ``runs/signoff.csv``. The part's synthesized netlist, final DEF, GDS and netlist are those of the run above, byte for byte, and the DEF of release 1.0.1, of release 1.1 and of the grade are those in the table above.
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS oaken_ha-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_1ghz: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: lock, antenna, levels, faults
