@@ -18,7 +18,11 @@ FLOW_KIT_FILES = $(sort $(wildcard $(FLOW_KIT)/lef/*.lef $(FLOW_KIT)/lib/*_SS_*.
 FLOW_FAST_FILES = $(sort $(wildcard $(FLOW_KIT)/lib/*_FF_*.lib))
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_RCX ?= $(FLOW_PLATFORM)/rcx_patterns.rules
-FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS)
+# die width and height in um, set by the build for each part (Makefile)
+ifeq ($(strip $(FLOW_DIE_UM)),)
+$(error FLOW_DIE_UM, the die's width and height, is not set)
+endif
+FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS) die=$(FLOW_DIE_UM)
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not
@@ -34,7 +38,7 @@ define flow_stage
 		echo "flow: $(1)"; \
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
-			PIN_DEF=$(FLOW_PIN_DEF) \
+			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \

@@ -6,8 +6,9 @@ SIM := poppy
 EQCHECK := eqcheck
 
 # design
-# the list count is the RTL's own default, read from the top module
-NUM_LISTS ?= $(shell sed -n 's/^ *parameter int NUM_LISTS = \([0-9]*\).*/\1/p' rtl/oaken_ha.sv)
+# the list count is the default of the design's own top module, read from the top among its sources: the
+# checkout's for the 900 MHz part, the patched copy for a part built from patched sources
+NUM_LISTS ?= $(shell sed -n 's/^ *parameter int NUM_LISTS = \([0-9]*\).*/\1/p' $(filter %/oaken_ha.sv,$(RTL_FILES)))
 KIT_DIR ?= build/kit
 # The design description and the folders follow the grade (Makefile): design.json and build/ for the 900 MHz
 # part. The grade's description is made by a rule of its own, so its sources are read when a recipe runs.
@@ -29,6 +30,7 @@ SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(KIT_DIR)/file
 
 $(SYNTH_NETLIST): $(DESIGN_JSON) FORCE | $(KIT_DIR)/files.txt
 	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json names no sources"; exit 1; }
+	@test -n "$(NUM_LISTS)" || { echo "synthesis: no NUM_LISTS default in the top among the sources"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@sum=$$( { cat $(SYNTH_INPUTS); echo "NUM_LISTS=$(NUM_LISTS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_RESET_PIN_EARLY=$(SYNTH_RESET_PIN_EARLY)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $@ ] && [ "$$sum" = "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
