@@ -6,12 +6,13 @@ SHELL := /bin/bash
 BUILD := build
 
 # grade
-# GRADE is empty for the 900 MHz part. GRADE=1ghz builds the 1 GHz grade and GRADE=lp the low-power part,
-# each from the RTL of release 1.1 (the frozen RTL with the ECO's patch) with patches of its own, into a
-# folder of its own, and signs it off by its own configuration. GRADE=lp-control builds the low-power
-# part's sources without its memory clock gates, as a control, and is no release. The constraints are the
-# same files for all, with the clk_core period taken from CORE_PERIOD_PS. Synthesis of the parts that
-# have the one-cell reset bypass times rst_core_n from the clock edge (SYNTH_RESET_PIN_EARLY).
+# GRADE is empty for the 900 MHz part. GRADE=1ghz builds the 1 GHz grade, GRADE=lp the low-power part and
+# GRADE=128 the 128-list derivative, each from the RTL of release 1.1 (the frozen RTL with the ECO's patch)
+# with patches of its own, into a folder of its own, and signs it off by its own configuration.
+# GRADE=lp-control builds the low-power part's sources without its memory clock gates, as a control, and is
+# no release. The constraints are the same files for all, with the clk_core period taken from
+# CORE_PERIOD_PS. Synthesis of the parts that have the one-cell reset bypass times rst_core_n from the clock
+# edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM) and bump map.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -48,10 +49,24 @@ SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_lp_control.toml
 SIGNOFF_NAME := oaken_ha_lp_control
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
+else ifeq ($(GRADE),128)
+GRADE_BUILD := $(BUILD)/128
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+EQ_DIR := $(BUILD)/eqcheck-128
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_128.toml
+SIGNOFF_NAME := oaken_ha_128
+VIEWS_DIR := views/1.4
+FLOW_DIE_UM := 208.926 161.19
+BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 else
-$(error GRADE is empty for the 900 MHz part, 1ghz, lp or lp-control, not $(GRADE))
+$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control or 128, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
+# die of the layout, width and height in um: the outline of the 64-list parts unless the part has its own
+FLOW_DIE_UM ?= 192.78 148.77
+BUMP_MAP ?= signoff/oaken_ha.bumps.toml
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FLOW_DIR ?= $(GRADE_BUILD)/flow
 HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
@@ -72,10 +87,11 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/eco.mk
 -include scripts/grade.mk
 -include scripts/lowpower.mk
+-include scripts/derivative.mk
 -include tools/eco.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-grade test-lp test-layout test-random-start early ci
+.PHONY: all test test-function test-grade test-lp test-derivative test-layout test-random-start early ci
 
 all: place
 
@@ -84,6 +100,7 @@ test:
 	$(MAKE) -j3 test-function test-layout test-random-start
 	$(MAKE) test-grade GRADE=1ghz
 	$(MAKE) test-lp GRADE=lp
+	$(MAKE) test-derivative GRADE=128
 	@echo "test: PASS"
 
 test-function:
@@ -106,6 +123,13 @@ test-lp:
 	$(MAKE) check-memory-gates-case
 	python3 scripts/compare_lef_pins.py views/1.1/oaken_ha.lef views/1.3/oaken_ha.lef
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.3/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
+
+# the bench of the 128-list derivative on its patched RTL, its committed abstract, and the bump maps
+test-derivative:
+	$(MAKE) derivative-source
+	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) check-bump-maps
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.4/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
 test-random-start:
 	$(MAKE) bench-random-start
@@ -130,8 +154,8 @@ ci:
 # sign-off
 # Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
 # layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
-# off by its own configuration, and the 1 GHz grade and the low-power part are each built from synthesis
-# and signed off by their own.
+# off by its own configuration, and the 1 GHz grade, the low-power part and the 128-list derivative are each
+# built from synthesis and signed off by their own.
 # The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
 # verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the rows of
 # runs/signoff.csv, which the record check holds later runs to.
@@ -143,7 +167,8 @@ SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 
 .PHONY: signoff signoff-layout
 
-# the release layout, its ECO, the 1 GHz grade and the low-power part, each signed off whatever the others give
+# the release layout, its ECO, the 1 GHz grade, the low-power part and the 128-list derivative, each signed
+# off whatever the others give
 signoff:
 ifeq ($(GRADE),)
 	@status=0; \
@@ -151,6 +176,7 @@ ifeq ($(GRADE),)
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) signoff-layout GRADE=1ghz || status=1; \
 	$(MAKE) signoff-layout GRADE=lp || status=1; \
+	$(MAKE) signoff-layout GRADE=128 || status=1; \
 	exit $$status
 else
 	$(MAKE) signoff-layout

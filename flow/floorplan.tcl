@@ -2,12 +2,23 @@ source flow/setup.tcl
 check_constrained
 
 # outline
-# The first scan netlist at NUM_LISTS = 64 (12,548 flops) needs 27,928 um2 of core for 52%,
-# counting cells, taps and macros. A core of 3530 sites by 543 rows is 190.62 by 146.61 um
-# (1.30 to 1), with 1.08 um to the die edge on every side.
+# The die's width and height (DIE_UM) are set for each part by the build, at 52% of its first scan netlist,
+# counting cells, taps and macros, about 1.30 to 1. The first scan netlist at NUM_LISTS = 64 (12,548 flops)
+# needs 27,928 um2 of core: a core of 3530 sites by 543 rows, 190.62 by 146.61 um, in a die of 192.78 by
+# 148.77 um. The core keeps 1.08 um to the die edge on every side and must be whole sites and rows.
+lassign $::env(DIE_UM) die_width die_height
+set core_margin 1.08
+foreach {size step name} [list [expr {$die_width - 2 * $core_margin}] 0.054 sites \
+        [expr {$die_height - 2 * $core_margin}] 0.270 rows] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: a core of $size um is no whole number of $name"
+    }
+}
 initialize_floorplan -site asap7sc7p5t \
-    -die_area {0 0 192.78 148.77} \
-    -core_area {1.08 1.08 191.70 147.69}
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [format %.3f [expr {$die_width - $core_margin}]] \
+        [format %.3f [expr {$die_height - $core_margin}]]]
+puts [format "floorplan: die %.2f by %.2f um" $die_width $die_height]
 
 # tracks
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036

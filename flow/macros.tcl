@@ -2,17 +2,24 @@
 # Five 128x64 macros of 21.6 um stack exactly into the 108 um field. Its corner lies on a multiple
 # of 2.16 um, where rows and M4 tracks meet, so the macro pins sit on tracks.
 # Columns B and C stand back to back, so the two channels take the rest of the 108 um width.
-set field_x 14.00
-set field_y 23.76
-set macro_halo_x 1.08
-set macro_halo_y 1.08
-
+# The field stands 14 um from the west edge of the die, and its middle 3.4 um north of the die's middle,
+# rounded to the 2.16 um grid, so that the south strip, where ingress and control enter, is the wider one.
+# On the die of the 64-list parts (148.77 um high) that puts it at y 23.76 um.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_y0 [expr {double([[$block getDieArea] yMin]) / $dbu}]
+set die_y1 [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set sram_width 16.72
 set sram_height 21.60
 # Stacked macros stand two M4 pitches apart. A macro's VSS rail and rd_out[0] pin lie within 0.048 um
 # of its lower edge, and the M4 blockage of the macro below counts as wide metal, which needs 0.072 um.
 set stack_gap 0.096
+set field_height [expr {5 * $sram_height + 4 * $stack_gap}]
+set field_x 14.00
+set field_y [format %.2f [expr {2.16 * round((($die_y0 + $die_y1) / 2 + 3.4 - $field_height / 2) / 2.16)}]]
+puts "macros: field at x $field_x, y $field_y um"
+set macro_halo_x 1.08
+set macro_halo_y 1.08
 set channel_width 20.50
 set column_x [dict create \
     A $field_x \
@@ -60,8 +67,11 @@ foreach inst [$block getInsts] {
 if {[llength $next_table] != 1} {
     error "macros: found [llength $next_table] next-pointer macros, expected 1"
 }
-# It stands 2.12 um east of column D, within both halos, so no sliver of rows is left between them.
-place_macro -macro_name [lindex $next_table 0] -location {124.00 62.64} -orientation MY -exact
+# It stands 2.12 um east of column D, within both halos, so no sliver of rows is left between them, and
+# 38.88 um above the field's south edge (y 62.64 um on the die of the 64-list parts).
+set next_x [format %.2f [expr {[dict get $column_x D] + $sram_width + 2.12}]]
+set next_y [format %.2f [expr {$field_y + 38.88}]]
+place_macro -macro_name [lindex $next_table 0] -location [list $next_x $next_y] -orientation MY -exact
 
 # legality
 set core [$block getCoreArea]

@@ -9,7 +9,11 @@ import sys
 # 52% at the first scan netlist, within 3 points either way once placed and repaired
 UTILIZATION_BAND = (49.0, 55.0)
 HALO_UM = 1.0
-FIELD = (14.0, 23.76, 121.88, 131.76)
+# the macro field, 107.88 by 108 um, 14 um from the die's west edge with its middle 3.4 um north of the
+# die's, on the 2.16 um grid (y 23.76 um on the 64-list die)
+FIELD_SIZE = (107.88, 108.0)
+FIELD_WEST_UM = 14.0
+FIELD_NORTH_OF_MIDDLE_UM = 3.4
 FIELD_SLACK_UM = 0.5
 EAST_CORE_X = 122.0
 BALANCE = 1.05
@@ -141,6 +145,8 @@ def check(layout, masters, sites, scripts, failures):
 
     components = layout["components"]
     x0, y0, x1, y1 = (value / layout["dbu"] for value in layout["die"])
+    field_y = 2.16 * round(((y0 + y1) / 2 + FIELD_NORTH_OF_MIDDLE_UM - (5 * 21.6 + 4 * 0.096) / 2) / 2.16)
+    field = (FIELD_WEST_UM, field_y, FIELD_WEST_UM + FIELD_SIZE[0], field_y + FIELD_SIZE[1])
 
     # placement
     unplaced = [name for name, comp in components.items() if comp["status"] == "UNPLACED"]
@@ -209,8 +215,8 @@ def check(layout, masters, sites, scripts, failures):
         if DEF_ORIENT.get(comp["orient"]) != want:
             fail("macros", f"{name} is {DEF_ORIENT.get(comp['orient'])}, bank {bank} wants {want}")
         box = boxes[name]
-        if (box[0] < FIELD[0] - FIELD_SLACK_UM or box[1] < FIELD[1] - FIELD_SLACK_UM or
-                box[2] > FIELD[2] + FIELD_SLACK_UM or box[3] > FIELD[3] + FIELD_SLACK_UM):
+        if (box[0] < field[0] - FIELD_SLACK_UM or box[1] < field[1] - FIELD_SLACK_UM or
+                box[2] > field[2] + FIELD_SLACK_UM or box[3] > field[3] + FIELD_SLACK_UM):
             fail("macros", f"{name} lies outside the macro field")
         columns.setdefault((channel, bank), set()).add(round(box[0], 3))
     if len([name for name, comp in macros.items() if comp["master"] == "fakeram7_128x64"]) != 20:
@@ -239,7 +245,7 @@ def check(layout, masters, sites, scripts, failures):
         if name.startswith("pt_"):
             if pin["layer"] not in ("M4", "M6"):
                 fail("pins", f"{name} is on {pin['layer']}, not M4 or M6")
-            if not FIELD[1] - FIELD_SLACK_UM <= pin["y"] <= FIELD[3] + FIELD_SLACK_UM:
+            if not field[1] - FIELD_SLACK_UM <= pin["y"] <= field[3] + FIELD_SLACK_UM:
                 fail("pins", f"{name} lies outside the macro field's height")
     for name, pin in pins.items():
         if name.startswith("pt_in["):

@@ -70,4 +70,4 @@ eco-picture: $(ECO_DIR)/layout/oaken_ha.odb
 		QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -exit flow/picture.tcl \
 		> $(ECO_DIR)/layout/picture.log 2>&1
 	python3 scripts/mark_picture.py --picture $(ECO_DIR)/layout/picture.png --report $(ECO_DIR)/layout/reports/eco.txt \
-		--die 192.78 148.77 --out $(ECO_DIR)/layout/oaken_ha.png
+		--die $(FLOW_DIE_UM) --out $(ECO_DIR)/layout/oaken_ha.png

@@ -45,14 +45,15 @@ $(LP_CONTROL_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FO
 	$(call lp_copy,$(LP_CONTROL_DIR),$(LP_CONTROL_PATCHES),)
 
 # The memory clock gates' assertions must fire in the bench on RTL whose gates miss the held read after a
-# stall and whose next-pointer read gate never opens, one random start state for each bench run.
+# stall and whose next-pointer read gate never opens, one random start state for each bench run. It runs on
+# the sources of the part that GRADE names (lp or 128).
 LP_GATES_CASE_DIR = $(CHECKS_DIR)/cases/memory_gates
 
 .PHONY: check-memory-gates-case
 
-check-memory-gates-case: lp-source
+check-memory-gates-case: $(DESIGN_JSON)
 	@mkdir -p $(LP_GATES_CASE_DIR)
-	@$(CHECK_RUN) python3 scripts/bench_random_start.py --design $(LP_DIR)/design.json --simulator '$(SIM_RUN_START)' \
+	@$(CHECK_RUN) python3 scripts/bench_random_start.py --design $(DESIGN_JSON) --simulator '$(SIM_RUN_START)' \
 		--starts 1 --jobs $(CHECK_JOBS) --rtl-sed tests/cases/memory_gates_inexact.sed --out $(LP_GATES_CASE_DIR) \
 		> $(LP_GATES_CASE_DIR).txt; status=$$?; \
 	banks=$$(grep -l 'accessed with its clock gated' $(LP_GATES_CASE_DIR)/*.log | wc -l); \
@@ -70,7 +71,7 @@ check-memory-gates-case: lp-source
 lp-picture:
 	python3 scripts/memory_gates.py $(FLOW_DIR)/final/oaken_ha.def > $(FLOW_DIR)/final/memory_gates.txt
 	python3 scripts/mark_picture.py --picture $(FLOW_DIR)/final/oaken_ha.png --report $(FLOW_DIR)/final/memory_gates.txt \
-		--die 192.78 148.77 --out $(FLOW_DIR)/final/oaken_ha_gates.png
+		--die $(FLOW_DIE_UM) --out $(FLOW_DIR)/final/oaken_ha_gates.png
 
 # The part's pins are those of the release layout, which is built first where it is missing.
 ifneq ($(filter lp lp-control,$(GRADE)),)

@@ -1,6 +1,6 @@
 # the low-power part (release 1.3): the function of release 1.1 with its memory clocks gated by their access
 # enables, laid out again from synthesis at 900 MHz, on the outline and pins of the 900 MHz part
-include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml"]
+include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha_lp"
 design = "build/lp/design.json"
 
@@ -14,6 +14,12 @@ vars = { CORE_PERIOD_PS = "1111" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }
+
+# power over the bench's rate window, where the block runs at the sustained rate that the requirements take
+# the power activity from, not over the whole workload run
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [files]
 synth = "build/lp/synth/oaken_ha.v"

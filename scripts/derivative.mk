@@ -1,0 +1,47 @@
+# the 128-list derivative (release 1.4)
+# Its RTL and bench are those of the low-power part (release 1.3): release 1.1's sources with the one-cell
+# reset bypass (grade/rtl.patch) and the gated memory clocks (lp/rtl.patch), then the derivative's own
+# one-line patch (derivative/rtl.patch), which sets NUM_LISTS to 128 in the top. That patch is where the
+# list count is stated: synthesis, the equivalence reference and every check take it from the patched top
+# (tools/tools.mk), and the bench reads it from CONFIG. The part runs at the periods of the 900 MHz part,
+# on an outline of its own.
+
+DERIVATIVE_DIR = $(BUILD)/128
+DERIVATIVE_PATCHES = grade/rtl.patch lp/rtl.patch derivative/rtl.patch
+
+.PHONY: derivative-source
+
+derivative-source: $(DERIVATIVE_DIR)/design.json
+
+$(DERIVATIVE_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
+	$(call lp_copy,$(DERIVATIVE_DIR),$(DERIVATIVE_PATCHES),--add-file $(DERIVATIVE_DIR)/src/rtl/oaken_clock_buffer.sv $(DERIVATIVE_DIR)/src/rtl/oaken_clock_gate.sv)
+
+# list count of the netlists
+# The bench reads the list count from CONFIG in every run. On the derivative's netlists it must read 128,
+# the count of the patched top, in the sign-off's runs on the synthesized and the final netlist. The case
+# reads the low-power part's runs, whose netlists have 64 lists, and must fail.
+.PHONY: check-bench-lists check-bench-lists-case
+
+check-bench-lists:
+	@python3 scripts/bench_lists.py $(SIGNOFF_OUT) --lists $(NUM_LISTS)
+
+check-bench-lists-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@python3 scripts/bench_lists.py $(BUILD)/signoff/oaken_ha_lp --lists $(NUM_LISTS) > $(CHECKS_DIR)/cases/bench_lists.txt; \
+	$(call expect_fault,bench list count on a 64-list netlist,$(CHECKS_DIR)/cases/bench_lists.txt,NUM_LISTS 64)
+
+ifeq ($(GRADE),128)
+GRADE_CHECKS = check-bench-lists bench-random-start
+GRADE_CHECK_CASES = check-bench-lists-case check-memory-gates-case
+endif
+
+# bump maps
+# Each outline has the chip's bump map over its own die, generated into the part's sign-off configuration.
+.PHONY: bump-map check-bump-map check-bump-maps
+
+bump-map check-bump-map:
+	@python3 scripts/bump_map.py --die $(FLOW_DIE_UM) --out $(BUMP_MAP) $(if $(filter check-%,$@),--check)
+
+check-bump-maps:
+	@$(MAKE) --no-print-directory check-bump-map GRADE=
+	@$(MAKE) --no-print-directory check-bump-map GRADE=128
