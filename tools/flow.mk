@@ -22,7 +22,9 @@ FLOW_RCX ?= $(FLOW_PLATFORM)/rcx_patterns.rules
 ifeq ($(strip $(FLOW_DIE_UM)),)
 $(error FLOW_DIE_UM, the die's width and height, is not set)
 endif
-FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS) die=$(FLOW_DIE_UM)
+# longest wire in um that a functional input may drive before it takes a buffer beside its pin; empty for none
+FLOW_PORT_WIRE_MAX_UM ?=
+FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS) die=$(FLOW_DIE_UM) port_wire=$(FLOW_PORT_WIRE_MAX_UM)
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not
@@ -38,7 +40,7 @@ define flow_stage
 		echo "flow: $(1)"; \
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
-			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" \
+			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" PORT_WIRE_MAX_UM=$(FLOW_PORT_WIRE_MAX_UM) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
