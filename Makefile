@@ -59,6 +59,7 @@ CONFIG := signoff/oaken_ha_128.toml
 SIGNOFF_NAME := oaken_ha_128
 VIEWS_DIR := views/1.4
 FLOW_DIE_UM := 208.926 161.19
+FLOW_PORT_WIRE_MAX_UM := 40
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 else
 $(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control or 128, not $(GRADE))

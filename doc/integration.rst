@@ -199,7 +199,7 @@ The low-power part is placed, connected and tested as release 1.1, and runs at t
 What differs for integration:
 
 * **Memory clocking.** Each memory clock is gated inside the block by its access enable: each bank of the data and header buffers by its chip enable, with one clock gate and one BUFx12 for each of the bank's two macro columns, and the 1R1W macro's write and read clocks by its write and read enables. ``scan_en`` opens every gate in shift, so scan and the macros' shift behaviour are those of release 1.1. The gates join the clock tree so that the macros are clocked 16 to 34 ps ahead of the registers around them. Nothing of this is seen at the pins.
-* **Power.** The block draws 74.4 mW on the workload at TT against 112.2 mW for release 1.1, with the memories taken at the specification's 2.0 and 1.5 mW each; the memory clock pins fall from 53.3 to 15.5 mW. The static drop inside the block is 1.11% of VDD and 0.87% of VSS (estimates, run ``lp-signoff``). A power budget of the die should take the block's activity into account: at the sustained rate each bank is clocked on about one edge in two, so the block draws more there than the workload's mean.
+* **Power.** At the sustained rate the block draws 88.0 mW at TT against 115.4 mW for release 1.1, with the memories taken at the specification's 2.0 and 1.5 mW each, since each bank is clocked on one edge in two; over the whole workload, where the banks are idle more often, it draws 74.4 mW against 112.2 mW. The memory clock pins fall from 53.3 to 25.9 mW at the sustained rate. The static drop inside the block is 1.11% of VDD and 0.87% of VSS (estimates, runs ``lp-signoff`` and ``lp-power``).
 * **Timing models.** The timing models in ``views/1.3`` are timed at 1.111 ns, as those of release 1.1, from the part's own layout, and the project's Liberty check compared their figures with the flat part at SS, TT and FF. The mean clk_core arrival at the port registers is 272, 200 and 159 ps at SS, TT and FF, and that of clk_fab 142, 104 and 82 ps (run ``lp-signoff``).
 * Scan has the same 16 chains with their ports at the same pins; the chains are stitched anew by the part's own placement.
 * The reset synchronizers' test bypass is one AO22 cell, as in release 1.2. Reset behaviour is that of release 1.1.

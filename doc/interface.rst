@@ -202,7 +202,7 @@ Every write is mapped to one of ``NUM_LISTS`` lists by its requester ID::
 
     list = (ing_rid[15:8] ^ ing_rid[7:0]) mod NUM_LISTS
 
-``NUM_LISTS`` is read from ``CONFIG``. Writes of different IDs that share a list are ordered as if they had one ID. A write is strong when ``ing_ro`` is 0, when its line address lies inside an enabled flag window as programmed at the cycle its beat 0 is accepted, or when ``CTRL.STRICT`` is 1 at that cycle. Every other write is relaxed. ``CTRL.STRICT`` is new in release 1.1, and with it at 0 the block orders writes as release 1.0 did.
+``NUM_LISTS`` is read from ``CONFIG``. It is 64 in releases 1.0.1 to 1.3, where ``CONFIG`` reads 0x0100_0040, and 128 in the 128-list derivative (release 1.4), where it reads 0x0100_0080 and the list is the low seven bits of the two bytes' XOR. Nothing else at the ports changes with the list count. Writes of different IDs that share a list are ordered as if they had one ID. A write is strong when ``ing_ro`` is 0, when its line address lies inside an enabled flag window as programmed at the cycle its beat 0 is accepted, or when ``CTRL.STRICT`` is 1 at that cycle. Every other write is relaxed. ``CTRL.STRICT`` is new in release 1.1, and with it at 0 the block orders writes as release 1.0 did.
 
 A write is issued when the block grants it. Its beat 0 appears on egress afterwards. The rules, stated at the ports:
 
@@ -319,7 +319,7 @@ Every register is 32 bits, on ``clk_core``, reset by ``rst_core_n`` only.
      - ``CONFIG``
      - RO
      - ``NUM_LISTS`` + 0x0100_0000
-     - bits 15:0 ``NUM_LISTS``, bits 31:16 the entry count (256).
+     - bits 15:0 ``NUM_LISTS`` (64, or 128 in release 1.4), bits 31:16 the entry count (256).
    * - 0x010
      - ``ACCEPTED``
      - RO

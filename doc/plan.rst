@@ -312,7 +312,7 @@ The low-power part has the function of release 1.1 at 900 MHz and is implemented
 
 In the layout each gate and its buffer are kept in a region beside the middle of the clock pins that they drive (``flow/place.tcl``). The clock-tree stage takes the gates' clock pins off ``clk_core`` while the tree is built, and then joins each gate to the tree on the net, at the nearest leaf or up to five levels above it, that clocks its macros nearest to 25 ps ahead of the registers of that leaf (``flow/cts.tcl``). The lead halves the delay cells at the memory inputs, which the memory model's 50 ps of hold asks for, and the setup paths into the macros pay for it (run ``lp-first-tree``). The leaf-buffer copies that drove the macro clock pins in release 1.1 are gone.
 
-**Power.** On the workload at TT the part draws 74.4 mW: the memory clock pins take 15.5 mW, since each bank is clocked on 30% of the edges of the workload, and the rest is as in release 1.1 (run ``lp-signoff``; estimates, from the memories' typical-only model and the specification's memory power).
+**Power.** At the sustained rate, over the bench's rate window, the part draws 88.0 mW at TT against release 1.1's 115.4 mW: each bank is clocked on one edge in two and the memory clock pins take 25.9 mW. Over the whole workload, where each bank is clocked on 30% of the edges, it draws 74.4 mW, and the memory clock pins take 15.5 mW (runs ``lp-signoff`` and ``lp-power``; estimates, from the memories' typical-only model and the specification's memory power).
 
 **Timing models and abstract.** The part's LEF abstract is pin for pin that of release 1.1, and its timing models are characterized from its own layout at 1.111 ns (``views/1.3``).
 

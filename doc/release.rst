@@ -16,7 +16,7 @@ Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the
 Release 1.3
 -----------
 
-Release 1.3 is a lower-power part of release 1.1 at 900 MHz that drops into the same slot on the die: the same function, periods, outline, pins, pin order and supply pins. Each memory clock is gated by its access enable, each bank of the data and header buffers by its chip enable and the 1R1W macro's write and read clocks by their enables, through the project's clock-gate wrapper, opened by ``scan_en`` in shift. It is synthesized and laid out again from the RTL of release 1.1 with the one-cell reset bypass of release 1.2 (``grade/rtl.patch``) and one patch of its own, ``lp/rtl.patch``. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=lp`` into ``build/lp``. ``signoff/oaken_ha_lp.toml`` holds it to the part's limits and freezes its ports, pins, pin order and outline against the release layout. The part's sign-off gave SIGNOFF PASS with 30 checks, 74.38 mW on the workload at TT against release 1.1's 112.18 mW (estimates), 7,737.6 um2 of cells and setup +91.7 ps at SS (run ``lp-signoff``, commit 11e3abb), and its LEF abstract, pin for pin that of release 1.1, and timing models are committed in ``views/1.3``. Building it left releases 1.0.1, 1.1 and 1.2 byte for byte as released. ``make signoff`` from a fresh clone of commit c07d56a rebuilt all four and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 118 minutes on 15 cores.
+Release 1.3 is a lower-power part of release 1.1 at 900 MHz that drops into the same slot on the die: the same function, periods, outline, pins, pin order and supply pins. Each memory clock is gated by its access enable, each bank of the data and header buffers by its chip enable and the 1R1W macro's write and read clocks by their enables, through the project's clock-gate wrapper, opened by ``scan_en`` in shift. It is synthesized and laid out again from the RTL of release 1.1 with the one-cell reset bypass of release 1.2 (``grade/rtl.patch``) and one patch of its own, ``lp/rtl.patch``. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=lp`` into ``build/lp``. ``signoff/oaken_ha_lp.toml`` holds it to the part's limits and freezes its ports, pins, pin order and outline against the release layout. The part's sign-off gave SIGNOFF PASS with 30 checks, 74.38 mW on the workload at TT against release 1.1's 112.18 mW (estimates; 88.04 mW against 115.43 mW at the sustained rate, in a later sign-off of the same layout that counts power over the bench's rate window), 7,737.6 um2 of cells and setup +91.7 ps at SS (run ``lp-signoff``, commit 11e3abb), and its LEF abstract, pin for pin that of release 1.1, and timing models are committed in ``views/1.3``. Building it left releases 1.0.1, 1.1 and 1.2 byte for byte as released. ``make signoff`` from a fresh clone of commit c07d56a rebuilt all four and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 118 minutes on 15 cores.
 
 Release 1.0.1 against 1.0
 -------------------------

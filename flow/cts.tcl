@@ -248,18 +248,6 @@ foreach entry $memory_gates {
 if {[llength $memory_gates] > 0} {
     estimate_parasitics -placement
 }
-puts "cts: before repair"
-puts [corner_slacks]
-
-# timing repair at both corners
-# The platform bars the kit's delay cells to ease congestion. Each gives more delay than a buffer of its
-# size, which the 50 ps of hold at the memory inputs needs, so they are allowed for hold repair alone.
-repair_timing -setup -setup_margin 10
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-set_dont_use $delay_cells
-
 # port buffers
 # A port must meet a buffer, an inverter or a delay cell alone, not logic. Repair leaves some ports
 # (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,
@@ -287,6 +275,51 @@ proc buffer_port {bterm name} {
     set_dont_touch [get_cells $name]
 }
 
+# input wires
+# Where the ingress registers stand beside the macros that they write, 90 um and more from their pins, the
+# port drives that wire alone, and the block's timing model takes it as a lumped load: on the derivative's
+# first layout the model read the hold of ing_data[169] at SS 6.2 ps short of the flat block. Where the
+# build sets PORT_WIRE_MAX_UM, each functional input whose farthest load lies further from its pin gets a
+# buffer beside the pin before repair, so that the wire is driven inside the block.
+if {[info exists ::env(PORT_WIRE_MAX_UM)] && $::env(PORT_WIRE_MAX_UM) ne ""} {
+    set limit [expr {$::env(PORT_WIRE_MAX_UM) * $dbu}]
+    set driven 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} ||
+            $name in {clk_core clk_fab test_mode} || [string match scan_* $name]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set farthest 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$farthest > $limit} {
+            buffer_port $bterm "input_buffer_$driven"
+            incr driven
+        }
+    }
+    puts "cts: $driven inputs drive wires over $::env(PORT_WIRE_MAX_UM) um and take a buffer beside their pin"
+}
+
+puts "cts: before repair"
+puts [corner_slacks]
+
+# timing repair at both corners
+# The platform bars the kit's delay cells to ease congestion. Each gives more delay than a buffer of its
+# size, which the 50 ps of hold at the memory inputs needs, so they are allowed for hold repair alone.
+repair_timing -setup -setup_margin 10
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+set_dont_use $delay_cells
+
+# ports that repair left on logic
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

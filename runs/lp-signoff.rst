@@ -18,6 +18,17 @@ The layout keeps the floorplan of the 900 MHz part. The yellow boxes mark the si
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: antenna, levels, faults, record
 
+Again at the sustained rate
+---------------------------
+
+The part's configuration was then given the bench's rate window as its power window, and the part was rebuilt and signed off again by ``make GRADE=lp signoff-layout SIGNOFF_FLAGS=--record`` on commit 21bc87f. The rebuild gave the final DEF, GDS and netlist byte for byte (SHA-256 of the final DEF ``9fc890c5...37bf``). It gave SIGNOFF PASS with 30 checks and every project check passed. Of the 21 recorded figures only ``power_mw`` changed, from 74.3796 to 88.0447 mW, against the goal of 95 mW (run ``lp-power``, section At the sustained rate).
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1114 s
+           note: activity is counted from 1440.41 to 3715.74 ns of the run's 7584.3
+   SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: antenna, levels, faults, record
+
 Figures
 -------
 
@@ -41,7 +52,7 @@ Figures
      - 21.8 ps, mean arrival 271.5 ps
    * - power on the workload, TT
      - at most 95 mW
-     - 74.38 mW (estimate; release 1.1: 112.18 mW; run ``lp-power``)
+     - 74.38 mW (estimate; release 1.1: 112.18 mW; run ``lp-power``); 88.04 mW over the rate window (see below)
    * - cell area
      - at most 7,790 um2
      - 7,737.6 um2 (release 1.1: 7,708.8; control build: 7,813.9)

@@ -4,10 +4,12 @@
 # one-line patch (derivative/rtl.patch), which sets NUM_LISTS to 128 in the top. That patch is where the
 # list count is stated: synthesis, the equivalence reference and every check take it from the patched top
 # (tools/tools.mk), and the bench reads it from CONFIG. The part runs at the periods of the 900 MHz part,
-# on an outline of its own.
+# on an outline of its own. A test patch (derivative/tb.patch) adds directed cases to two bench runs: in
+# test=fences one fence completion wakes all 128 lists with every entry in use, and in test=capacity bursts of
+# held completions, split by each list bit, wake half the lists at a time, so that two merged lists are caught.
 
 DERIVATIVE_DIR = $(BUILD)/128
-DERIVATIVE_PATCHES = grade/rtl.patch lp/rtl.patch derivative/rtl.patch
+DERIVATIVE_PATCHES = grade/rtl.patch lp/rtl.patch derivative/rtl.patch derivative/tb.patch
 
 .PHONY: derivative-source
 
@@ -31,8 +33,8 @@ check-bench-lists-case:
 	$(call expect_fault,bench list count on a 64-list netlist,$(CHECKS_DIR)/cases/bench_lists.txt,NUM_LISTS 64)
 
 ifeq ($(GRADE),128)
-GRADE_CHECKS = check-bench-lists bench-random-start
-GRADE_CHECK_CASES = check-bench-lists-case check-memory-gates-case
+GRADE_CHECKS = check-placed check-bench-lists bench-random-start ir-east-core
+GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-memory-gates-case
 endif
 
 # bump maps
@@ -45,3 +47,11 @@ bump-map check-bump-map:
 check-bump-maps:
 	@$(MAKE) --no-print-directory check-bump-map GRADE=
 	@$(MAKE) --no-print-directory check-bump-map GRADE=128
+
+# worst static drop in the east core, where the list table and the scheduler sit, beside the die's worst
+# The east core runs from 1 um east of the macro field's last column (x 122.88 um) to the core's east edge.
+.PHONY: ir-east-core
+
+ir-east-core:
+	@python3 scripts/ir_region.py $(SIGNOFF_OUT) --name "east core" \
+		--region 122.88 1.08 $$(echo $(FLOW_DIE_UM) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')

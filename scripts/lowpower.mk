@@ -78,3 +78,10 @@ ifneq ($(filter lp lp-control,$(GRADE)),)
 $(FLOW_PIN_DEF):
 	$(MAKE) final GRADE=
 endif
+
+# release 1.1's power over the bench's rate window, the baseline of the part's figure over that window
+.PHONY: power-window-baseline
+
+power-window-baseline:
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/oaken_ha_eco1_window.toml --only power -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/oaken_ha-eco1-window

@@ -64,14 +64,14 @@ The low-power part has the function of release 1.1 at 900 MHz and drops into the
 
 The yellow boxes mark the six memory clock gates and their buffers, beside the middle of the clock pins that each drives (run `lp-signoff`).
 
-Figures are from run `lp-signoff` (`signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb), unless the row names another.
+Figures are from run `lp-signoff`: `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb, and again on the same layout, rebuilt byte for byte, on commit 21bc87f with power counted over the bench's rate window, which changed no other figure.
 
 | Target | Part's limit | Measured | State |
 |---|---|---|---|
 | Clock | clk_core 1.111 ns at SS with 5% OCV, clk_fab 3.333 ns, shift 10 ns | +91.7 ps worst setup slack at SS in functional mode, +344.4 ps in shift, TNS 0, routed and extracted | met |
 | Hold | met at SS and FF, 8 ps uncertainty | +23.9 ps at SS, +12.7 ps at FF, both modes | met |
 | Port budgets | as the 900 MHz part; longest `set_max_delay` at most 1.111 ns | the same constraints; port skew 21.8 ps against 55.6 ps; longest max delay 1.111 ns | met |
-| Power on the workload, TT | at most 95 mW (release 1.1: 112.2 mW) | 74.38 mW; memory clock pins 15.54 mW against 53.27 mW in release 1.1 and in the control build (estimate, run `lp-power`) | met |
+| Power at the sustained rate, TT | at most 95 mW | 88.04 mW over the bench's rate window, against 115.43 mW for release 1.1 over the same window; 74.38 mW over the whole workload, against 112.18 mW (estimates, run `lp-power`) | met |
 | Cell area | at most 7,790 um2 (release 1.1: 7,709 um2) | 7,737.6 um2; control build 7,813.9 um2 (run `lp-first-tree`) | met |
 | Hold-repair cells at memory inputs | no more than the control build | 462 against the control's 1,035; 4,129 in the hold repair in all, against 5,526 (run `lp-signoff`) | met |
 | Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=lp`) | met |
@@ -83,17 +83,19 @@ Figures are from run `lp-signoff` (`signoff run signoff/oaken_ha_lp.toml --recor
 | Cells | synthesis at most 100,000 | 35,956 synthesized; 48,741 instances routed without fill | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, both modes at SS, TT and FF | met |
 
-Power by group on the workload at TT, in mW (run `lp-power`; estimates, from the memories' typical-only model and the specification's memory power):
+Power by group at TT, in mW, over the whole workload and over the bench's rate window, where the block runs at the sustained rate (run `lp-power`; estimates, from the memories' typical-only model and the specification's memory power):
 
-| Group | Release 1.1 | Control build | Low-power part |
-|---|---|---|---|
-| macro power that the specification adds | 41.50 | 41.50 | 41.50 |
-| memory clock pins | 53.27 | 53.27 | 15.54 |
-| memory leakage, other pins and outputs | 2.93 | 2.93 | 2.93 |
-| cells that clock the memories | 0.32 | 0.30 | 0.09 |
-| register clock tree | 2.87 | 2.84 | 3.02 |
-| logic | 11.30 | 11.46 | 11.30 |
-| total | 112.18 | 112.30 | 74.38 |
+| Group | Release 1.1 | Control build | Low-power part | Release 1.1, rate window | Low-power part, rate window |
+|---|---|---|---|---|---|
+| macro power that the specification adds | 41.50 | 41.50 | 41.50 | 41.50 | 41.50 |
+| memory clock pins | 53.27 | 53.27 | 15.54 | 53.27 | 25.91 |
+| memory leakage, other pins and outputs | 2.93 | 2.93 | 2.93 | 3.07 | 3.07 |
+| cells that clock the memories | 0.32 | 0.30 | 0.09 | 0.32 | 0.15 |
+| register clock tree | 2.87 | 2.84 | 3.02 | 3.20 | 3.35 |
+| logic | 11.30 | 11.46 | 11.30 | 14.07 | 14.06 |
+| total | 112.18 | 112.30 | 74.38 | 115.43 | 88.04 |
+
+At the sustained rate each bank is clocked on one edge in two, as the plan expected (85.6 mW); the logic and the register tree draw 3.1 mW more there than their workload means.
 
 Cells of the hold repair by class, from `scripts/hold_cells.py` on the final DEF (runs `lp-first-tree` and `lp-signoff`):
 
