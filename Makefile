@@ -61,6 +61,7 @@ VIEWS_DIR := views/1.4
 FLOW_DIE_UM := 208.926 161.19
 FLOW_PORT_WIRE_MAX_UM := 40
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
+MACRO_MAP_OUT := doc/macro_map_128.rst
 else
 $(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control or 128, not $(GRADE))
 endif

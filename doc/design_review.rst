@@ -212,3 +212,33 @@ The plan's section on the low-power part, its locked limits and the released des
      - medium
      - One gate per bank per column, kept in a region beside the middle of its five clock pins, followed by a BUFx12 for about 125 fF. The clock-tree stage joins each gate to the register tree at the level that clocks its macros 25 ps ahead of the nearest registers. The enable's loss was measured at the first tree: the worst gate enable kept +111.7 ps where the control build's worst ``ce_in`` kept +234.1 ps, a loss of 122 ps, and +135.8 ps on the layout that was signed off.
      - The first tree's timing of the gate enables (run ``lp-first-tree``), and the sign-off's slew, capacitance and clock checks on the final layout (run ``lp-signoff``).
+
+Review of the 128-list derivative (release 1.4)
+-----------------------------------------------
+
+The plan's section on the derivative, its locked limits, the released design's run records, RTL, flow scripts and build includes were read against the requirements before the derivative was built. The die goal (about 17,250 um2 in use gives a die of about 33,970 um2 at 52%), the cell ceiling, the east core's fill, the function at 128 lists (the hash on requester ID bits [14:8] and [6:0], ``CONFIG`` at 0x0100_0080, the model and the bench taking the count from ``CONFIG``), the scheduler pick and the pass-through's longer wire were recomputed and hold. Rows D1 to D3 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The parts are built from patched copies, but the make include took ``NUM_LISTS`` from the checkout's unpatched top (64), and synthesis passes it as a parameter, which overrides the patched default of 128. The equivalence reference was built at the same 64, the benches read the count from ``CONFIG`` and pass at either count, and an outline set at 52% comes out near 28,000 um2. Only the sign-off's comparison of netlist and RTL would fail, after a full build.
+     - high
+     - The count is stated once, in the derivative's one-line patch of the top, and the make include reads it from the top among the design's own sources, for synthesis, the equivalence reference and every check; synthesis stops when none is found. The 64-list parts keep their synthesis inputs and rebuilt byte for byte. The die goal has a floor of 33,000 um2.
+     - ``check-bench-lists``, which holds the bench's ``CONFIG`` read in the sign-off's runs on both netlists to 128 and fails on the low-power part's 64-list runs (``check-bench-lists-case``), the first synthesis's ``NUM_LISTS=128`` (run ``128-first-synthesis``), and the goals check at 33,677 um2 (run ``128-signoff``).
+   * - D2
+     - The M9 feed points stood in the configuration that every part includes, and included files add up. On the derivative's die the last VDD feed column would end at x 172.68 and the top VDD row at y 114.1 um, so the north edge would lie 47 um from a VDD feed, and the figure would rest on a bump map that the chip does not have over this outline.
+     - medium
+     - The feed points go into a bump map for each die, generated from the chip's lattice by ``scripts/bump_map.py``: the released parts keep theirs, point for point, and the derivative gets every bump whose pad lies on its own die, with the die's south-west corner where it lies under the 64-list die (16 VDD and 15 VSS bumps). The new VDD row at y 153.1 um feeds the north strip. The next VDD column falls off the die, so the east strip still lies 36 um from a VDD feed. The worst drop is also reported in the east core (``make ir-east-core``).
+     - The derivative's ir check and its east-core figure (run ``128-signoff``), ``check-bump-maps`` in CI, and the released parts' sign-off with their maps unchanged (run ``lp-signoff``).
+   * - D3
+     - The plan's enable budget started from release 1.3's worst path, a register-file counter's carry that does not depend on the list count. The bank gate enables kept +211.2 ps at sign-off, and the path that grows most is the append, ``line_q`` through every list's append select and the OR of the tails to the next-pointer macro's write gate (+206.3 ps) and write mask (+194.0 ps), which registering the bank of the picked head does not cover.
+     - low
+     - Each growing path is timed at the first placement against its release 1.3 sign-off figure, and the append path's fallback selects the hashed list's tail on beat 0, with no added cycle. Every growing path kept positive slack at placement, at the tree and routed, so no fallback was applied: the append path kept +153.1 ps to the write mask at placement and +156.1 ps to the write gate routed.
+     - The growing paths' table of the first placement, with the tree and routed columns (run ``128-first-placement``), and the sign-off's slack (run ``128-signoff``).

@@ -199,10 +199,24 @@ The low-power part is placed, connected and tested as release 1.1, and runs at t
 What differs for integration:
 
 * **Memory clocking.** Each memory clock is gated inside the block by its access enable: each bank of the data and header buffers by its chip enable, with one clock gate and one BUFx12 for each of the bank's two macro columns, and the 1R1W macro's write and read clocks by its write and read enables. ``scan_en`` opens every gate in shift, so scan and the macros' shift behaviour are those of release 1.1. The gates join the clock tree so that the macros are clocked 16 to 34 ps ahead of the registers around them. Nothing of this is seen at the pins.
-* **Power.** At the sustained rate the block draws 88.0 mW at TT against 115.4 mW for release 1.1, with the memories taken at the specification's 2.0 and 1.5 mW each, since each bank is clocked on one edge in two; over the whole workload, where the banks are idle more often, it draws 74.4 mW against 112.2 mW. The memory clock pins fall from 53.3 to 25.9 mW at the sustained rate. The static drop inside the block is 1.11% of VDD and 0.87% of VSS (estimates, runs ``lp-signoff`` and ``lp-power``).
+* **Power.** At the sustained rate the block draws 88.0 mW at TT against 115.4 mW for release 1.1, with the memories taken at the specification's 2.0 and 1.5 mW each, since each bank is clocked on one edge in two; over the whole workload, where the banks are idle more often, it draws 74.4 mW against 112.2 mW. The memory clock pins fall from 53.3 to 25.9 mW at the sustained rate. The static drop inside the block is 1.67% of VDD and 1.03% of VSS at the sustained rate's power (estimates, runs ``lp-signoff`` and ``lp-power``).
 * **Timing models.** The timing models in ``views/1.3`` are timed at 1.111 ns, as those of release 1.1, from the part's own layout, and the project's Liberty check compared their figures with the flat part at SS, TT and FF. The mean clk_core arrival at the port registers is 272, 200 and 159 ps at SS, TT and FF, and that of clk_fab 142, 104 and 82 ps (run ``lp-signoff``).
 * Scan has the same 16 chains with their ports at the same pins; the chains are stitched anew by the part's own placement.
 * The reset synchronizers' test bypass is one AO22 cell, as in release 1.2. Reset behaviour is that of release 1.1.
+
+The 128-list derivative (release 1.4)
+-------------------------------------
+
+The derivative is connected and tested as the low-power part and runs at the same periods, with 128 lists. ``CONFIG`` reads 0x0100_0080, and the list of a write is the low seven bits of the XOR of its requester ID's two bytes. Nothing else at the ports changes. ``make handoff GRADE=128`` builds its views into ``build/128/handoff``, with the LEF abstract and the timing models committed in ``views/1.4``. A top routed to every pin of its abstract passed with no router violation (run ``128-signoff``).
+
+What a top changes between the two sizes:
+
+* **Outline.** The die is 208.926 by 161.19 um (33,677 um2) against 192.78 by 148.77 um, 16.146 um wider and 12.42 um taller, with the same 1.08 um from the die edge to the core. The block does not drop into the 64-list slot.
+* **Pins.** The 2,003 signal pins and the two supply pins have the same names, directions, layers and sides: ingress, control, clocks, resets, test and scan on the south edge on M5, egress and completions on the north edge on M5, and the pass-through on M6, ``pt_in`` on the west edge and ``pt_out`` on the east edge, each bit level with its partner. The same pin script spreads them over the longer edges, so their positions move. The pass-through bits span y 30.3 to 138.4 um (23.8 to 132.0 um at 64 lists), ``clk_core`` enters at x 104.5 um (96.4), the AHB pins stay at x 19 to 27 um, and the ingress and egress pins lie at the positions that the pin placer chose for the derivative's own placement, which differ bit by bit from the 64-list part's. A top must take each abstract's pin positions as they stand.
+* **Power.** At the sustained rate the derivative draws 90.2 mW at TT (the low-power part 88.0 mW), with the memories taken at the specification's 2.0 and 1.5 mW each. The static drop inside the block is 1.50% of VDD and 1.19% of VSS, and 1.38% of VDD in the east core, fed at the chip's bumps over this die: 16 VDD and 15 VSS bumps on the same lattice as at 64 lists, with the die's south-west corner where it lies under the 64-list die (estimates, run ``128-signoff``). The supply pins and the M9 straps keep their pitch.
+* **Timing models.** The models in ``views/1.4`` are timed at 1.111 ns from the derivative's own layout, and the project's Liberty check compared their figures with the flat block at SS, TT and FF within 0.8 ps. The mean clk_core arrival at the port registers is 278, 205 and 164 ps at SS, TT and FF, and that of clk_fab 119, 87 and 69 ps (run ``128-signoff``).
+* **Inputs.** Each functional input whose loads lie over 40 um from its pin meets a BUFx4 beside the pin (281 inputs), so that the pin's load is one cell input and a short wire.
+* Scan has the same 16 chains with their ports on the south edge. Chains 0 to 14 hold 1,074 or 1,075 flip-flops on clk_core and chain 15 holds the 88 clk_fab flip-flops.
 
 Estimates
 ---------

@@ -316,6 +316,28 @@ In the layout each gate and its buffer are kept in a region beside the middle of
 
 **Timing models and abstract.** The part's LEF abstract is pin for pin that of release 1.1, and its timing models are characterized from its own layout at 1.111 ns (``views/1.3``).
 
+128-list derivative (release 1.4)
+---------------------------------
+
+The derivative has the function of the low-power part with ``NUM_LISTS`` = 128, for root ports whose devices carry many requester IDs, and runs at 900 MHz on an outline of its own. The list is the low seven bits of the XOR of the requester ID's two bytes, and ``CONFIG`` reads 0x0100_0080. Its sources are those of the low-power part with one more patch, ``derivative/rtl.patch``, which sets the top's ``NUM_LISTS`` to 128. The build takes the count from the patched top for synthesis, the equivalence reference and every check, and ``check-bench-lists`` holds the bench's ``CONFIG`` read on both netlists to it. ``GRADE=128`` builds it into ``build/128``, and ``signoff/oaken_ha_128.toml`` signs it off. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists with every entry in use and completion bursts that wake half the lists at a time, split by each list bit.
+
+**Sizes.** The first synthesis gave 50,666 cells with 16,200 flip-flops, 22,033 of the cells in the list table and 3,052 in the scheduler (run ``128-first-synthesis``). The routed layout holds 66,594 instances without fill, of them 1,450 clock buffers, 5,157 delay cells, 4,932 taps and the 21 macros.
+
+**Outline.** At 52% of its first scan netlist, counting cells, taps and macros, the core is 3,829 sites by 589 rows, 206.766 by 159.03 um (1.30 to 1), and the die 208.926 by 161.19 um (33,677 um2). The build states the die once (``FLOW_DIE_UM``), and the floorplan derives the rest from it:
+
+* The macro field keeps its columns, channels, halos and orientation, 14 um from the west edge, with its middle 3.4 um north of the die's middle on the 2.16 um grid: y 30.24 um, against 23.76 um on the 64-list die.
+* The 1R1W macro stays 2.12 um east of column D and 38.88 um above the field's south edge, at x 124, y 69.12 um, at the west edge of the east core.
+* Of the 4,997 um2 that the die adds, the east core takes the 16.1 um of new width over the whole height, about 2,600 um2, and the south and north strips take the 12.4 um of new height, 6.5 um of it in the south strip. The list table and the scheduler are placed as one cluster in the east core by the placer, with no region, and the buffer trees on their index nets are the placer's repair.
+* The pins keep their sides and order and are spread over the longer edges by the same pin script. The pass-through stages stay in their regions at the west and east edges.
+
+**Inputs.** The ingress registers stand beside the macros that they write, up to 124 um from their pins. Each functional input whose farthest load lies over 40 um from its pin gets a BUFx4 beside the pin before the hold repair, so that the block's timing model sees one cell input and not a long wire taken as a lumped load (run ``128-first-tree``; 281 inputs).
+
+**Macro map.** The derivative's macros, from its final DEF by ``make macro-map GRADE=128``:
+
+.. include:: macro_map_128.rst
+
+**Supplies.** The bump map is the chip's lattice at the same pitch and stagger, with the die's south-west corner where it lies under the 64-list die, and it holds every bump whose pad lies on the die: 16 VDD and 15 VSS bumps against 12 and 12 (``scripts/bump_map.py``). The east core's VDD strip still lies 36 um from the nearest VDD feed, since the next VDD column of the lattice falls off the die.
+
 Size
 ----
 

@@ -338,3 +338,57 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15324
+   * - `lp-signoff <lp-signoff.rst#again-at-the-sustained-rate>`_, rate window
+     - 21bc87f
+     - low-power part rebuilt byte for byte and signed off with --record, power over the bench's rate window, SIGNOFF PASS, 88.04 mW
+     - +91.7
+     - 0
+     - +12.7
+     - 0
+     - 0, 0
+     - 15324
+   * - `128-first-synthesis <128-first-synthesis.rst>`_
+     - 21bc87f
+     - synthesis at 128 lists, 50,666 cells; floorplan on a trial die
+     - met (estimate, 0 ps to spare)
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - `128-first-placement <128-first-placement.rst>`_
+     - 21bc87f
+     - detailed placement on the derivative's die, every growing path positive
+     - +139.7 (clocks ideal)
+     - 0
+     - -9.7 (before the tree)
+     - 0
+     - -
+     - 17435
+   * - `128-first-tree <128-first-tree.rst>`_, build 1
+     - 21bc87f
+     - GDS and sign-off, SIGNOFF PASS; the Liberty check failed by 6.2 ps at ``ing_data[169]``
+     - +94.3
+     - 0
+     - +12.9
+     - 0
+     - 0, 0
+     - 18069
+   * - `128-first-tree <128-first-tree.rst>`_, build 2
+     - e80f7b8
+     - 281 long input wires buffered at their pins; Liberty check within 0.8 ps
+     - +110.5 (flow)
+     - 0
+     - +13.2 (flow)
+     - 0
+     - 0, -
+     - 18081
+   * - `128-signoff <128-signoff.rst>`_, with --record
+     - e80f7b8
+     - 128-list derivative, sign-off of oaken_ha_128 with --record, SIGNOFF PASS, 90.20 mW, every project check passed
+     - +106.5
+     - 0
+     - +13.0
+     - 0
+     - 0, 0
+     - 18081

@@ -21,7 +21,7 @@ The layout keeps the floorplan of the 900 MHz part. The yellow boxes mark the si
 Again at the sustained rate
 ---------------------------
 
-The part's configuration was then given the bench's rate window as its power window, and the part was rebuilt and signed off again by ``make GRADE=lp signoff-layout SIGNOFF_FLAGS=--record`` on commit 21bc87f. The rebuild gave the final DEF, GDS and netlist byte for byte (SHA-256 of the final DEF ``9fc890c5...37bf``). It gave SIGNOFF PASS with 30 checks and every project check passed. Of the 21 recorded figures only ``power_mw`` changed, from 74.3796 to 88.0447 mW, against the goal of 95 mW (run ``lp-power``, section At the sustained rate).
+The part's configuration was then given the bench's rate window as its power window, and the part was rebuilt and signed off again by ``make GRADE=lp signoff-layout SIGNOFF_FLAGS=--record`` on commit 21bc87f. The rebuild gave the final DEF, GDS and netlist byte for byte (SHA-256 of the final DEF ``9fc890c5...37bf``). It gave SIGNOFF PASS with 30 checks and every project check passed. Of the 21 recorded figures only ``power_mw`` changed, from 74.3796 to 88.0447 mW, against the goal of 95 mW (run ``lp-power``, section At the sustained rate). At that power the static drop is 1.67% on VDD (at bank 1's column-0 memory clock buffer) and 1.03% on VSS (estimates).
 
 .. code-block:: text
 

@@ -41,6 +41,27 @@ oaken_ha-eco1,setup_slack_ns,0.109791
 oaken_ha-eco1,synth_cells,36849
 oaken_ha-eco1,timed_endpoints,56587
 oaken_ha-eco1,wire_length_um,504559
+oaken_ha_128,bench_accept_gbps,28.803
+oaken_ha_128,bench_cycles,6752
+oaken_ha_128,bench_issue_gbps,28.803
+oaken_ha_128,bench_latency_cycles,8
+oaken_ha_128,bench_single_id_accept_gbps,28.803
+oaken_ha_128,bench_single_id_issue_gbps,28.803
+oaken_ha_128,bench_window_end_ns,3715.74
+oaken_ha_128,bench_window_start_ns,1440.41
+oaken_ha_128,cell_area_um2,10494.7
+oaken_ha_128,core_area_um2,32882
+oaken_ha_128,die_area_um2,33676.8
+oaken_ha_128,excepted_endpoints,12160
+oaken_ha_128,exceptions,14
+oaken_ha_128,hold_slack_ns,0.012954
+oaken_ha_128,max_delays_ns,1.111
+oaken_ha_128,period_ns,1.111
+oaken_ha_128,power_mw,90.1987
+oaken_ha_128,setup_slack_ns,0.106474
+oaken_ha_128,synth_cells,50645
+oaken_ha_128,timed_endpoints,71839
+oaken_ha_128,wire_length_um,636459
 oaken_ha_1ghz,bench_accept_gbps,32
 oaken_ha_1ghz,bench_cycles,7104
 oaken_ha_1ghz,bench_issue_gbps,32
@@ -78,7 +99,7 @@ oaken_ha_lp,exceptions,14
 oaken_ha_lp,hold_slack_ns,0.012706
 oaken_ha_lp,max_delays_ns,1.111
 oaken_ha_lp,period_ns,1.111
-oaken_ha_lp,power_mw,74.3796
+oaken_ha_lp,power_mw,88.0447
 oaken_ha_lp,setup_slack_ns,0.091746
 oaken_ha_lp,synth_cells,35956
 oaken_ha_lp,timed_endpoints,56599

@@ -55,3 +55,10 @@ check-bump-maps:
 ir-east-core:
 	@python3 scripts/ir_region.py $(SIGNOFF_OUT) --name "east core" \
 		--region 122.88 1.08 $$(echo $(FLOW_DIE_UM) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
+
+# the derivative's power over the whole workload run, for the comparison with the low-power part's figure
+.PHONY: power-workload
+
+power-workload:
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/oaken_ha_128_workload.toml --only power -j $(SIGNOFF_JOBS) \
+		--out $(BUILD)/signoff/oaken_ha_128-workload

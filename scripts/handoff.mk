@@ -138,6 +138,7 @@ check-withdrawn-handoff-case:
 
 # macro map of the final layout
 MACRO_MAP_DEF ?= $(FLOW_DIR)/final/oaken_ha.def
+MACRO_MAP_OUT ?= doc/macro_map.rst
 
 macro-map:
-	python3 scripts/macro_map.py --def $(MACRO_MAP_DEF) --lef $(wildcard $(HANDOFF_KIT)/lef/*.lef) --out doc/macro_map.rst
+	python3 scripts/macro_map.py --def $(MACRO_MAP_DEF) --lef $(wildcard $(HANDOFF_KIT)/lef/*.lef) --out $(MACRO_MAP_OUT)

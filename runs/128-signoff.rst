@@ -1,0 +1,194 @@
+128-list derivative: sign-off
+=============================
+
+Build 2 of run ``128-first-tree`` (the flow of the low-power part, with the derivative's long input wires buffered at their pins) was signed off by ``signoff run signoff/oaken_ha_128.toml --record`` (``make GRADE=128 signoff-layout SIGNOFF_FLAGS=--record``) on commit e80f7b8, with the derivative's test patch applied to its bench and its views copied into ``views/1.4``. It gave SIGNOFF PASS with 29 checks and wrote the derivative's rows of ``runs/signoff.csv``. Every project check passed. No ECO stage was needed. The sign-off ran with 10 jobs on cores 0 to 9 and took 30 minutes with its project checks.
+
+.. image:: 128-signoff.png
+
+The macro field stands at the west of the taller die with its two channels, and the list table and the scheduler fill the wider east core. The yellow boxes mark the six memory clock gates and their buffers (``make lp-picture GRADE=128``).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 235 s
+   PASS  power        4 of 4 items passed
+           note: activity is counted from 1440.41 to 3715.74 ns of the run's 7584.3
+   PASS  ir           2 of 2 items passed, 1140 s
+   PASS  mutants      2 of 2 items passed, 1281 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oaken_ha_128: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+A first sign-off of build 1 (commit 21bc87f, released bench) also gave SIGNOFF PASS with 29 checks, setup +94.3 ps and hold +12.9 ps, but its project check of the timing models failed by 6.2 ps on the hold of ``ing_data[169]`` (run ``128-first-tree``), and the layout was built again.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - setup, functional, SS, TT and FF
+     - at least 0 at 1.111 ns
+     - +106.5 ps (``egr_ready`` to the egress output gate's enable), +232.4 ps, +305.4 ps
+   * - hold, SS and FF, both modes
+     - at least 0
+     - +35.3 ps, +13.0 ps
+   * - setup, shift, SS
+     - at least 0 at 10 ns
+     - +290.7 ps
+   * - port skew of clk_core, SS
+     - at most 55.6 ps
+     - 24.2 ps, mean arrival 278.0 ps
+   * - accepted and issued, many IDs and one ID
+     - at least 28.8 GB/s
+     - 28.803 GB/s each
+   * - accept to issue
+     - at most 10 cycles
+     - 8 cycles, RTL and final netlist
+   * - die
+     - 33,000 to 34,200 um2
+     - 33,677 um2, 208.926 by 161.19 um
+   * - static drop, VDD and VSS
+     - at most 3%
+     - 1.50% (at bank 1's column-0 memory clock buffer), 1.19% (at the next-pointer macro); in the east core 1.38% and 1.19% (estimates)
+   * - power over the rate window, TT
+     - no goal
+     - 90.20 mW (low-power part 88.04 mW; estimate)
+   * - slew and capacitance, both modes, every corner
+     - the Liberty limits
+     - 0 pins over; worst slew 268 ps at SS on a delay cell's input, against 320 ps
+   * - synthesized cells
+     - the sign-off's size check against 106,000 planned
+     - 50,530 cells, buffers and ties aside (limit 159,000)
+   * - instances, routed, fill aside
+     - about 65,000 (plan)
+     - 66,594, of them 1,450 clock buffers, 5,157 delay cells, 4,932 taps and 21 macros
+   * - cell area
+     - no goal
+     - 10,495 um2 (low-power part 7,737.6 um2)
+   * - SLVT share
+     - at most 35%
+     - 0.9% of 61,662 instances (the project's check)
+   * - function
+     - the bench on RTL and both netlists, coverage, mutants
+     - 16 of 16 bench items, 24 of 24 netlist runs from three random starts and all ones, 100% of lines and branches, 30 of 30 and 20 of 20 mutants
+   * - equivalence
+     - the final netlist equal to the synthesized netlist and the RTL
+     - 16,206 registers and 973 outputs proved
+
+Growing paths on the signed-off layout
+--------------------------------------
+
+Timed by the flow's extraction (``scripts/timing_paths.tcl`` with ``ROUTED=1``, sorted by ``scripts/growing_paths.py``), against release 1.3's sign-off layout timed the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.4
+     - Release 1.3
+   * - scheduler pick into ``grant_q``
+     - +149.8
+     - +118.6
+   * - read address of the data and header macros
+     - +143.5
+     - +195.4
+   * - bank memory clock-gate enables
+     - +177.2
+     - +211.2
+   * - append to the next-pointer write gate
+     - +182.1
+     - +206.3
+   * - append to the next-pointer write mask
+     - +182.0
+     - +194.0
+   * - append to the next-pointer write entry
+     - +197.5
+     - +224.9
+   * - list table, index decode and wake
+     - +188.3
+     - +261.3
+   * - pass-through middle segment
+     - +447.2
+     - +525.9
+
+The read address lost 52 ps. Its macros are clocked 34.7 to 46.1 ps ahead of their registers, against 15.7 to 33.6 ps in release 1.3, and a macro clocked earlier leaves its input paths less time. The worst path of the layout is a port path into a clock gate's enable, and the worst register-to-register path is again the register file's 32-bit counter (+136.3 ps).
+
+Power by group
+--------------
+
+``scripts/power_groups.py`` on the sign-off's power tables, at TT over the bench's rate window (estimates, from the memories' typical-only model and the specification's memory power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Low-power part
+     - Derivative
+   * - macro power that the specification adds
+     - 41.50
+     - 41.50
+   * - memory clock pins (22)
+     - 25.91
+     - 25.63
+   * - memory leakage, other pins and output nets
+     - 3.07
+     - 3.07
+   * - cells that clock the memories
+     - 0.15
+     - 0.15
+   * - register clock tree
+     - 3.35 (1,695 cells)
+     - 4.07 (2,407)
+   * - logic
+     - 14.06
+     - 15.78
+   * - total
+     - 88.04
+     - 90.20
+
+The register tree and the logic draw 2.4 mW more at 128 lists, and the memory clock pins 0.3 mW less. The memories are accessed at the same rate, since neither the rate nor the banks' accesses depend on the list count.
+
+Delay cells by class
+--------------------
+
+The hold repair of the signed-off layout is build 2's of run ``128-first-tree``: 5,168 cells against the low-power part's 4,129, with 250 at memory inputs (462) and 1,749 from input ports (1,958).
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   CHECK scan_flush: PASS 16 chains, 16200 flops, 2182 shift edges on each clock
+   CHECK reset_unknowns_rtl: PASS 0 unknown in 2402 samples of 6 control outputs over 3 clock phases, RTL
+   CHECK reset_unknowns_netlist: PASS 0 unknown in 2402 samples of 6 control outputs over 3 clock phases
+   CHECK clock_tree: PASS 16133 clk_core register pins reached in 6 mode and corner readings, largest insertion delay 318.7 ps (clk_core, func, SS)
+   CHECK utilization: PASS floorplan 52.0%, final 55.0% (+3.0 points), starting target 52%
+   CHECK slvt_share: PASS SLVT 0.9% of 61662 instances, limit 35%
+   CHECK withdrawn_final: PASS no 256x64 shape in 60 files
+   CHECK bench_latency: PASS RTL 8 cycles and final netlist 8 cycles (4 start states) of at most 10
+   CHECK handoff_lef: PASS 208.926 by 161.19 um, 2003 signal pins (576 east M6, 372 north M5, 479 south M5, 576 west M6)
+   CHECK handoff_top: PASS 2003 signal pins, 2003 nets routed, 2003 joined, 0 router DRC violations, 0 overflowing places
+   CHECK handoff_liberty: PASS 60 figures within 5 ps at SS TT FF, worst +0.8 ps (TT pass-through in setup pt_in[402])
+   check_placed: PASS (0 faults)
+   CHECK bench_lists: PASS CONFIG reads 01000080 (128 lists) in 52 reads on the synth netlist, 52 reads on the final netlist
+   CHECK bench_random_start: PASS 48 runs (12 bench runs from 4 random start states), 0 failed, 0 assertion failures
+   VDD east core      9.68 mV  1.38% at u_next_table.u_rf.u_macro (128.2, 83.0)
+   VSS east core      8.30 mV  1.19% at u_next_table.u_rf.u_macro (128.2, 83.0)
+
+The withdrawn-memory check of the hand-off views passed on 80 files.
+
+Function
+--------
+
+The function group on the derivative's RTL with the released bench (``--only design,bench,coverage,mutants``) passed: every bench run read ``CONFIG`` as 0x0100_0080, and ten of the 50 mutants fell in lists 64 to 127, all caught. The released bench wakes about 75 lists at once in its one fence release (seed 3) and no more than a few in a completion burst, and no released run fails when list 127 is merged into list 63 in a copy of the RTL. The test patch (``derivative/tb.patch``) adds to ``test=fences`` a fence completion that wakes all 128 lists with 256 entries in use, each woken write leaving at most two cycles after the one before, and to ``test=capacity`` a held relaxed write and a strong write behind it in every list, whose held completions are sent in bursts split by each of the seven list bits and then in one burst of 128. A merge of any two lists then keeps a strong write waiting. The patch adds 2.9% of bench cycles.
+
+Not checked
+-----------
+
+- The lists that a burst or a fence wakes at once are counted in the model, since the ports show no list.
+- Fairness between lists is not specified, so a scheduler that served lists 64 to 127 only when no lower list was ready would pass the bench.
+- The gap between the strong writes that a completion burst releases is printed, not checked, since the interface gives rates for relaxed writes only.
+- Coverage counts a generate loop's instances as one, so it does not show lists 64 to 127 apart.
+- No reset is applied during a mass wake, or with the table full over every list.
