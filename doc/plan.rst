@@ -336,6 +336,8 @@ The derivative has the function of the low-power part with ``NUM_LISTS`` = 128, 
 
 .. include:: macro_map_128.rst
 
+**Clocks and power.** The tree and the memory clock gates are built as in release 1.3. With 16,200 registers the tree has 1,450 buffers and its levels lie further apart, so the macros are clocked 34.7 to 46.1 ps ahead of their registers. The hold repair takes 5,168 cells, 250 of them at memory inputs (run ``128-first-tree``). There is no power goal. At the sustained rate the derivative draws 90.2 mW at TT, 2.2 mW more than the low-power part, in the larger register tree and the logic, and 77.0 mW over the whole workload (run ``128-signoff``; estimates).
+
 **Supplies.** The bump map is the chip's lattice at the same pitch and stagger, with the die's south-west corner where it lies under the 64-list die, and it holds every bump whose pad lies on the die: 16 VDD and 15 VSS bumps against 12 and 12 (``scripts/bump_map.py``). The east core's VDD strip still lies 36 um from the nearest VDD feed, since the next VDD column of the lattice falls off the die.
 
 Size

@@ -148,7 +148,9 @@ Power by group
      - 88.04
      - 90.20
 
-The register tree and the logic draw 2.4 mW more at 128 lists, and the memory clock pins 0.3 mW less. The memories are accessed at the same rate, since neither the rate nor the banks' accesses depend on the list count.
+Over the whole workload (``make power-workload GRADE=128``, the power group alone on the same layout, 7,390.9 ns at 128 lists against 7,584.3 ns for the low-power part) the derivative draws 76.99 mW against 74.38 mW: memory clock pins 15.78 mW (15.54), the register clock tree 3.74 mW (3.02) and the logic 12.94 mW (11.30), the other groups as in the low-power part.
+
+Over the rate window the register tree and the logic draw 2.4 mW more at 128 lists, and the memory clock pins 0.3 mW less. The memories are accessed at the same rate, since neither the rate nor the banks' accesses depend on the list count.
 
 Delay cells by class
 --------------------
@@ -177,12 +179,17 @@ Project checks
    VDD east core      9.68 mV  1.38% at u_next_table.u_rf.u_macro (128.2, 83.0)
    VSS east core      8.30 mV  1.19% at u_next_table.u_rf.u_macro (128.2, 83.0)
 
-The withdrawn-memory check of the hand-off views passed on 80 files.
+The withdrawn-memory check of the hand-off views passed on 80 files. The derivative's new checks were each seen to fail on a bad input: ``check-placed-case`` caught a bank 1 macro flipped, ``check-bench-lists-case`` caught the low-power part's 64-list runs (104 reads of 0x0100_0040), ``check-bump-maps-case`` caught a feed point moved by 0.4 um, and ``scripts/ir_region.py`` fails on a region with no supply pin. ``check-memory-gates-case GRADE=128`` saw the bank assertion fire in 12 runs and the next-pointer read assertion in 12.
 
 Function
 --------
 
 The function group on the derivative's RTL with the released bench (``--only design,bench,coverage,mutants``) passed: every bench run read ``CONFIG`` as 0x0100_0080, and ten of the 50 mutants fell in lists 64 to 127, all caught. The released bench wakes about 75 lists at once in its one fence release (seed 3) and no more than a few in a completion burst, and no released run fails when list 127 is merged into list 63 in a copy of the RTL. The test patch (``derivative/tb.patch``) adds to ``test=fences`` a fence completion that wakes all 128 lists with 256 entries in use, each woken write leaving at most two cycles after the one before, and to ``test=capacity`` a held relaxed write and a strong write behind it in every list, whose held completions are sent in bursts split by each of the seven list bits and then in one burst of 128. A merge of any two lists then keeps a strong write waiting. The patch adds 2.9% of bench cycles.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of commit ab57d50, with an empty ``HOME`` and pinned to 8 cores while the derivative's release bars ran on the other 7, passed in 14.1 minutes (``test: PASS``). Its new part, ``make test-derivative GRADE=128``, ran the derivative's bench on its patched RTL (16 of 16 items, 113 s), the bump maps against their generator, and a top routed to every pin of ``views/1.4/oaken_ha.lef``.
 
 Not checked
 -----------

@@ -34,12 +34,12 @@ check-bench-lists-case:
 
 ifeq ($(GRADE),128)
 GRADE_CHECKS = check-placed check-bench-lists bench-random-start ir-east-core
-GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-memory-gates-case
+GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-memory-gates-case check-bump-maps-case
 endif
 
 # bump maps
 # Each outline has the chip's bump map over its own die, generated into the part's sign-off configuration.
-.PHONY: bump-map check-bump-map check-bump-maps
+.PHONY: bump-map check-bump-map check-bump-maps check-bump-maps-case
 
 bump-map check-bump-map:
 	@python3 scripts/bump_map.py --die $(FLOW_DIE_UM) --out $(BUMP_MAP) $(if $(filter check-%,$@),--check)
@@ -47,6 +47,15 @@ bump-map check-bump-map:
 check-bump-maps:
 	@$(MAKE) --no-print-directory check-bump-map GRADE=
 	@$(MAKE) --no-print-directory check-bump-map GRADE=128
+
+# The check must fail on a copy of the derivative's map with one feed point moved.
+check-bump-maps-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@sed '0,/\["M9", 28.68, 12.1\]/s//["M9", 28.68, 12.5]/' signoff/oaken_ha_128.bumps.toml > $(CHECKS_DIR)/cases/bumps_moved.toml
+	@python3 scripts/bump_map.py --die $$(sed -n 's/.*--die \([0-9.]*\) \([0-9.]*\);.*/\1 \2/p' signoff/oaken_ha_128.bumps.toml) \
+		--out $(CHECKS_DIR)/cases/bumps_moved.toml --check \
+		> $(CHECKS_DIR)/cases/bumps_moved.txt; \
+	$(call expect_fault,bump map with a moved feed point,$(CHECKS_DIR)/cases/bumps_moved.txt,is not the map)
 
 # worst static drop in the east core, where the list table and the scheduler sit, beside the die's worst
 # The east core runs from 1 um east of the macro field's last column (x 122.88 um) to the core's east edge.
