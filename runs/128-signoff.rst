@@ -19,6 +19,17 @@ The macro field stands at the west of the taller die with its two channels, and 
 
 A first sign-off of build 1 (commit 21bc87f, released bench) also gave SIGNOFF PASS with 29 checks, setup +94.3 ps and hold +12.9 ps, but its project check of the timing models failed by 6.2 ps on the hold of ``ing_data[169]`` (run ``128-first-tree``), and the layout was built again.
 
+Release bars
+------------
+
+``signoff run signoff/oaken_ha_128.toml --release`` on commit b5c4704, on the same layout with 7 jobs on cores 8 to 14, gave SIGNOFF PASS with 30 checks, the record check comparing all 23 recorded figures:
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_128: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Figures
 -------
 

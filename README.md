@@ -77,7 +77,7 @@ Figures are from run `lp-signoff`: `signoff run signoff/oaken_ha_lp.toml --recor
 | Outline and pins | the 900 MHz part's, at most 28,680 um2 | 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (`make check-lef-pins GRADE=lp`) | met |
 | Throughput | at least 28.8 GB/s accepted and issued, also for one ID | 28.803 GB/s in `test=workload` and in `test=single_id` | met |
 | Accept to issue | at most 10 cycles, exactly 8 in the bench | 8 cycles on the RTL and on the final netlist | met |
-| Static IR drop | within 3% with 2.0 and 1.5 mW per macro | 1.11% on VDD, 0.87% on VSS (estimate) | met |
+| Static IR drop | within 3% with 2.0 and 1.5 mW per macro | 1.67% on VDD, 1.03% on VSS at the sustained rate's power; 1.11% and 0.87% at the workload's mean (estimates) | met |
 | SLVT share | at most 35% of instances | 0.1% of 44,304 instances | met |
 | Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router violations, the DRC deck passed | met |
 | Cells | synthesis at most 100,000 | 35,956 synthesized; 48,741 instances routed without fill | met |
@@ -108,13 +108,66 @@ Cells of the hold repair by class, from `scripts/hold_cells.py` on the final DEF
 | others | 283 | 270 | 103 |
 | total | 4,685 | 5,526 | 4,129 |
 
+## 128-list derivative (release 1.4)
+
+The derivative has the function of the low-power part with 128 lists (`NUM_LISTS` = 128), for root ports whose devices carry many requester IDs, at 900 MHz on an outline of its own. `CONFIG` reads 0x0100_0080, the list is the low seven bits of the XOR of the requester ID's two bytes, and nothing else at the ports changes. Its one RTL change, `derivative/rtl.patch`, sets the top's list count after the patches of releases 1.1 to 1.3, and synthesis, the equivalence reference and every check take the count from there. A test patch, `derivative/tb.patch`, adds a fence release that wakes all 128 lists and completion bursts split by each list bit. It is synthesized and laid out by the same scripts with `GRADE=128`, into `build/128`, on a die of 208.926 by 161.19 um set at 52% of its first scan netlist, and signed off by `signoff/oaken_ha_128.toml`; its LEF abstract and timing models are committed in `views/1.4`.
+
+![Routed layout of the 128-list derivative, memory clock gates marked](runs/128-signoff.png)
+
+The macro field keeps its columns and channels and is centred on the taller die, and the list table and the scheduler fill the wider east core. The yellow boxes mark the six memory clock gates and their buffers (run `128-signoff`).
+
+Figures are from run `128-signoff` (`signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8), unless the row names another.
+
+| Target | Derivative's limit | Measured | State |
+|---|---|---|---|
+| Function | release 1.3's with 128 lists; `CONFIG` reads 0x0100_0080 on the RTL and on every netlist | the bench passes on the RTL and on both netlists from three random starts and all ones, and on the RTL from 4 random start states (48 runs); `CONFIG` read as 0x0100_0080 in every run (`check-bench-lists`, 52 reads on each netlist); coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20 | met |
+| Clock | clk_core 1.111 ns at SS with 5% OCV and 33 ps setup uncertainty, clk_fab 3.333 ns, shift 10 ns | +106.5 ps worst setup slack at SS in functional mode (`egr_ready` to the egress output gate), +290.7 ps in shift, TNS 0, routed and extracted | met |
+| Hold | met at SS and FF in both modes, 8 ps uncertainty | +35.3 ps at SS, +13.0 ps at FF, both modes | met |
+| Port budgets | as the 900 MHz part | the same constraints; port skew 24.2 ps against 55.6 ps; longest max delay 1.111 ns | met |
+| Throughput | at least 28.8 GB/s accepted and issued, also for one ID | 28.803 GB/s in `test=workload` and in `test=single_id` | met |
+| Accept to issue | at most 10 cycles, exactly 8 in the bench | 8 cycles on the RTL and on the final netlist | met |
+| Outline | 52% with scan at the floorplan, about 1.30 to 1; die 33,000 to 34,200 um2 | 52.0% at the floorplan (55.0% routed); core 206.766 by 159.03 um (1.30), die 208.926 by 161.19 um, 33,677 um2 | met |
+| Macros | the same 21, columns, channels, halos and orientation | 21, in the columns and orientations of the 64-list parts, the field at y 30.24 um (`check-placed`, doc/macro_map_128.rst) | met |
+| Pins | the 900 MHz part's sides and order | the same sides and layers, ingress and control south, egress and completions north, pass-through west to east, each `pt_out` bit level with its `pt_in` bit; positions spread over the longer edges by the same pin script | met |
+| Static IR drop | within 3% with 2.0 and 1.5 mW per macro, the chip's bump map over this die | 1.50% on VDD, 1.19% on VSS; in the east core 1.38% and 1.19% (`make ir-east-core`; estimates) | met |
+| SLVT share | at most 35% of instances | 0.9% of 61,662 instances | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router violations, the DRC deck passed | met |
+| Cells | the sign-off's size check against 106,000 planned | 50,645 synthesized by the sign-off's count (50,530 buffers and ties aside); 66,594 instances routed without fill | met |
+| Sign-off | SIGNOFF PASS with every goal, the project's checks and `--release` | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF; every project check passed; `--release` on commit b5c4704: SIGNOFF PASS, 30 checks, the record check comparing | met |
+
+Power by group at TT, in mW, over the whole workload and over the bench's rate window (runs `lp-power` and `128-signoff`; the derivative's workload figure by `make power-workload GRADE=128`; estimates, from the memories' typical-only model and the specification's memory power):
+
+| Group | Low-power part | Derivative | Low-power part, rate window | Derivative, rate window |
+|---|---|---|---|---|
+| macro power that the specification adds | 41.50 | 41.50 | 41.50 | 41.50 |
+| memory clock pins | 15.54 | 15.78 | 25.91 | 25.63 |
+| memory leakage, other pins and outputs | 2.93 | 2.93 | 3.07 | 3.07 |
+| cells that clock the memories | 0.09 | 0.09 | 0.15 | 0.15 |
+| register clock tree | 3.02 | 3.74 | 3.35 | 4.07 |
+| logic | 11.30 | 12.94 | 14.06 | 15.78 |
+| total | 74.38 | 76.99 | 88.04 | 90.20 |
+
+Cells of the hold repair by class, from `scripts/hold_cells.py` on the final DEF (runs `lp-signoff` and `128-first-tree`):
+
+| Class | Low-power part | Derivative |
+|---|---|---|
+| input port to register data | 1,958 | 1,749 |
+| register to scan input | 1,178 | 1,634 |
+| logic to register data | 428 | 1,118 |
+| logic to memory input | 462 | 250 |
+| register to logic | 17 | 257 |
+| others | 86 | 160 |
+| total | 4,129 | 5,168 |
+
+The derivative's inputs whose loads lie over 40 um from their pin meet a buffer beside it (281 inputs), so that the timing model sees a cell input and not a long wire; without them the project's Liberty check failed by 6.2 ps at SS on the hold of `ing_data[169]` (run `128-first-tree`).
+
 ## Building and testing
 
 The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, with its committed abstract against release 1.1's pins and routed at a top, the low-power part's bench on its patched RTL, also from four random start states, with the failing case of its memory gates' assertions and its committed abstract against release 1.1's pins and routed at a top, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the 12 bench runs on the RTL from four random start states with the assertions on and that check's failing case, the 1 GHz grade's bench at its periods, also from four random start states, with its committed abstract against release 1.1's pins and routed at a top, the low-power part's bench on its patched RTL, also from four random start states, with the failing case of its memory gates' assertions and its committed abstract against release 1.1's pins and routed at a top, the 128-list derivative's bench on its patched RTL with its committed abstract routed at a top and the bump maps against their generator, and the layout flow through detailed placement, followed by the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin. From a clean clone of commit ab57d50, with an empty `HOME`, `.ci/run` passed in 14.1 minutes on 8 cores while a sign-off ran on the other 7; the derivative's bench took 113 s of it.
 
 Other targets:
 
@@ -132,12 +185,17 @@ Other targets:
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade and the low-power part (outside CI; all four took 118 minutes on 15 cores in run `lp-signoff`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part and the 128-list derivative (outside CI; the four configurations of release 1.3 took 118 minutes on 15 cores in run `lp-signoff`, and a run of all five has not been made yet) |
 | `GRADE=1ghz` | with any target of the flow, hand-off, checks or sign-off, the 1 GHz grade in `build/1ghz`, with `views/1.2` and `signoff/oaken_ha_1ghz.toml`; `make signoff-layout GRADE=1ghz` signs off the grade alone |
 | `make check-lef-pins GRADE=1ghz` | the grade's LEF abstract against release 1.1's outline and PIN sections, with `check-lef-pins-case` |
 | `GRADE=lp`, `GRADE=lp-control` | with any target of the flow, hand-off, checks or sign-off, the low-power part in `build/lp`, with `views/1.3` and `signoff/oaken_ha_lp.toml`, or its control build in `build/lp-control`; `make signoff-layout GRADE=lp` signs off the part alone |
 | `make check-memory-gates-case GRADE=lp` | the memory gates' assertions on RTL whose gates miss the held read or never open |
 | `make lp-picture GRADE=lp` | lists the memory clock gates of the final DEF and marks them on the layout picture |
+| `GRADE=128` | with any target of the flow, hand-off, checks or sign-off, the 128-list derivative in `build/128` on its own die, with `views/1.4` and `signoff/oaken_ha_128.toml`; `make signoff-layout GRADE=128` signs off the derivative alone |
+| `make check-bench-lists GRADE=128` | the bench's `CONFIG` read on the derivative's netlists against its list count, with `check-bench-lists-case` on the 64-list part's runs |
+| `make ir-east-core GRADE=128` | the worst static drop in the east core beside the die's, from the sign-off's analysis |
+| `make bump-map`, `make check-bump-maps` | writes the part's bump map into its sign-off configuration, and compares both maps with their generator |
+| `make power-window-baseline`, `make power-workload GRADE=128` | release 1.1's power over the bench's rate window, and the derivative's over the whole workload, each by the sign-off's power group alone |
 | `make simulator-lost-fall` | the stand-alone case of the clock fall that Verilator loses |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make model` | the Murphi models of the ordering protocol and the list-table pipeline (outside CI) |
@@ -179,6 +237,8 @@ Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1g
 
 Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). The release bars passed on the part (`signoff run signoff/oaken_ha_lp.toml --release`, 31 checks, commit 01225f7), with the record check comparing. Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of commit 11e3abb, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit c07d56a then rebuilt release 1.0.1, the ECO, the grade and the low-power part and gave SIGNOFF PASS on all four configurations (29, 30, 30 and 30 checks), each record check comparing, and all 50 project checks passed; it took 118 minutes on 15 cores.
 
+Release 1.4 is the 128-list derivative (section above). `signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks, its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of `runs/signoff.csv`; every project check passed on its layout, netlist and views, the bench's `CONFIG` read on both netlists among them (run `128-signoff`). The release bars passed on the derivative (`signoff run signoff/oaken_ha_128.toml --release`, 30 checks, commit b5c4704), with the record check comparing all 23 recorded figures. The low-power part was signed off again on its rebuilt layout with power over the bench's rate window: 88.04 mW against its 95 mW goal (run `lp-signoff`). Releases 1.0.1 to 1.3 rebuilt with the derivative's scripts are byte for byte as released (run `128-signoff`).
+
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
 Open:
@@ -189,6 +249,7 @@ Open:
 - The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 - The review of `CTRL.STRICT` (design review rows C1 to C9) found no design fault. The requirements name no need for `STRICT`, and these cases are not covered by a test: a completion whose tag was issued again after a core reset, a `CTRL` write with `STRICT` cut off by `rst_fab_n`, a flag window moved in traffic, and the rates with `STRICT` at 1.
 - At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator, with no error from the design; the grade's runs take 3.334 ns (listed miss). Verilator 5.046 loses the fall, not the bench (`make simulator-lost-fall`).
-- The low-power part's workload power, 74.38 mW, is the mean over the bench's workload, in which the banks are clocked on 30% of the edges; at the sustained rate they are clocked on about one edge in two, and the plan puts the block near 85.6 mW there. No run measured power at the sustained rate alone.
+- The 128-list derivative's bench counts the lists that one fence release or completion burst wakes in the model, since no port shows a write's list. Fairness between lists is not specified, so a scheduler that served lists 64 to 127 only when no lower list was ready would pass. The gap between the strong writes that a completion burst releases is printed, not checked. Coverage counts a generate loop's instances as one, and no reset is applied during a mass wake of all lists (run `128-signoff`).
+- The derivative's east strip lies 36 um from the nearest VDD feed, since the chip's next VDD bump column falls off its die; the east core's drop is 1.38% of VDD (estimate).
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views, and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
