@@ -22,7 +22,7 @@ A first sign-off of build 1 (commit 21bc87f, released bench) also gave SIGNOFF P
 Release bars
 ------------
 
-``signoff run signoff/oaken_ha_128.toml --release`` on commit b5c4704, on the same layout with 7 jobs on cores 8 to 14, gave SIGNOFF PASS with 30 checks, the record check comparing all 23 recorded figures:
+``signoff run signoff/oaken_ha_128.toml --release`` on commit ab57d50, on the same layout with 7 jobs on cores 8 to 14, gave SIGNOFF PASS with 30 checks, the record check comparing all 23 recorded figures:
 
 .. code-block:: text
 

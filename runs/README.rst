@@ -393,7 +393,7 @@ deck's judged markers.
      - 0, 0
      - 18081
    * - `128-signoff <128-signoff.rst#release-bars>`_, --release
-     - b5c4704
+     - ab57d50
      - release bars of oaken_ha_128, record compared, SIGNOFF PASS
      - +106.5
      - 0

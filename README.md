@@ -133,7 +133,7 @@ Figures are from run `128-signoff` (`signoff run signoff/oaken_ha_128.toml --rec
 | SLVT share | at most 35% of instances | 0.9% of 61,662 instances | met |
 | Routing layers | signals M1 to M7, M8 and M9 power only | as the limits, 0 router violations, the DRC deck passed | met |
 | Cells | the sign-off's size check against 106,000 planned | 50,645 synthesized by the sign-off's count (50,530 buffers and ties aside); 66,594 instances routed without fill | met |
-| Sign-off | SIGNOFF PASS with every goal, the project's checks and `--release` | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF; every project check passed; `--release` on commit b5c4704: SIGNOFF PASS, 30 checks, the record check comparing | met |
+| Sign-off | SIGNOFF PASS with every goal, the project's checks and `--release` | SIGNOFF PASS, 29 checks, both modes at SS, TT and FF; every project check passed; `--release` on commit ab57d50: SIGNOFF PASS, 30 checks, the record check comparing | met |
 
 Power by group at TT, in mW, over the whole workload and over the bench's rate window (runs `lp-power` and `128-signoff`; the derivative's workload figure by `make power-workload GRADE=128`; estimates, from the memories' typical-only model and the specification's memory power):
 
@@ -237,7 +237,7 @@ Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1g
 
 Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). The release bars passed on the part (`signoff run signoff/oaken_ha_lp.toml --release`, 31 checks, commit 01225f7), with the record check comparing. Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of commit 11e3abb, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit c07d56a then rebuilt release 1.0.1, the ECO, the grade and the low-power part and gave SIGNOFF PASS on all four configurations (29, 30, 30 and 30 checks), each record check comparing, and all 50 project checks passed; it took 118 minutes on 15 cores.
 
-Release 1.4 is the 128-list derivative (section above). `signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks, its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of `runs/signoff.csv`; every project check passed on its layout, netlist and views, the bench's `CONFIG` read on both netlists among them (run `128-signoff`). The release bars passed on the derivative (`signoff run signoff/oaken_ha_128.toml --release`, 30 checks, commit b5c4704), with the record check comparing all 23 recorded figures. The low-power part was signed off again on its rebuilt layout with power over the bench's rate window: 88.04 mW against its 95 mW goal (run `lp-signoff`). Releases 1.0.1 to 1.3 rebuilt with the derivative's scripts are byte for byte as released (run `128-signoff`).
+Release 1.4 is the 128-list derivative (section above). `signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks, its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of `runs/signoff.csv`; every project check passed on its layout, netlist and views, the bench's `CONFIG` read on both netlists among them (run `128-signoff`). The release bars passed on the derivative (`signoff run signoff/oaken_ha_128.toml --release`, 30 checks, commit ab57d50), with the record check comparing all 23 recorded figures. The low-power part was signed off again on its rebuilt layout with power over the bench's rate window: 88.04 mW against its 95 mW goal (run `lp-signoff`). Releases 1.0.1 to 1.3 rebuilt with the derivative's scripts are byte for byte as released (run `128-signoff`).
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
