@@ -21,7 +21,7 @@ Release 1.3 is a lower-power part of release 1.1 at 900 MHz that drops into the 
 Release 1.4
 -----------
 
-Release 1.4 is the 128-list derivative: the function of release 1.3 with ``NUM_LISTS`` = 128, at 900 MHz, on an outline of its own. ``CONFIG`` reads 0x0100_0080 and the list is the low seven bits of the XOR of the requester ID's two bytes; nothing else at the ports changes. It is synthesized and laid out again from the sources of release 1.3 with one more patch, ``derivative/rtl.patch``, which sets the top's list count; the build takes the count from the patched top for synthesis, the equivalence reference and every check. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists and completion bursts split by each list bit. The same scripts and constraint files build it with ``GRADE=128`` into ``build/128``, on a die of 208.926 by 161.19 um (33,677 um2) at 52% of its first scan netlist, with the chip's bump map over that die. ``signoff/oaken_ha_128.toml`` holds it to its limits. Its sign-off gave SIGNOFF PASS with 29 checks, setup +106.5 ps at SS, hold +13.0 ps at FF, 90.20 mW at TT at the sustained rate and a drop of 1.50% (estimates), and every project check passed (run ``128-signoff``, commit e80f7b8). The release bars passed on the same layout (``--release``, 30 checks, commit ab57d50), with the record check comparing. Its LEF abstract and timing models are committed in ``views/1.4``, and its macro map is in the plan. Building it left releases 1.0.1 to 1.3 byte for byte as released.
+Release 1.4 is the 128-list derivative: the function of release 1.3 with ``NUM_LISTS`` = 128, at 900 MHz, on an outline of its own. ``CONFIG`` reads 0x0100_0080 and the list is the low seven bits of the XOR of the requester ID's two bytes; nothing else at the ports changes. It is synthesized and laid out again from the sources of release 1.3 with one more patch, ``derivative/rtl.patch``, which sets the top's list count; the build takes the count from the patched top for synthesis, the equivalence reference and every check. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists and completion bursts split by each list bit. The same scripts and constraint files build it with ``GRADE=128`` into ``build/128``, on a die of 208.926 by 161.19 um (33,677 um2) at 52% of its first scan netlist, with the chip's bump map over that die. ``signoff/oaken_ha_128.toml`` holds it to its limits. Its sign-off gave SIGNOFF PASS with 29 checks, setup +106.5 ps at SS, hold +13.0 ps at FF, 90.20 mW at TT at the sustained rate and a drop of 1.50% (estimates), and every project check passed (run ``128-signoff``, commit e80f7b8). The release bars passed on the same layout (``--release``, 30 checks, commit ab57d50), with the record check comparing. Its LEF abstract and timing models are committed in ``views/1.4``, and its macro map is in the plan. Building it left releases 1.0.1 to 1.3 byte for byte as released. ``make signoff`` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 152 minutes on 15 cores.
 
 Release 1.3's power was measured again at the sustained rate, over the bench's rate window, on its rebuilt layout: 88.04 mW against the goal of 95 mW, and 115.43 mW for release 1.1 over the same window (run ``lp-power``).
 

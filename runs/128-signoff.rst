@@ -197,6 +197,43 @@ Function
 
 The function group on the derivative's RTL with the released bench (``--only design,bench,coverage,mutants``) passed: every bench run read ``CONFIG`` as 0x0100_0080, and ten of the 50 mutants fell in lists 64 to 127, all caught. The released bench wakes about 75 lists at once in its one fence release (seed 3) and no more than a few in a completion burst, and no released run fails when list 127 is merged into list 63 in a copy of the RTL. The test patch (``derivative/tb.patch``) adds to ``test=fences`` a fence completion that wakes all 128 lists with 256 entries in use, each woken write leaving at most two cycles after the one before, and to ``test=capacity`` a held relaxed write and a strong write behind it in every list, whose held completions are sent in bursts split by each of the seven list bits and then in one burst of 128. A merge of any two lists then keeps a strong write waiting. The patch adds 2.9% of bench cycles.
 
+Fresh clone, commit ca3a411
+---------------------------
+
+``make signoff`` from a fresh clone of commit ca3a411, with an empty ``HOME``, rebuilt release 1.0.1, the ECO of release 1.1, the 1 GHz grade, the low-power part and the derivative from synthesis to GDS and their hand-off views, and signed off each:
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS oaken_ha-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_1ghz: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_128: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Each record check compared its 23 figures, every project check of the five layouts passed (59 checks, with the placed-design and withdrawn-macro checks and the east core's drop, 1.38% of VDD), and ``make signoff`` exited 0 after 152 minutes on 15 cores. The clone has no lock folder beside it, so the lock check had nothing to compare there; it passed in the checkout's runs. The files of releases 1.0.1 to 1.2 equal the SHA-256 recorded in run ``lp-signoff`` (the synthesized, placed and final netlists, final DEF and GDS of releases 1.0.1 and 1.2, and the ECO's reference netlist, DEF, GDS and netlist), and those of release 1.3 and the derivative equal the layouts that were signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - synthesized netlist of release 1.3
+     - ``6f5a8ac4c8dda5e09eb077b98d993ec81d5a7ffb885d453806b71dab5cc53a04``
+   * - final DEF of release 1.3
+     - ``9fc890c5511a90bcbd8aa3be118f65d43c2001fcf56814b5ecd2fb6befd337bf``
+   * - final GDS of release 1.3
+     - ``671bc9a93964bf4c58bbf16bb4839a69b5b5106db528e5634dccc84d9e3490f0``
+   * - final netlist of release 1.3
+     - ``cf5a17f259c2c72fcd59ccc3ba4ff7220a53a6593785fcfc60667e5cb3f17b92``
+   * - synthesized netlist of release 1.4
+     - ``7b17cc31d9bb68f0d528d0c15071608e357fd9d4e02d714192e9e69b2816d0ac``
+   * - final DEF of release 1.4
+     - ``7b3138b8bfc54e5db50d7e75d9b6038f881f1449905bcb769ab4bf0e6d73c495``
+   * - final GDS of release 1.4
+     - ``592d5f0d72469d2d51436e7327fa39b22e19664531c1772694b1a5892d582b7f``
+   * - final netlist of release 1.4
+     - ``ed533f3744b226a369a97bfebc8d846dde4d29c4617fde311cde31b196b3b8f1``
+
 Continuous integration
 ----------------------
 

@@ -401,3 +401,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18081
+   * - `128-signoff <128-signoff.rst#fresh-clone-commit-ca3a411>`_, fresh clone
+     - ca3a411
+     - make signoff from a fresh clone: releases 1.0.1 to 1.4, records compared, SIGNOFF PASS on all five, 152 minutes
+     - +106.5
+     - 0
+     - +13.0
+     - 0
+     - 0, 0
+     - 18081

@@ -185,7 +185,7 @@ Other targets:
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map` | writes the macro map that the plan includes, from the final DEF |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part and the 128-list derivative (outside CI; the four configurations of release 1.3 took 118 minutes on 15 cores in run `lp-signoff`, and a run of all five has not been made yet) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and then the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part and the 128-list derivative (outside CI; all five took 152 minutes on 15 cores in run `128-signoff`) |
 | `GRADE=1ghz` | with any target of the flow, hand-off, checks or sign-off, the 1 GHz grade in `build/1ghz`, with `views/1.2` and `signoff/oaken_ha_1ghz.toml`; `make signoff-layout GRADE=1ghz` signs off the grade alone |
 | `make check-lef-pins GRADE=1ghz` | the grade's LEF abstract against release 1.1's outline and PIN sections, with `check-lef-pins-case` |
 | `GRADE=lp`, `GRADE=lp-control` | with any target of the flow, hand-off, checks or sign-off, the low-power part in `build/lp`, with `views/1.3` and `signoff/oaken_ha_lp.toml`, or its control build in `build/lp-control`; `make signoff-layout GRADE=lp` signs off the part alone |
@@ -237,7 +237,7 @@ Release 1.2 is the 1 GHz grade (section above). `signoff run signoff/oaken_ha_1g
 
 Release 1.3 is the low-power part (section above). `signoff run signoff/oaken_ha_lp.toml --record` on commit 11e3abb gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of `runs/signoff.csv`; every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them (run `lp-signoff`). The release bars passed on the part (`signoff run signoff/oaken_ha_lp.toml --release`, 31 checks, commit 01225f7), with the record check comparing. Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of commit 11e3abb, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in the run record). `make signoff` from a fresh clone of commit c07d56a then rebuilt release 1.0.1, the ECO, the grade and the low-power part and gave SIGNOFF PASS on all four configurations (29, 30, 30 and 30 checks), each record check comparing, and all 50 project checks passed; it took 118 minutes on 15 cores.
 
-Release 1.4 is the 128-list derivative (section above). `signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks, its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of `runs/signoff.csv`; every project check passed on its layout, netlist and views, the bench's `CONFIG` read on both netlists among them (run `128-signoff`). The release bars passed on the derivative (`signoff run signoff/oaken_ha_128.toml --release`, 30 checks, commit ab57d50), with the record check comparing all 23 recorded figures. The low-power part was signed off again on its rebuilt layout with power over the bench's rate window: 88.04 mW against its 95 mW goal (run `lp-signoff`). Releases 1.0.1 to 1.3 rebuilt with the derivative's scripts are byte for byte as released (run `128-signoff`).
+Release 1.4 is the 128-list derivative (section above). `signoff run signoff/oaken_ha_128.toml --record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks, its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of `runs/signoff.csv`; every project check passed on its layout, netlist and views, the bench's `CONFIG` read on both netlists among them (run `128-signoff`). The release bars passed on the derivative (`signoff run signoff/oaken_ha_128.toml --release`, 30 checks, commit ab57d50), with the record check comparing all 23 recorded figures. The low-power part was signed off again on its rebuilt layout with power over the bench's rate window: 88.04 mW against its 95 mW goal (run `lp-signoff`). `make signoff` from a fresh clone of commit ca3a411 then rebuilt release 1.0.1, the ECO, the grade, the low-power part and the derivative and gave SIGNOFF PASS on all five configurations (29, 30, 30, 30 and 29 checks), each record check comparing, and every project check passed; it took 152 minutes on 15 cores. Releases 1.0.1 to 1.3 rebuilt there are byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`).
 
 The hand-off views are built by `make handoff`. The LEF abstract and the timing models are committed in `views/` and compared by the sign-off's rebuilt check. No item stands in `signoff/pending`.
 
