@@ -218,9 +218,16 @@ A write is issued when the block grants it. Its beat 0 appears on egress afterwa
    * - Fence write ``F`` (``ing_fence`` high)
      - Every write accepted after ``F``, of any list, has its beat 0 transferred on egress only after the completions of ``F`` and of every write accepted before ``F`` have been transferred. ``F`` itself is ordered by the two rules above only.
    * - Writes of different lists in one epoch
-     - Their order is free.
+     - Granted in the round-robin order of the next section.
    * - A completion and an append to one list in the same cycle
      - Both take effect. A strong write appended then counts the completed write as no longer outstanding.
+
+Grant order
+~~~~~~~~~~~
+
+The block grants at most one write every two ``clk_core`` cycles, and granted lines leave egress in the order of their grants. A list can be granted when its oldest write that is not yet granted is held by none of the rules above. Among the lists that can be granted, the grant goes to the lowest-numbered list above the list granted last, or, when none above it can be granted, to the lowest-numbered list. The first grant after ``rst_core_n`` counts from list 0 as if list ``NUM_LISTS`` - 1 had been granted last, so it goes to the lowest-numbered list that can be granted.
+
+When every list holds writes that can all be granted, as after writes have been accepted with ``CTRL.ISSUE_EN`` at 0 and the bit is then set, the lines leave in passes of one line for each list, in the order 0, 1 to ``NUM_LISTS`` - 1, starting above the list granted last. How many cycles after its beat 0 is accepted, or after the completion that it waits for is transferred, a list can first be granted is not specified. The order of lists whose writes become ready in nearly the same cycles is therefore fixed only by this rule and not by their order of arrival (clarified in release 1.5).
 
 Fences
 ~~~~~~
@@ -314,7 +321,7 @@ Every register is 32 bits, on ``clk_core``, reset by ``rst_core_n`` only.
      - ``STATUS``
      - RW1C / RO
      - 0x0000_0002
-     - bit 0 ``CPL_DROP``: a completion was dropped, write 1 to clear. bit 1 ``EMPTY`` (RO): no entry is in use. bit 2 ``EPOCHS_FULL`` (RO): beat 0 waits for the oldest epoch. bits 24:16 ``ENTRIES`` (RO): entries in use, 0 to 256.
+     - bit 0 ``CPL_DROP``: a completion was dropped, write 1 to clear. bit 1 ``EMPTY`` (RO): no entry is in use. bit 2 ``EPOCHS_FULL`` (RO): beat 0 waits for the oldest epoch. bit 3 ``FULL_SEEN`` (new in release 1.5.1): all 256 entries were in use, write 1 to clear. bits 24:16 ``ENTRIES`` (RO): entries in use, 0 to 256.
    * - 0x008
      - ``CONFIG``
      - RO
@@ -370,6 +377,8 @@ Every register is 32 bits, on ``clk_core``, reset by ``rst_core_n`` only.
      - RW
      - 0
      - bit 0 ``ENABLE``.
+
+``STATUS.FULL_SEEN`` is set at every ``clk_core`` edge at which all 256 entries are in use, that is, at which ``ENTRIES`` would read 256. It stays set after the entries drain and is cleared by a ``STATUS`` write with bit 3 set. A write with bit 3 at 0 leaves it. When the clear falls on an edge at which the entries are all in use, it stays set, so that no full buffer goes unflagged. ``rst_core_n`` clears it and ``rst_fab_n`` leaves it. Software reads it to learn that the port's traffic ran the buffer out. Releases 1.0.1 to 1.5 read 0 in bit 3.
 
 Counters are 32 bits and wrap. Writes to read-only registers are ignored and end with OKAY. Bits that the table does not name read 0 and are ignored on write. Software must write them as 0, since a later release can give them a meaning. Release 1.1 made ``CTRL`` bit 2 the ``STRICT`` field, so software written for release 1.0 that sets that bit makes every write strong (clarified in release 1.2).
 
