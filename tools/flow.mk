@@ -25,6 +25,17 @@ endif
 # longest wire in um that a functional input may drive before it takes a buffer beside its pin; empty for none
 FLOW_PORT_WIRE_MAX_UM ?=
 FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS) die=$(FLOW_DIE_UM) port_wire=$(FLOW_PORT_WIRE_MAX_UM)
+# spare cells after global placement, for a part that has them; empty for none
+FLOW_SPARES ?=
+ifneq ($(FLOW_SPARES),)
+FLOW_SETTINGS += spares=$(FLOW_SPARES)
+endif
+FLOW_BEFORE_STITCH = $(if $(FLOW_SPARES),spares,global)
+# buffer cell that clocks the buffers' read registers after the tree, for a part that has one; empty for none
+FLOW_READ_CLOCK_BUFFER ?=
+ifneq ($(FLOW_READ_CLOCK_BUFFER),)
+FLOW_SETTINGS += read_clock=$(FLOW_READ_CLOCK_BUFFER)
+endif
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not
@@ -41,6 +52,7 @@ define flow_stage
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
 			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" PORT_WIRE_MAX_UM=$(FLOW_PORT_WIRE_MAX_UM) \
+			READ_CLOCK_BUFFER=$(FLOW_READ_CLOCK_BUFFER) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
@@ -72,8 +84,11 @@ $(FLOW_DIR)/swap/oaken_ha.odb: $(FLOW_DIR)/floorplan/oaken_ha.odb FORCE
 $(FLOW_DIR)/global/oaken_ha.odb: $(FLOW_DIR)/swap/oaken_ha.odb FORCE
 	$(call flow_stage,global,flow/setup.tcl flow/place.tcl flow/memory_clocks.tcl $(FLOW_DIR)/swap/inputs.sha256,flow/place.tcl,$<)
 
-$(FLOW_DIR)/stitch/oaken_ha.odb: $(FLOW_DIR)/global/oaken_ha.odb FORCE
-	$(call flow_stage,stitch,flow/setup.tcl flow/scan_stitch.tcl $(FLOW_DIR)/global/inputs.sha256,flow/scan_stitch.tcl,$<)
+$(FLOW_DIR)/spares/oaken_ha.odb: $(FLOW_DIR)/global/oaken_ha.odb FORCE
+	$(call flow_stage,spares,flow/setup.tcl flow/spares.tcl $(FLOW_DIR)/global/inputs.sha256,flow/spares.tcl,$<)
+
+$(FLOW_DIR)/stitch/oaken_ha.odb: $(FLOW_DIR)/$(FLOW_BEFORE_STITCH)/oaken_ha.odb FORCE
+	$(call flow_stage,stitch,flow/setup.tcl flow/scan_stitch.tcl $(FLOW_DIR)/$(FLOW_BEFORE_STITCH)/inputs.sha256,flow/scan_stitch.tcl,$<)
 
 $(FLOW_DIR)/place/oaken_ha.odb: $(FLOW_DIR)/stitch/oaken_ha.odb FORCE
 	$(call flow_stage,place,flow/setup.tcl flow/detail_place.tcl $(FLOW_DIR)/stitch/inputs.sha256,flow/detail_place.tcl,$<)
