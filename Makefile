@@ -62,14 +62,32 @@ FLOW_DIE_UM := 208.926 161.19
 FLOW_PORT_WIRE_MAX_UM := 40
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 MACRO_MAP_OUT := doc/macro_map_128.rst
+else ifeq ($(GRADE),spares)
+GRADE_BUILD := $(BUILD)/spares
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(BUILD)/128/design.json
+SYNTH_DIR := $(BUILD)/128/synth
+EQ_DIR := $(BUILD)/eqcheck-spares
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_128_spares.toml
+SIGNOFF_NAME := oaken_ha_128_spares
+VIEWS_DIR := views/1.5
+FLOW_DIE_UM := 208.926 161.19
+FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PIN_DEF := $(BUILD)/128/flow/final/oaken_ha.def
+FLOW_SPARES := 1
+FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+GRADE_LEF_REFERENCE := views/1.4/oaken_ha.lef
+BUMP_MAP := signoff/oaken_ha_128.bumps.toml
+MACRO_MAP_OUT := doc/macro_map_128.rst
 else
-$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control or 128, not $(GRADE))
+$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128 or spares, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
 # die of the layout, width and height in um: the outline of the 64-list parts unless the part has its own
 FLOW_DIE_UM ?= 192.78 148.77
 BUMP_MAP ?= signoff/oaken_ha.bumps.toml
-SYNTH_DIR := $(GRADE_BUILD)/synth
+SYNTH_DIR ?= $(GRADE_BUILD)/synth
 FLOW_DIR ?= $(GRADE_BUILD)/flow
 HANDOFF_DIR ?= $(GRADE_BUILD)/handoff
 CHECKS_DIR ?= $(GRADE_BUILD)/checks
@@ -90,6 +108,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/grade.mk
 -include scripts/lowpower.mk
 -include scripts/derivative.mk
+-include scripts/spares.mk
 -include tools/eco.mk
 -include model/murphi/model.mk
 

@@ -248,6 +248,40 @@ foreach entry $memory_gates {
 if {[llength $memory_gates] > 0} {
     estimate_parasitics -placement
 }
+
+# read registers
+# The buffers' read registers feed the egress slots through one mux level, and the tree clocks them about
+# 30 ps ahead of the slots at FF, so the derivative's first layouts took 250 to 300 delay cells on those
+# paths for hold. Where the build names READ_CLOCK_BUFFER, the read registers of each leaf net get a buffer
+# of their own, which clocks them later by its delay. The read path from the memories into them gains that
+# time, and the paths out of them had over 600 ps of setup slack.
+if {[info exists ::env(READ_CLOCK_BUFFER)] && $::env(READ_CLOCK_BUFFER) ne ""} {
+    set read_leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_buffers\.g_(data|header)_register\\?\[[0-9]+\\?\]\.word_q} [$inst getName]]} {
+            dict set read_leaves [[[$inst findITerm CLK] getNet] getName] 1
+        }
+    }
+    set count 0
+    set registers 0
+    foreach net [dict keys $read_leaves] {
+        set pins {}
+        foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+            if {[regexp {^u_buffers\.g_(data|header)_register\\?\[[0-9]+\\?\]\.word_q} [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        insert_buffer -net $net -load_pins $pins -buffer_cell $::env(READ_CLOCK_BUFFER) \
+            -buffer_name read_clock_buffer_$count -net_name read_clock_$count
+        incr registers [llength $pins]
+        incr count
+    }
+    puts "cts: $registers read registers on $count leaf nets take a buffer of their own"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # port buffers
 # A port must meet a buffer, an inverter or a delay cell alone, not logic. Repair leaves some ports
 # (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,

@@ -296,6 +296,7 @@ puts "abstract: $metal shapes of the block's metal obstructed inside the opening
 # wires are taken out of this session's copy, since their implant shapes and the wires over the pins
 # would otherwise be written as obstructions of their own.
 foreach net [$block getNets] {
+    $net setDoNotTouch false
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }

@@ -61,7 +61,7 @@ bench-fab-3333: grade-source
 	fi
 
 # drop-in: the grade's LEF abstract has the outline and PIN sections of release 1.1's
-GRADE_LEF_REFERENCE = views/1.1/oaken_ha.lef
+GRADE_LEF_REFERENCE ?= views/1.1/oaken_ha.lef
 
 .PHONY: check-lef-pins check-lef-pins-case
 

@@ -64,12 +64,12 @@ def main():
                 and not (inst != "PIN" and masters.get(inst, "").startswith(MACROS) and pin.startswith("r"))]
 
     def driver(net):
-        for inst, pin in nets[net]:
+        for inst, pin in nets.get(net, []):
             if inst == "PIN":
                 continue
             if pin in ("Y", "QN", "Q", "GCLK") or (masters.get(inst, "").startswith(MACROS) and pin.startswith("r")):
                 return inst, pin
-        for inst, pin in nets[net]:
+        for inst, pin in nets.get(net, []):
             if inst == "PIN":
                 return inst, pin
         return None
@@ -105,6 +105,11 @@ def main():
                 else:
                     sinks.append((inst, pin))
 
+        # a buffer beside an input pin counts as its port
+        if source and re.fullmatch(r"(input|port)_buffer_[0-9]+", source[0]):
+            pin_side = driver(net_of.get((source[0], "A"), ""))
+            if pin_side and pin_side[0] == "PIN":
+                source = pin_side
         if source is None:
             origin = "undriven"
         elif source[0] == "PIN":

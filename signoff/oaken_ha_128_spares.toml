@@ -1,0 +1,56 @@
+# the 128-list derivative with spare cells in its base (release 1.5): release 1.4's function and synthesized
+# netlist, laid out again with 50 clusters of spare cells, in release 1.4's outline and pins
+include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+name = "oaken_ha_128_spares"
+design = "build/128/design.json"
+
+# modes, from the same constraint files for every part, with the clk_core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+# power over the bench's rate window, where the block runs at the sustained rate, as for the low-power part
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[files]
+synth = "build/128/synth/oaken_ha.v"
+def = "build/spares/flow/final/oaken_ha.def"
+gds = "build/spares/flow/final/oaken_ha.gds"
+
+# drop-in: the base takes the slot of release 1.4
+[frozen]
+start = "build/128/flow/final/oaken_ha.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the base with spare cells drops into the slot of release 1.4, with its outline, pins and pin order"
+
+# directed test of CTRL.STRICT, beside the twelve runs of the bench of release 1.1
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/128/src/model/oaken_ref.sv",
+         "build/128/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict +seed=10"]
+
+# hand-off views of the base, committed beside those of release 1.4
+[[rebuilt]]
+committed = "views/1.5/oaken_ha.lef"
+built = "build/spares/handoff/lef/oaken_ha.lef"
+
+[[rebuilt]]
+committed = "views/1.5/oaken_ha_ss.lib"
+built = "build/spares/handoff/lib/oaken_ha_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.5/oaken_ha_tt.lib"
+built = "build/spares/handoff/lib/oaken_ha_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.5/oaken_ha_ff.lib"
+built = "build/spares/handoff/lib/oaken_ha_ff.lib"
