@@ -80,8 +80,26 @@ FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 GRADE_LEF_REFERENCE := views/1.4/oaken_ha.lef
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 MACRO_MAP_OUT := doc/macro_map_128.rst
+else ifeq ($(GRADE),metal)
+GRADE_BUILD := $(BUILD)/metal
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(BUILD)/metal/design.json
+SYNTH_DIR := $(BUILD)/metal/synth
+FLOW_DIR := $(BUILD)/spares/flow
+EQ_DIR := $(BUILD)/eqcheck-metal
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_128_metal.toml
+SIGNOFF_NAME := oaken_ha_128-metal
+VIEWS_DIR := views/1.5.1
+FLOW_DIE_UM := 208.926 161.19
+FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PIN_DEF := $(BUILD)/128/flow/final/oaken_ha.def
+FLOW_SPARES := 1
+FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+GRADE_LEF_REFERENCE := views/1.5/oaken_ha.lef
+BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 else
-$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128 or spares, not $(GRADE))
+$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128, spares or metal, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
 # die of the layout, width and height in um: the outline of the 64-list parts unless the part has its own
@@ -109,7 +127,9 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/lowpower.mk
 -include scripts/derivative.mk
 -include scripts/spares.mk
+-include scripts/metal.mk
 -include tools/eco.mk
+-include tools/metal.mk
 -include model/murphi/model.mk
 
 .PHONY: all test test-function test-grade test-lp test-derivative test-layout test-random-start early ci

@@ -1,0 +1,80 @@
+# metal-only change of release 1.5.1: STATUS.FULL_SEEN on the spare cells of release 1.5
+# The RTL and test changes are patches (metal/rtl.patch, metal/tb.patch) applied after the derivative's to
+# a copy in build/metal/src. The patched RTL is synthesized into build/metal/synth for the equivalence
+# check alone. The layout is
+# release 1.5's final database, which must match the released fingerprint, with the change mapped onto
+# one cluster of spares and routed on M2 to M4.
+
+METAL_DIR = $(BUILD)/metal
+METAL_PATCHES = $(DERIVATIVE_PATCHES) metal/rtl.patch metal/tb.patch
+METAL_LAYOUT = $(METAL_DIR)/layout
+METAL_BASE = $(BUILD)/spares/flow/final
+METAL_CONFIG = signoff/oaken_ha_128_metal.toml
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/oaken_ha_128-metal
+
+.PHONY: metal-source metal-all metal-handoff metal-handoff-views metal-signoff metal-checks
+
+metal-source: $(METAL_DIR)/design.json
+
+$(METAL_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
+	$(call lp_copy,$(METAL_DIR),$(METAL_PATCHES),--add-file $(METAL_DIR)/src/rtl/oaken_clock_buffer.sv $(METAL_DIR)/src/rtl/oaken_clock_gate.sv)
+
+# The base is built first, as release 1.5, and must be the released one.
+metal-all: metal-source
+	$(MAKE) final GRADE=spares
+	$(MAKE) check-spares-fingerprint GRADE=spares
+	$(MAKE) synth metal-layout metal-gds GRADE=metal
+
+METAL_HANDOFF_VARS = HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_DB=$(METAL_LAYOUT)/oaken_ha.odb \
+	HANDOFF_RECORD=$(METAL_LAYOUT)/inputs.sha256 HANDOFF_GDS=$(METAL_LAYOUT)/oaken_ha.gds \
+	HANDOFF_CHECKS_DIR=$(METAL_DIR)/checks/handoff VIEWS_DIR=views/1.5.1
+METAL_CHECK_VARS = $(METAL_HANDOFF_VARS) FINAL_DIR=$(METAL_LAYOUT) SCAN_CHAINS=$(BUILD)/spares/flow/cts/scan_chains.tsv \
+	SIGNOFF_CONFIG=$(METAL_CONFIG) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) CHECKS_DIR=$(METAL_DIR)/checks
+
+metal-handoff: metal-all
+	$(MAKE) handoff GRADE=metal $(METAL_HANDOFF_VARS)
+
+metal-handoff-views:
+	$(MAKE) handoff-views GRADE=metal $(METAL_HANDOFF_VARS)
+
+# The sign-off of the change and its project checks, whatever the verdict, as for the other parts.
+metal-signoff:
+	$(MAKE) metal-handoff
+	@status=0; \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+metal-checks:
+	$(MAKE) project-checks GRADE=metal $(METAL_CHECK_VARS)
+
+ifeq ($(GRADE),metal)
+GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins
+GRADE_CHECK_CASES = check-metal-base-case
+endif
+
+# spares after the change: the map of release 1.5 with the gates now in use
+.PHONY: check-spare-map-metal
+
+check-spare-map-metal:
+	@$(PYTHON) scripts/spare_map.py --def $(METAL_LAYOUT)/oaken_ha.def --chains $(BUILD)/spares/flow/cts/scan_chains.tsv \
+		--check doc/spare_map_metal.rst
+
+# The stage must stop on a base built from a changed input: release 1.5 laid out again with the read
+# registers' clock buffer one size up, in a folder of its own.
+METAL_CASE_DIR = $(METAL_DIR)/case
+
+.PHONY: check-metal-base-case
+
+check-metal-base-case:
+	$(MAKE) flow-final gds GRADE=spares FLOW_DIR=$(METAL_CASE_DIR)/flow FLOW_READ_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L
+	@mkdir -p $(METAL_CASE_DIR)
+	@$(MAKE) --no-print-directory metal-layout GRADE=metal METAL_BASE=$(METAL_CASE_DIR)/flow/final \
+		METAL_LAYOUT=$(METAL_CASE_DIR)/layout > $(METAL_CASE_DIR)/stop.txt 2>&1 || (exit 1); \
+	$(call expect_fault,metal-only stage on a base built from a changed input,$(METAL_CASE_DIR)/stop.txt,fingerprint: FAIL)
+
+.PHONY: spare-map-metal
+
+spare-map-metal:
+	$(PYTHON) scripts/spare_map.py --def $(METAL_LAYOUT)/oaken_ha.def --chains $(BUILD)/spares/flow/cts/scan_chains.tsv \
+		--out doc/spare_map_metal.rst

@@ -1,0 +1,77 @@
+# the metal-only change of release 1.5.1: STATUS.FULL_SEEN on one cluster of the spare cells of release 1.5,
+# with M2 to M4 and V1 to V3 changed and every other layer as released
+include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+name = "oaken_ha_128-metal"
+design = "build/metal/design.json"
+
+# modes, from the same constraint files for every part, with the clk_core period in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+# power over the bench's rate window, where the block runs at the sustained rate, as for the low-power part
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[files]
+synth = "build/metal/synth/oaken_ha.v"
+def = "build/metal/layout/oaken_ha.def"
+gds = "build/metal/layout/oaken_ha.gds"
+
+# the released base of release 1.5, with every layer but M2 to M4 and V1 to V3 held
+[frozen]
+start = "build/spares/flow/final/oaken_ha.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only change draws only M2 to M4 and V1 to V3 on the base that was released"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# directed tests beside the twelve runs of the bench: CTRL.STRICT of release 1.1 and STATUS.FULL_SEEN
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/metal/src/model/oaken_ref.sv",
+         "build/metal/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict +seed=10"]
+
+# hand-off views of the change, committed beside those of release 1.5
+[[rebuilt]]
+committed = "views/1.5.1/oaken_ha.lef"
+built = "build/metal/handoff/lef/oaken_ha.lef"
+
+[[rebuilt]]
+committed = "views/1.5.1/oaken_ha_ss.lib"
+built = "build/metal/handoff/lib/oaken_ha_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.5.1/oaken_ha_tt.lib"
+built = "build/metal/handoff/lib/oaken_ha_tt.lib"
+
+[[rebuilt]]
+committed = "views/1.5.1/oaken_ha_ff.lib"
+built = "build/metal/handoff/lib/oaken_ha_ff.lib"
