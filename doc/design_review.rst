@@ -242,3 +242,43 @@ The plan's section on the derivative, its locked limits, the released design's r
      - low
      - Each growing path is timed at the first placement against its release 1.3 sign-off figure, and the append path's fallback selects the hashed list's tail on beat 0, with no added cycle. Every growing path kept positive slack at placement, at the tree and routed, so no fallback was applied: the append path kept +153.1 ps to the write mask at placement and +156.1 ps to the write gate routed.
      - The growing paths' table of the first placement, with the tree and routed columns (run ``128-first-placement``), and the sign-off's slack (run ``128-signoff``).
+
+Review of the spare cells and metal-only changes (releases 1.5 and 1.5.1)
+-------------------------------------------------------------------------
+
+The plan's section on spare cells and metal-only changes was read against the requirements and the flow of release 1.4, with the change of release 1.5.1 worked through the method. Rows S1 to S5 of this section are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The change is drawn on a rebuild of release 1.5 and not on the base that was released. A rebuild from a changed input can differ from the released layout, and a change drawn on it would not fit the base layers that were released.
+     - high
+     - The layout of release 1.5 is fingerprinted by the SHA-256 of its final DEF and GDS, which are committed. The flow rebuilds it byte for byte at its fixed thread count, and the metal-only stage stops unless the rebuilt base matches.
+     - The stage's stop, seen on a base built from a changed input, and the fresh-clone sign-off, which rebuilds release 1.5 to the fingerprint.
+   * - S2
+     - The usual ECO route, which removes the fillers and destroys and reroutes every touched net, as in release 1.1, would change the held layers, the fillers and the neighbouring nets.
+     - medium
+     - The fillers stay in place and the joined nets keep their wiring. Only the new branches and the new nets are routed, with every other net held as special wiring in a scratch session, and the new wiring is spliced into the patched DEF.
+     - The frozen check of release 1.5.1 against release 1.5 (base layers, placement, clock tree and the held layers) and its goal of at most 40 nets rerouted.
+   * - S3
+     - A spare chosen by distance could sit on the wrong clock, since the register file on ``clk_core`` and the AHB slave on ``clk_fab`` share the south control region.
+     - medium
+     - Each spare flip-flop is stitched into a scan chain of its own clock, and at least two clusters with ``clk_core`` flip-flops stand within about 10 um of the ``STATUS`` logic. Release 1.5.1 takes the nearest cluster whose flip-flop is on ``clk_core``, and the spare map records the clock of every spare flip-flop.
+     - The scan flush through every chain of releases 1.5 and 1.5.1, the crossings check of release 1.5.1, and the spare map.
+   * - S4
+     - ``STATUS.FULL_SEEN`` takes five to seven gates and one flip-flop with only an inverted output, and the cells of a cluster were never tried on it.
+     - low
+     - The change is mapped on the database of release 1.5 as a trial before that release, with setup and hold timed at SS and FF, and a cluster is added if the trial needs one.
+     - The trial's run record.
+   * - S5
+     - ``dont_touch`` on the spares, which keeps every repair off them, could block their reconnection.
+     - low
+     - The mapping script clears ``dont_touch`` on exactly the cells that it uses while it joins them, and sets it again. This changes no mask.
+     - The log of the release 1.5.1 stage and its frozen check.

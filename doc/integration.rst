@@ -218,6 +218,69 @@ What a top changes between the two sizes:
 * **Inputs.** Each functional input whose loads lie over 40 um from its pin meets a BUFx4 beside the pin (281 inputs), so that the pin's load is one cell input and a short wire.
 * Scan has the same 16 chains with their ports on the south edge. Chains 0 to 14 hold 1,074 or 1,075 flip-flops on clk_core and chain 15 holds the 88 clk_fab flip-flops.
 
+Spare cells and metal-only changes (releases 1.5 and 1.5.1)
+-----------------------------------------------------------
+
+Release 1.5 is the 128-list derivative with spare cells in its layout, and it is placed, connected and tested as release 1.4. Release 1.5.1 is release 1.5 with one metal-only change, ``STATUS.FULL_SEEN`` in bit 3 of ``STATUS``, which software reads as the interface specification gives it (section Registers). The function at the ports is otherwise that of release 1.4.
+
+Between releases 1.4, 1.5 and 1.5.1 nothing changes at the pins, the outline, the supply pins or the port budgets. The inside of the block is laid out again for release 1.5, and its wiring on M2 to M4 changes for release 1.5.1, so the LEF abstract and the timing models are new files in ``views/1.5`` and ``views/1.5.1``. A top must read them in place of those of release 1.4 and compare them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Release 1.5.1
+   * - die, signal and supply pins
+     - 208.926 by 161.19 um, 2,003 and 2
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
+     - 278, 205, 164
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
+     - 119, 87, 69
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - timing models against the flat block, worst difference
+     - 0.8 ps
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - power at the sustained rate, TT (estimate)
+     - 90.2 mW
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - static drop, VDD and VSS (estimates)
+     - 1.50%, 1.19%
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - scan chains 0 to 14, flip-flops each
+     - 1,074 or 1,075
+     - @@FIGURE@@
+     - @@FIGURE@@
+   * - scan chain 15, flip-flops
+     - 88
+     - @@FIGURE@@
+     - @@FIGURE@@
+
+The spare flip-flops join the scan chains of their own clock, so the chain lengths change in release 1.5, and with them the chains whose pattern is inverted at ``scan_out`` (@@FIGURE@@). Release 1.5.1 uses a spare flip-flop that is already in a chain and leaves the chains as they are in release 1.5.
+
+A later metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change of the logic is made on the layout of release 1.5 in the same way as release 1.5.1:
+
+#. The change is written as an RTL patch on the sources of release 1.5, and its effect at the ports and registers in the interface specification.
+#. The patched RTL is synthesized again, only to give the reference against which the equivalence check proves the changed netlist.
+#. The flow rebuilds release 1.5, and the metal-only stage stops unless the rebuilt DEF and GDS match the committed SHA-256 of the released base.
+#. The mapping script joins the change to the spare cells of the nearest cluster whose flip-flop is on the clock of the logic it changes, with no cell added, moved, resized or removed.
+#. The router draws only the new branches and the new nets, on M2 to M4 with V1 to V3, and holds every other net as it stands.
+#. The sign-off holds the result against a frozen table of release 1.5 (base layers, placement, clock tree and the held layers), with a goal on the nets rerouted, and the hand-off views are built and committed as for any release.
+
+Only three metal and three via masks change. A top keeps its pins, supply and budgets, and reads the new abstract and timing models.
+
 Estimates
 ---------
 

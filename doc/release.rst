@@ -1,32 +1,152 @@
 Oaken-HA releases
 =================
 
-Release 1.0.1 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a fresh clone of commit 42969b4. That run rebuilt every view below and gave SIGNOFF PASS with 29 checks in both modes at SS, TT and FF, with the record check comparing, and every project check passed (run ``release-1.0.1``, 35 minutes on 15 cores). The release bars of the sign-off passed on the same layout.
+Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the installed sign-off command from a configuration of its own, with its LEF abstract and timing models committed in ``views``. Releases 1.0.1 to 1.3 have 64 lists and drop into one slot on the die, on the outline of 192.78 by 148.77 um. Release 1.4 is the 128-list derivative on a die of its own, and releases 1.5 and 1.5.1 are that derivative with spare cells and with a first metal-only change.
 
-Release 1.1
------------
+.. list-table::
+   :header-rows: 1
 
-Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every write whose beat 0 is accepted while it is 1 strong, as the interface specification gives it. With the bit at 0 the block behaves as release 1.0.1. The change is a functional ECO on the final database of release 1.0.1: ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy of the frozen RTL, testbench and model, and ``flow/eco_strict.tcl`` adds two scan flip-flops and four gates, with no cell of the start moved or removed and 20 nets rerouted. Scan chains 4 and 6 gain a flip-flop each and no longer invert their pattern. ``signoff/oaken_ha_eco1.toml`` signed it off with SIGNOFF PASS and its goals met (run ``eco1``, commit 3514320, the run that recorded its figures). ``make signoff`` from a fresh clone of commit 96aea2d rebuilt release 1.0.1 and the ECO and gave SIGNOFF PASS on both configurations, with both record checks comparing and every project check passing, in 70 minutes on 15 cores. The ECO's views are built by ``make eco-handoff`` into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``. Its pins and abstract equal those of release 1.0.1.
+   * - Release
+     - Part
+     - Sign-off configuration
+     - Sign-off run, commit
+     - Release bars, commit
+     - Views
+   * - 1.0.1
+     - the frozen RTL at 64 lists, 900 MHz
+     - ``signoff/oaken_ha.toml``
+     - ``release-1.0.1``, fresh clone of 42969b4
+     - 30 checks, ab301b3
+     - ``views``
+   * - 1.1
+     - ``CTRL.STRICT`` as an ECO on the layout of release 1.0.1
+     - ``signoff/oaken_ha_eco1.toml``
+     - ``eco1``, 3514320
+     - 31 checks, 7d92fda
+     - ``views/1.1``
+   * - 1.2
+     - 1 GHz grade
+     - ``signoff/oaken_ha_1ghz.toml``
+     - ``1ghz-signoff``, 2d45b72
+     - 31 checks, 364187b
+     - ``views/1.2``
+   * - 1.3
+     - low-power part
+     - ``signoff/oaken_ha_lp.toml``
+     - ``lp-signoff``, 11e3abb
+     - 31 checks, 01225f7
+     - ``views/1.3``
+   * - 1.4
+     - 128-list derivative
+     - ``signoff/oaken_ha_128.toml``
+     - ``128-signoff``, e80f7b8
+     - 30 checks, ab57d50
+     - ``views/1.4``
+   * - 1.5
+     - release 1.4 with spare cells
+     - @@FIGURE@@
+     - @@FIGURE@@
+     - @@FIGURE@@
+     - ``views/1.5``
+   * - 1.5.1
+     - ``STATUS.FULL_SEEN`` as a metal-only change on release 1.5
+     - @@FIGURE@@
+     - @@FIGURE@@
+     - @@FIGURE@@
+     - ``views/1.5.1``
 
-Release 1.2
------------
+Release 1.0.1
+-------------
 
-Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the die: the same function, outline, pins, pin order and supply pins, with clk_core at 1.0 ns at SS. It is synthesized and laid out again from the RTL of release 1.1 with one patch of its own, ``grade/rtl.patch``, which builds the test bypass of the reset synchronizers as one cell so that ``rst_core_n`` leaves the functional timing paths. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=1ghz`` into ``build/1ghz``. ``signoff/oaken_ha_1ghz.toml`` holds it to the grade's limits and freezes its ports, pins, pin order and outline against the release layout. The grade's sign-off gave SIGNOFF PASS with 30 checks, setup +73.5 ps at SS and 32.0 GB/s (run ``1ghz-signoff``, commit 2d45b72), and its LEF abstract and timing models are committed in ``views/1.2``. Building it left release 1.0.1 and release 1.1 byte for byte as released. ``make signoff`` from a fresh clone of commit d9982c1 rebuilt all three and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 104 minutes on 15 cores.
+Release 1.0.1 of Oaken-HA is the block at ``NUM_LISTS`` = 64 as ``make signoff`` rebuilds it from a fresh clone of commit 42969b4. That run rebuilt every view of the contents below and gave SIGNOFF PASS with 29 checks in both modes at SS, TT and FF, with the record check comparing, and every project check passed (run ``release-1.0.1``, 35 minutes on 15 cores). The routed top to all 2,003 signal pins passed with no overflow and no router violation, and the same check fails on the 1.0 abstract. The release bars (``signoff run signoff/oaken_ha.toml --release``) passed with 30 checks on the same layout on commit ab301b3. The netlists, DEF, GDS and timing models are those of release 1.0, byte for byte.
 
-Release 1.3
------------
+.. image:: ../runs/closure-signoff.png
 
-Release 1.3 is a lower-power part of release 1.1 at 900 MHz that drops into the same slot on the die: the same function, periods, outline, pins, pin order and supply pins. Each memory clock is gated by its access enable, each bank of the data and header buffers by its chip enable and the 1R1W macro's write and read clocks by their enables, through the project's clock-gate wrapper, opened by ``scan_en`` in shift. It is synthesized and laid out again from the RTL of release 1.1 with the one-cell reset bypass of release 1.2 (``grade/rtl.patch``) and one patch of its own, ``lp/rtl.patch``. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=lp`` into ``build/lp``. ``signoff/oaken_ha_lp.toml`` holds it to the part's limits and freezes its ports, pins, pin order and outline against the release layout. The part's sign-off gave SIGNOFF PASS with 30 checks, 74.38 mW on the workload at TT against release 1.1's 112.18 mW (estimates; 88.04 mW against 115.43 mW at the sustained rate, in a later sign-off of the same layout that counts power over the bench's rate window), 7,737.6 um2 of cells and setup +91.7 ps at SS (run ``lp-signoff``, commit 11e3abb), and its LEF abstract, pin for pin that of release 1.1, and timing models are committed in ``views/1.3``. Building it left releases 1.0.1, 1.1 and 1.2 byte for byte as released. ``make signoff`` from a fresh clone of commit c07d56a rebuilt all four and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 118 minutes on 15 cores.
+The routed block without fill (run ``closure-signoff``) shows the pass-through stages on the west and east edges with the M6 wires between them across the macro field, the four columns of buffer macros with their two channels, and the ordering engine in the east core.
 
-Release 1.4
------------
+The figures below are from run ``release-1.0.1`` unless the row names another. They equal those of run ``closure-signoff``, since release 1.0.1 changes only the LEF abstract. The SRAM macros have a typical-only timing model, so every slack through them is an estimate.
 
-Release 1.4 is the 128-list derivative: the function of release 1.3 with ``NUM_LISTS`` = 128, at 900 MHz, on an outline of its own. ``CONFIG`` reads 0x0100_0080 and the list is the low seven bits of the XOR of the requester ID's two bytes; nothing else at the ports changes. It is synthesized and laid out again from the sources of release 1.3 with one more patch, ``derivative/rtl.patch``, which sets the top's list count; the build takes the count from the patched top for synthesis, the equivalence reference and every check. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists and completion bursts split by each list bit. The same scripts and constraint files build it with ``GRADE=128`` into ``build/128``, on a die of 208.926 by 161.19 um (33,677 um2) at 52% of its first scan netlist, with the chip's bump map over that die. ``signoff/oaken_ha_128.toml`` holds it to its limits. Its sign-off gave SIGNOFF PASS with 29 checks, setup +106.5 ps at SS, hold +13.0 ps at FF, 90.20 mW at TT at the sustained rate and a drop of 1.50% (estimates), and every project check passed (run ``128-signoff``, commit e80f7b8). The release bars passed on the same layout (``--release``, 30 checks, commit ab57d50), with the record check comparing. Its LEF abstract and timing models are committed in ``views/1.4``, and its macro map is in the plan. Building it left releases 1.0.1 to 1.3 byte for byte as released. ``make signoff`` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each, with the record checks comparing and every project check passing, in 152 minutes on 15 cores.
+.. list-table::
+   :header-rows: 1
 
-Release 1.3's power was measured again at the sustained rate, over the bench's rate window, on its rebuilt layout: 88.04 mW against the goal of 95 mW, and 115.43 mW for release 1.1 over the same window (run ``lp-power``).
+   * - Target
+     - Specification
+     - Measured
+     - State
+   * - Clock
+     - 900 MHz at SS, setup with OCV
+     - +107.4 ps worst setup slack at SS in functional mode, +284.5 ps in shift, TNS 0, routed and extracted
+     - met
+   * - Hold
+     - met at SS and FF
+     - +24.7 ps at SS, +7.6 ps at FF, in both modes (the FF figure is at a macro input, an estimate)
+     - met
+   * - Accept to issue
+     - at most 10 cycles
+     - 8 cycles on all 64 writes of ``test=latency``, on the RTL and on the final netlist
+     - met
+   * - Throughput
+     - 28.8 GB/s in and out, also for one requester ID
+     - 28.803 GB/s accepted and issued, many IDs and one ID (RTL)
+     - met
+   * - Instances
+     - about 50,000 as placed
+     - 48,432 routed without fill, of them 1,012 clock buffers and 4,662 delay cells
+     - met
+   * - Macros
+     - 21
+     - 21
+     - met
+   * - Starting utilization
+     - 52%
+     - 51.9% at the floorplan with scan, 54.7% routed
+     - met
+   * - Outline
+     - about 1.3:1, wide east to west
+     - 192.78 by 148.77 um die (1.30), 28,679.88 um2 against the 28,680 of the freeze
+     - met
+   * - Setup and hold uncertainty
+     - 33 ps and 8 ps
+     - in the constraints of both modes, held by the sign-off's sdc check
+     - met
+   * - Port budgets
+     - ingress 500 ps, completions 555 ps, egress 610 ps, pass-through 445 ps, AHB 1.67 ns
+     - in the constraints, at the registers' mean clock arrival; port skew 34.3 ps
+     - met
+   * - SLVT share
+     - at most 35% of instances
+     - 0.0% of 43,995 instances routed (1.5% of the synthesized cells)
+     - met
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 power only
+     - signals on M2 to M7, M8 and M9 power only
+     - met
+   * - Static IR drop
+     - within 3%
+     - 1.94% on VDD, 1.81% on VSS, fed at a bump grid on M9 (estimate: the memory power is the specification's)
+     - met
+   * - Withdrawn 256x64
+     - in no netlist, library set or GDS
+     - none in the library set, the netlists, the GDS and every hand-off view
+     - met
+   * - Mutants
+     - 85% of 30, 70% of 20 in control logic
+     - 30 of 30, 20 of 20 in control logic; coverage 100% of lines and branches
+     - met
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, both modes at SS, TT and FF, the record check comparing
+     - met
 
-Release 1.0.1 against 1.0
--------------------------
+Release 1.0
+~~~~~~~~~~~
+
+The RTL is frozen at commit f858192 (``NUM_LISTS`` = 64), with the outline of 192.78 by 148.77 um (28,679.88 um2 die) recorded in the plan and held by the sign-off as a goal. One change followed, with its reason: the RTL's assertions are held off until a reset has been seen (Oaken-HA design review, row T2), which leaves the synthesized netlist unchanged.
+
+``make signoff`` from a clean checkout of commit 354044d gave SIGNOFF PASS with 30 checks in both modes at SS, TT and FF, the record check comparing every figure with ``runs/signoff.csv`` (run ``closure-signoff``). A first clean run of commit 1570def with ``SIGNOFF_FLAGS=--record`` wrote that file and also gave SIGNOFF PASS. Every project check passed after each: scan flush, reset simulation of the RTL and the final netlist, clock tree and insertion delay, utilization, SLVT share, latency on the RTL and the final netlist, the withdrawn memory in the final layout and in every hand-off view, the LEF abstract against the DEF, and the timing models against the flat block. Release 1.0 was signed off at the specification's targets, and the commits after it changed only documents and run records until release 1.0.1.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 The layout is that of release 1.0 (commit 354044d, run ``closure-signoff``). Only the LEF abstract changed:
 
@@ -35,6 +155,531 @@ The layout is that of release 1.0 (commit 354044d, run ``closure-signoff``). Onl
 * The implant and threshold-voltage layers are no longer obstructed.
 
 A top routed to every one of the 2,003 signal pins proves the abstract, and the same check fails on the 1.0 abstract. The netlists, DEF, GDS, timing models, SPEF and written constraints are byte for byte those of release 1.0.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.STRICT`` (``CTRL`` bit 2, reset 0), which makes every write whose beat 0 is accepted while it is 1 strong, as the interface specification gives it. With the bit at 0 the block behaves as release 1.0.1. The change is a functional ECO on the final database of release 1.0.1 (run ``eco1``). The frozen RTL, testbench and layout scripts are unchanged. ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy of the frozen RTL, testbench and model, and ``flow/eco_strict.tcl`` adds 6 cells, two scan flip-flops and four gates, to the final database, with no cell of the start moved or removed and 20 nets rerouted. Scan chains 4 and 6 gain a flip-flop each and no longer invert their pattern.
+
+Its own configuration, ``signoff/oaken_ha_eco1.toml`` (``oaken_ha-eco1``), gave SIGNOFF PASS with 30 checks and its goals met (at most 40 cells added, none removed, at most 200 nets rerouted), with the equivalence proved against the resynthesized patched RTL. Setup at SS is +109.8 ps and hold at FF +7.6 ps. That run, with ``--record`` on commit 3514320, wrote the ECO's rows of ``runs/signoff.csv``. ``make signoff`` from a fresh clone of commit 96aea2d then rebuilt the release layout and the ECO and gave SIGNOFF PASS on both configurations (29 and 30 checks), each record check comparing, and every project check passed on both layouts. It took 70 minutes on 15 cores. The release bars of the ECO passed with 31 checks on commit 7d92fda, with the record check comparing (run ``1ghz-signoff``).
+
+The ECO's views are built by ``make eco-handoff`` into ``build/handoff/eco1``, and its LEF abstract and timing models are committed in ``views/1.1``. Its pins and abstract equal those of release 1.0.1.
+
+Release 1.2
+-----------
+
+Release 1.2 is a 1 GHz grade of release 1.1 that drops into the same slot on the die: the same function, outline, pins on the same layers at the same places, pin order and supply pins, with clk_core at 1.0 ns at SS. It is synthesized and laid out again from the RTL of release 1.1 with one patch of its own, ``grade/rtl.patch``, which builds the test bypass of the reset synchronizers as one cell, so that the timer can cut ``rst_core_n`` from the functional paths to ``ing_ready``, ``egr_valid`` and ``cpl_ready`` (run ``1ghz-first-placement``). The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL.
+
+The same scripts and constraint files build it with ``GRADE=1ghz`` (for example ``make final GRADE=1ghz``) into ``build/1ghz``. The constraint files take the clk_core period from ``CORE_PERIOD_PS``, which each configuration gives its modes. ``signoff/oaken_ha_1ghz.toml`` holds the grade to its limits and freezes its ports, pins, pin order and outline against the release layout. Its hand-off views are in ``build/1ghz/handoff``, and its LEF abstract and timing models are committed in ``views/1.2``.
+
+.. image:: ../runs/1ghz-signoff.png
+
+The routed 1 GHz grade keeps the floorplan of the 900 MHz part (run ``1ghz-signoff``).
+
+The figures below are from run ``1ghz-signoff`` (``signoff run signoff/oaken_ha_1ghz.toml --record`` on commit 2d45b72), unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Grade's limit
+     - Measured
+     - State
+   * - Clock
+     - clk_core 1.0 ns at SS with 5% OCV, clk_fab 3.333 ns, shift 10 ns
+     - +73.5 ps worst setup slack at SS in functional mode (``ing_valid`` to the beat-1 clock gate), +191.0 ps in shift, TNS 0, routed and extracted
+     - met
+   * - Hold
+     - met at SS and FF, 8 ps uncertainty
+     - +27.5 ps at SS, +6.5 ps at FF, both modes (the FF figure is at a macro input, an estimate)
+     - met
+   * - Port budgets
+     - as the 900 MHz part, in ns
+     - in the same constraints, at the registers' mean clock arrival; port skew 25.6 ps against 50 ps
+     - met
+   * - Longest ``set_max_delay``
+     - at most 1.0 ns
+     - 1.0 ns, the crossings' bound of one clk_core period
+     - met
+   * - Throughput
+     - at least 32.0 GB/s accepted and issued, also for one ID
+     - 32.000 GB/s in ``test=workload`` and in ``test=single_id``
+     - met
+   * - Accept to issue
+     - at most 10 cycles, exactly 8 in the bench
+     - 8 cycles on the RTL and on the final netlist
+     - met
+   * - Outline and pins
+     - the 900 MHz part's, at most 28,680 um2
+     - 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (``make check-lef-pins GRADE=1ghz``)
+     - met
+   * - Static IR drop
+     - within 3% with 2.23 and 1.67 mW per macro
+     - 2.15% on VDD, 2.01% on VSS (estimate)
+     - met
+   * - SLVT share
+     - at most 35% of instances
+     - 0.2% of 45,335 instances
+     - met
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 power only
+     - as the limits, 0 router violations, the DRC deck passed
+     - met
+   * - Cells
+     - synthesis at most 100,000
+     - 35,879 synthesized; 49,772 instances routed without fill
+     - met
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, both modes at SS, TT and FF
+     - met
+
+That run gave SIGNOFF PASS with 30 checks and wrote the grade's rows of ``runs/signoff.csv``, and every project check passed on the grade's layout, netlist and views, the comparison of its LEF pins with release 1.1's among them. The release bars passed on the grade (``signoff run signoff/oaken_ha_1ghz.toml --release``, 31 checks, commit 364187b) and on the ECO of release 1.1 (``signoff run signoff/oaken_ha_eco1.toml --release``, 31 checks, commit 7d92fda), each with the record check comparing.
+
+The release layout and the ECO, built again from a fresh clone of commit 37d27b5 with the grade's scripts, have the same netlists, DEF, GDS, SPEF, written constraints and views as release 1.1, byte for byte (SHA-256 in run ``1ghz-signoff``). ``make signoff`` from a fresh clone of commit d9982c1 then rebuilt release 1.0.1, the ECO and the grade and gave SIGNOFF PASS on all three configurations (29, 30 and 30 checks), each record check comparing, and all 34 project checks passed. It took 104 minutes on 15 cores.
+
+The grade's bench runs take clk_fab at 3.334 ns (``+fab_ratio=1.1113``), the period of the 900 MHz runs. At 3.333 ns ``test=registers`` loses one clock fall in Verilator, as the sign-off builds the bench, with no error from the design, and passes in the project's simulator (``make bench-fab-3333 GRADE=1ghz``). Verilator 5.046 loses the fall, not the bench. When a process starts to wait on ``@(posedge clk_fab)`` in the time step of a fall, after the fall, Verilator's trigger update for that wait overwrites the previous value that the ``@(negedge clk_fab)`` trigger also reads, which IEEE 1800 does not allow. ``make simulator-lost-fall`` runs a stand-alone case of it. That Verilator run stays a listed miss.
+
+Release 1.3
+-----------
+
+Release 1.3 is a lower-power part of release 1.1 at 900 MHz that drops into the same slot on the die: the same function, periods, outline, pins on the same layers at the same places, pin order and supply pins. Each memory clock is gated by its access enable, through the project's clock-gate wrapper, opened by ``scan_en`` in shift. Each bank of the data and header buffers is gated by its chip enable, with one clock gate and one BUFx12 for each of the bank's two macro columns, and the 1R1W macro's write and read clocks by its write and read enables. The gates join the clock tree so that the macros are clocked 16 to 34 ps ahead of the registers around them.
+
+It is synthesized and laid out again from the RTL of release 1.1 with the one-cell reset bypass of release 1.2 (``grade/rtl.patch``) and one patch of its own, ``lp/rtl.patch``. The function and the cycle counts are unchanged, and the sign-off proves the netlist equal to the patched RTL. The same scripts and constraint files build it with ``GRADE=lp`` into ``build/lp``, and ``GRADE=lp-control`` builds the same sources without the gates, as a control. ``signoff/oaken_ha_lp.toml`` holds the part to its limits and freezes its ports, pins, pin order and outline against the release layout. Its LEF abstract, pin for pin that of release 1.1, and its timing models are committed in ``views/1.3``.
+
+.. image:: ../runs/lp-signoff.png
+
+The yellow boxes mark the six memory clock gates and their buffers, beside the middle of the clock pins that each drives (run ``lp-signoff``).
+
+The figures below are from run ``lp-signoff``: ``signoff run signoff/oaken_ha_lp.toml --record`` on commit 11e3abb, and again on the same layout, rebuilt byte for byte, on commit 21bc87f with power counted over the bench's rate window, which changed no other figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Part's limit
+     - Measured
+     - State
+   * - Clock
+     - clk_core 1.111 ns at SS with 5% OCV, clk_fab 3.333 ns, shift 10 ns
+     - +91.7 ps worst setup slack at SS in functional mode, +344.4 ps in shift, TNS 0, routed and extracted
+     - met
+   * - Hold
+     - met at SS and FF, 8 ps uncertainty
+     - +23.9 ps at SS, +12.7 ps at FF, both modes
+     - met
+   * - Port budgets
+     - as the 900 MHz part; longest ``set_max_delay`` at most 1.111 ns
+     - the same constraints; port skew 21.8 ps against 55.6 ps; longest max delay 1.111 ns
+     - met
+   * - Power at the sustained rate, TT
+     - at most 95 mW
+     - 88.04 mW over the bench's rate window, against 115.43 mW for release 1.1 over the same window; 74.38 mW over the whole workload, against 112.18 mW (estimates, run ``lp-power``)
+     - met
+   * - Cell area
+     - at most 7,790 um2 (release 1.1: 7,709 um2)
+     - 7,737.6 um2; control build 7,813.9 um2 (run ``lp-first-tree``)
+     - met
+   * - Hold-repair cells at memory inputs
+     - no more than the control build
+     - 462 against the control's 1,035; 4,129 in the hold repair in all, against 5,526 (run ``lp-signoff``)
+     - met
+   * - Outline and pins
+     - the 900 MHz part's, at most 28,680 um2
+     - 28,679.88 um2; ports, pins, pin order and outline unchanged against the release layout (sign-off's frozen check); 2,005 PIN sections equal to release 1.1's (``make check-lef-pins GRADE=lp``)
+     - met
+   * - Throughput
+     - at least 28.8 GB/s accepted and issued, also for one ID
+     - 28.803 GB/s in ``test=workload`` and in ``test=single_id``
+     - met
+   * - Accept to issue
+     - at most 10 cycles, exactly 8 in the bench
+     - 8 cycles on the RTL and on the final netlist
+     - met
+   * - Static IR drop
+     - within 3% with 2.0 and 1.5 mW per macro
+     - 1.67% on VDD, 1.03% on VSS at the sustained rate's power; 1.11% and 0.87% at the workload's mean (estimates)
+     - met
+   * - SLVT share
+     - at most 35% of instances
+     - 0.1% of 44,304 instances
+     - met
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 power only
+     - as the limits, 0 router violations, the DRC deck passed
+     - met
+   * - Cells
+     - synthesis at most 100,000
+     - 35,956 synthesized; 48,741 instances routed without fill
+     - met
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, both modes at SS, TT and FF
+     - met
+
+The first of those runs gave SIGNOFF PASS with 30 checks and both goals met (74.38 mW against 95, 7,737.6 um2 against 7,790), and wrote the part's rows of ``runs/signoff.csv``. Every project check passed on the part's layout, netlist and views, its LEF pins against release 1.1's among them. The release bars passed on the part (``signoff run signoff/oaken_ha_lp.toml --release``, 31 checks, commit 01225f7), with the record check comparing. In the second run, on its rebuilt layout with power over the bench's rate window, the part draws 88.04 mW against its goal of 95 mW, and release 1.1 draws 115.43 mW over the same window (run ``lp-power``).
+
+Release 1.0.1, the ECO of release 1.1 and the 1 GHz grade, built again from a fresh clone of commit 11e3abb, have the same netlists, DEF and GDS as released, byte for byte (SHA-256 in run ``lp-signoff``). ``make signoff`` from a fresh clone of commit c07d56a then rebuilt release 1.0.1, the ECO, the grade and the low-power part and gave SIGNOFF PASS on all four configurations (29, 30, 30 and 30 checks), each record check comparing, and all 50 project checks passed. It took 118 minutes on 15 cores.
+
+Power by group at TT, in mW, over the whole workload and over the bench's rate window, where the block runs at the sustained rate (run ``lp-power``). The figures are estimates, from the memories' typical-only model and the specification's memory power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Control build
+     - Low-power part
+     - Release 1.1, rate window
+     - Low-power part, rate window
+   * - macro power that the specification adds
+     - 41.50
+     - 41.50
+     - 41.50
+     - 41.50
+     - 41.50
+   * - memory clock pins
+     - 53.27
+     - 53.27
+     - 15.54
+     - 53.27
+     - 25.91
+   * - memory leakage, other pins and outputs
+     - 2.93
+     - 2.93
+     - 2.93
+     - 3.07
+     - 3.07
+   * - cells that clock the memories
+     - 0.32
+     - 0.30
+     - 0.09
+     - 0.32
+     - 0.15
+   * - register clock tree
+     - 2.87
+     - 2.84
+     - 3.02
+     - 3.20
+     - 3.35
+   * - logic
+     - 11.30
+     - 11.46
+     - 11.30
+     - 14.07
+     - 14.06
+   * - total
+     - 112.18
+     - 112.30
+     - 74.38
+     - 115.43
+     - 88.04
+
+At the sustained rate each bank is clocked on one edge in two, as the plan expected (85.6 mW). The logic and the register tree draw 3.1 mW more there than their workload means.
+
+Cells of the hold repair by class, from ``scripts/hold_cells.py`` on the final DEF (runs ``lp-first-tree`` and ``lp-signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Control build
+     - Low-power part
+   * - input port to register data
+     - 1,906
+     - 2,416
+     - 1,958
+   * - register to scan input
+     - 1,193
+     - 1,195
+     - 1,178
+   * - logic to memory input
+     - 842
+     - 1,035
+     - 462
+   * - logic to register data
+     - 461
+     - 610
+     - 428
+   * - others
+     - 283
+     - 270
+     - 103
+   * - total
+     - 4,685
+     - 5,526
+     - 4,129
+
+Release 1.4
+-----------
+
+Release 1.4 is the 128-list derivative: the function of release 1.3 with ``NUM_LISTS`` = 128, for root ports whose devices carry many requester IDs, at 900 MHz on an outline of its own. ``CONFIG`` reads 0x0100_0080 and the list is the low seven bits of the XOR of the requester ID's two bytes. Nothing else at the ports changes. It is synthesized and laid out again from the sources of release 1.3 with one more patch, ``derivative/rtl.patch``, which sets the top's list count after the patches of releases 1.1 to 1.3. The build takes the count from the patched top for synthesis, the equivalence reference and every check. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists and completion bursts split by each list bit.
+
+The same scripts and constraint files build it with ``GRADE=128`` into ``build/128``, on a die of 208.926 by 161.19 um (33,677 um2) set at 52% of its first scan netlist, with the chip's bump map over that die. ``signoff/oaken_ha_128.toml`` holds it to its limits. Its LEF abstract and timing models are committed in ``views/1.4``, and its macro map is in the plan.
+
+.. image:: ../runs/128-signoff.png
+
+The macro field keeps its columns and channels and is centred on the taller die, and the list table and the scheduler fill the wider east core. The yellow boxes mark the six memory clock gates and their buffers (run ``128-signoff``).
+
+The figures below are from run ``128-signoff`` (``signoff run signoff/oaken_ha_128.toml --record`` on commit e80f7b8), unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Derivative's limit
+     - Measured
+     - State
+   * - Function
+     - release 1.3's with 128 lists; ``CONFIG`` reads 0x0100_0080 on the RTL and on every netlist
+     - the bench passes on the RTL and on both netlists from three random starts and all ones, and on the RTL from 4 random start states (48 runs); ``CONFIG`` read as 0x0100_0080 in every run (``check-bench-lists``, 52 reads on each netlist); coverage 100% of lines and branches; mutants 30 of 30 and 20 of 20
+     - met
+   * - Clock
+     - clk_core 1.111 ns at SS with 5% OCV and 33 ps setup uncertainty, clk_fab 3.333 ns, shift 10 ns
+     - +106.5 ps worst setup slack at SS in functional mode (``egr_ready`` to the egress output gate), +290.7 ps in shift, TNS 0, routed and extracted
+     - met
+   * - Hold
+     - met at SS and FF in both modes, 8 ps uncertainty
+     - +35.3 ps at SS, +13.0 ps at FF, both modes
+     - met
+   * - Port budgets
+     - as the 900 MHz part
+     - the same constraints; port skew 24.2 ps against 55.6 ps; longest max delay 1.111 ns
+     - met
+   * - Throughput
+     - at least 28.8 GB/s accepted and issued, also for one ID
+     - 28.803 GB/s in ``test=workload`` and in ``test=single_id``
+     - met
+   * - Accept to issue
+     - at most 10 cycles, exactly 8 in the bench
+     - 8 cycles on the RTL and on the final netlist
+     - met
+   * - Outline
+     - 52% with scan at the floorplan, about 1.30 to 1; die 33,000 to 34,200 um2
+     - 52.0% at the floorplan (55.0% routed); core 206.766 by 159.03 um (1.30), die 208.926 by 161.19 um, 33,677 um2
+     - met
+   * - Macros
+     - the same 21, columns, channels, halos and orientation
+     - 21, in the columns and orientations of the 64-list parts, the field at y 30.24 um (``check-placed``, and the macro map in the design plan, section 128-list derivative)
+     - met
+   * - Pins
+     - the 900 MHz part's sides and order
+     - the same sides and layers, ingress and control south, egress and completions north, pass-through west to east, each ``pt_out`` bit level with its ``pt_in`` bit; positions spread over the longer edges by the same pin script
+     - met
+   * - Static IR drop
+     - within 3% with 2.0 and 1.5 mW per macro, the chip's bump map over this die
+     - 1.50% on VDD, 1.19% on VSS; in the east core 1.38% and 1.19% (``make ir-east-core``; estimates)
+     - met
+   * - SLVT share
+     - at most 35% of instances
+     - 0.9% of 61,662 instances
+     - met
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 power only
+     - as the limits, 0 router violations, the DRC deck passed
+     - met
+   * - Cells
+     - the sign-off's size check against 106,000 planned
+     - 50,645 synthesized by the sign-off's count (50,530 buffers and ties aside); 66,594 instances routed without fill
+     - met
+   * - Sign-off
+     - SIGNOFF PASS with every goal, the project's checks and ``--release``
+     - SIGNOFF PASS, 29 checks, both modes at SS, TT and FF; every project check passed; ``--release`` on commit ab57d50: SIGNOFF PASS, 30 checks, the record check comparing
+     - met
+
+That run gave SIGNOFF PASS with 29 checks and its goals met (the rates, the latency and a die of 33,677 um2), and wrote its rows of ``runs/signoff.csv``. Every project check passed on its layout, netlist and views, the bench's ``CONFIG`` read on both netlists among them. The release bars passed on the derivative (``signoff run signoff/oaken_ha_128.toml --release``, 30 checks, commit ab57d50), with the record check comparing all 23 recorded figures.
+
+``make signoff`` from a fresh clone of commit ca3a411 then rebuilt release 1.0.1, the ECO of release 1.1, the grade, the low-power part and the derivative and gave SIGNOFF PASS on all five configurations (29, 30, 30, 30 and 29 checks), each record check comparing, and every project check passed. It took 152 minutes on 15 cores. Releases 1.0.1 to 1.3 rebuilt there are byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run ``128-signoff``).
+
+``.ci/run`` from a clean clone of commit ab57d50, with an empty ``HOME``, passed in 14.1 minutes on 8 cores while a sign-off ran on the other 7. The derivative's bench took 113 s of it.
+
+Power by group at TT, in mW, over the whole workload and over the bench's rate window (runs ``lp-power`` and ``128-signoff``, the derivative's workload figure by ``make power-workload GRADE=128``). The figures are estimates, from the memories' typical-only model and the specification's memory power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Low-power part
+     - Derivative
+     - Low-power part, rate window
+     - Derivative, rate window
+   * - macro power that the specification adds
+     - 41.50
+     - 41.50
+     - 41.50
+     - 41.50
+   * - memory clock pins
+     - 15.54
+     - 15.78
+     - 25.91
+     - 25.63
+   * - memory leakage, other pins and outputs
+     - 2.93
+     - 2.93
+     - 3.07
+     - 3.07
+   * - cells that clock the memories
+     - 0.09
+     - 0.09
+     - 0.15
+     - 0.15
+   * - register clock tree
+     - 3.02
+     - 3.74
+     - 3.35
+     - 4.07
+   * - logic
+     - 11.30
+     - 12.94
+     - 14.06
+     - 15.78
+   * - total
+     - 74.38
+     - 76.99
+     - 88.04
+     - 90.20
+
+Cells of the hold repair by class, from ``scripts/hold_cells.py`` on the final DEF (runs ``lp-signoff`` and ``128-first-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Low-power part
+     - Derivative
+   * - input port to register data
+     - 1,958
+     - 1,749
+   * - register to scan input
+     - 1,178
+     - 1,634
+   * - logic to register data
+     - 428
+     - 1,118
+   * - logic to memory input
+     - 462
+     - 250
+   * - register to logic
+     - 17
+     - 257
+   * - others
+     - 86
+     - 160
+   * - total
+     - 4,129
+     - 5,168
+
+The derivative's inputs whose loads lie over 40 um from their pin meet a buffer beside it (281 inputs), so that the timing model sees a cell input and not a long wire. Without them the project's Liberty check failed by 6.2 ps at SS on the hold of ``ing_data[169]`` (run ``128-first-tree``).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with spare cells, for metal-only changes. The RTL and the synthesized netlist are those of release 1.4, byte for byte, and a frozen table against release 1.4's final DEF holds the outline and the pins. @@FIGURE@@ clusters of spare cells, @@FIGURE@@ instances, are placed after global placement and legalized with the rest, as the design plan gives them (section Spare cells and metal-only changes). Each cluster holds one scan flip-flop, nine gates and a BUFx4, with a tie-high and a tie-low cell. The combinational spares are ``dont_touch``. The spare flip-flops are clocked by the tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, and stitched into the nearest scan chain of their own clock. The spare map, generated from the final DEF, is in the plan. The interface specification's section Grant order is clarified in this release, with no change to the design.
+
+The spares change the layout from legalization on, so release 1.5 is signed off in full. Its sign-off gave @@FIGURE@@ with @@FIGURE@@ checks, setup @@FIGURE@@ ps at SS and hold @@FIGURE@@ ps at FF, and every project check @@FIGURE@@ (run @@FIGURE@@, commit @@FIGURE@@). The release bars gave @@FIGURE@@ with @@FIGURE@@ checks on commit @@FIGURE@@. The SHA-256 of its final DEF (@@FIGURE@@) and GDS (@@FIGURE@@) are committed as the base of every later metal-only change, and ``make signoff`` from a fresh clone of commit @@FIGURE@@ rebuilt it to that fingerprint (@@FIGURE@@). Its LEF abstract and timing models are committed in ``views/1.5``. Releases 1.0.1 to 1.4 rebuilt after it: @@FIGURE@@.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - outline, pins and synthesized netlist against release 1.4
+     - no change
+     - @@FIGURE@@
+   * - spare clusters and instances
+     - about 50 and 700
+     - @@FIGURE@@ and @@FIGURE@@
+   * - clk_core clusters within about 10 um of the register file's ``STATUS`` logic
+     - at least 2
+     - @@FIGURE@@
+   * - spare flip-flops on ``clk_fab``, in chain 15
+     - those in the AHB slave's region
+     - @@FIGURE@@
+   * - scan chains, lengths
+     - chains 0 to 14 balanced within 5%
+     - @@FIGURE@@
+   * - setup at SS, functional and shift
+     - at least 0
+     - @@FIGURE@@ ps, @@FIGURE@@ ps
+   * - hold at SS and FF, both modes
+     - at least 0
+     - @@FIGURE@@ ps, @@FIGURE@@ ps
+   * - accept to issue
+     - at most 10 cycles
+     - @@FIGURE@@
+   * - accepted and issued, many IDs and one ID
+     - at least 28.8 GB/s
+     - @@FIGURE@@
+   * - utilization at the floorplan and routed
+     - 52% at the floorplan
+     - @@FIGURE@@, @@FIGURE@@
+   * - instances, routed, fill aside
+     - none
+     - @@FIGURE@@
+   * - static drop, VDD and VSS
+     - at most 3%
+     - @@FIGURE@@, @@FIGURE@@ (estimates)
+   * - power over the rate window, TT
+     - no goal
+     - @@FIGURE@@ mW (estimate)
+   * - SLVT share
+     - at most 35%
+     - @@FIGURE@@
+   * - scan flush through every chain
+     - pass
+     - @@FIGURE@@
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 adds ``STATUS.FULL_SEEN`` (``STATUS`` bit 3), which is set at every ``clk_core`` edge at which all 256 entries are in use, stays set after they drain, and is cleared by a ``STATUS`` write with bit 3 set, as the interface specification gives it (section Registers). Releases 1.0.1 to 1.5 read 0 in bit 3. The change is metal-only, on the layout of release 1.5. The RTL patch is resynthesized only to give the equivalence reference, and the stage maps the change onto the spare cells of the nearest cluster whose flip-flop is on ``clk_core``, beside the register file's ``STATUS`` logic. No cell is added, moved, resized or removed, and only M2 to M4 and V1 to V3 change. The method is in the design plan, section Spare cells and metal-only changes.
+
+The stage rebuilt the release 1.5 base and compared it with its fingerprint (@@FIGURE@@) before the change. It used one spare flip-flop and @@FIGURE@@ spare gates in cluster @@FIGURE@@, joined @@FIGURE@@ nets of the design, added @@FIGURE@@ nets between the spares and cut @@FIGURE@@ tie nets. Its sign-off gave @@FIGURE@@ with @@FIGURE@@ checks, with the equivalence proved against the resynthesized patched RTL (run @@FIGURE@@, commit @@FIGURE@@), and the release bars gave @@FIGURE@@ with @@FIGURE@@ checks on commit @@FIGURE@@. Its LEF abstract and timing models are committed in ``views/1.5.1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - cells added, removed, moved or resized
+     - 0
+     - @@FIGURE@@
+   * - nets rerouted
+     - at most 40
+     - @@FIGURE@@ (about 16 planned)
+   * - base layers, placement, clock tree, M1, M5 to M9 and V4 and above against release 1.5
+     - no change
+     - @@FIGURE@@
+   * - fillers against release 1.5
+     - no change
+     - @@FIGURE@@
+   * - masks changed
+     - M2 to M4 and V1 to V3 only
+     - @@FIGURE@@
+   * - ``dont_touch`` cleared and set again
+     - exactly the cells used
+     - @@FIGURE@@
+   * - setup at SS, functional and shift
+     - at least 0
+     - @@FIGURE@@ ps, @@FIGURE@@ ps
+   * - hold at SS and FF, both modes
+     - at least 0
+     - @@FIGURE@@ ps, @@FIGURE@@ ps
+   * - new clock-domain crossings
+     - none
+     - @@FIGURE@@
+   * - scan flush through every chain
+     - pass
+     - @@FIGURE@@
+   * - accept to issue
+     - at most 10 cycles
+     - @@FIGURE@@
+   * - accepted and issued, many IDs and one ID
+     - at least 28.8 GB/s
+     - @@FIGURE@@
 
 Contents
 --------
@@ -52,15 +697,19 @@ Contents
      - ``build/handoff`` after ``make handoff``; the LEF abstract and the timing models are also committed in ``views``
    * - Macro map
      - the plan, section Macro map, generated from the final DEF
+   * - Spare map, from release 1.5
+     - the plan, section Spare cells and metal-only changes, generated from the final DEF
    * - Withdrawn-macro check
      - ``make check-withdrawn-final`` and ``make check-withdrawn-handoff``
    * - Specification, interface and integration notes
      - ``doc``
 
+The hand-off views are built by ``make handoff``. The LEF abstract and the timing models are committed in ``views`` and compared by the sign-off's rebuilt check. No item stands in ``signoff/pending``.
+
 Figures
 -------
 
-The README's targets table gives the figures of run ``release-1.0.1`` against the specification, its table of the 1 GHz grade those of run ``1ghz-signoff`` against the grade's limits, its table of the low-power part those of run ``lp-signoff`` against the part's limits, and its table of the 128-list derivative those of run ``128-signoff`` against the derivative's limits. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, and the 128-list derivative's from run ``128-signoff`` against the derivative's limits. The README's targets table sets them side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
