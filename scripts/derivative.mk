@@ -7,6 +7,9 @@
 # on an outline of its own. A test patch (derivative/tb.patch) adds directed cases to two bench runs: in
 # test=fences one fence completion wakes all 128 lists with every entry in use, and in test=capacity bursts of
 # held completions, split by each list bit, wake half the lists at a time, so that two merged lists are caught.
+# It also adds two tests that run as extra bench runs of the sign-off: test=grant_order checks the exact
+# round-robin order of 256 lines over the 128 lists, and test=reset_wake asserts either reset at the edge of
+# such a fence release and in the cycles after it. Releases 1.5 and 1.5.1 take the same test patch.
 
 DERIVATIVE_DIR = $(BUILD)/128
 DERIVATIVE_PATCHES = grade/rtl.patch lp/rtl.patch derivative/rtl.patch derivative/tb.patch
@@ -32,9 +35,33 @@ check-bench-lists-case:
 	@python3 scripts/bench_lists.py $(BUILD)/signoff/oaken_ha_lp --lists $(NUM_LISTS) > $(CHECKS_DIR)/cases/bench_lists.txt; \
 	$(call expect_fault,bench list count on a 64-list netlist,$(CHECKS_DIR)/cases/bench_lists.txt,NUM_LISTS 64)
 
+# grant order
+# test=grant_order must fail with its own message on a copy of the derivative's sources whose scheduler always
+# grants the lowest ready list. It runs in the project's simulator, with the platform's models of the kit cells.
+GRANT_ORDER_CASE_DIR = $(CHECKS_DIR)/cases/grant_order
+GRANT_ORDER_CASE_RUN = +test=grant_order +seed=11 +period_ns=1.111
+
+.PHONY: check-grant-order-case
+
+check-grant-order-case: $(DERIVATIVE_DIR)/design.json
+	$(call need_simulator,grant_order_case)
+	@rm -rf $(GRANT_ORDER_CASE_DIR)
+	@mkdir -p $(GRANT_ORDER_CASE_DIR)
+	@cp -r $(DERIVATIVE_DIR)/src $(GRANT_ORDER_CASE_DIR)/src
+	@patch -d $(GRANT_ORDER_CASE_DIR)/src -p1 --quiet --no-backup-if-mismatch < tests/cases/scheduler_lowest_first.patch
+	@python3 -c 'import json; d = json.load(open("$(DERIVATIVE_DIR)/design.json")); \
+		print("\n".join(d["files"] + d["bench"]["files"]))' \
+		| sed 's|^$(DERIVATIVE_DIR)/src/|$(GRANT_ORDER_CASE_DIR)/src/|' > $(GRANT_ORDER_CASE_DIR)/sources.f
+	@python3 scripts/gate_models.py $$(grep '/rtl/' $(GRANT_ORDER_CASE_DIR)/sources.f) -o $(GRANT_ORDER_CASE_DIR)/cells.v
+	@{ echo $(GRANT_ORDER_CASE_DIR)/cells.v; cat $(GRANT_ORDER_CASE_DIR)/sources.f; } > $(GRANT_ORDER_CASE_DIR)/files.f
+	@$(CHECK_RUN) $(subst {files},$(GRANT_ORDER_CASE_DIR)/files.f,$(subst {top},oaken_ha_tb,$(SIM_RUN))) \
+		$(GRANT_ORDER_CASE_RUN) > $(GRANT_ORDER_CASE_DIR)/simulator.log 2>&1; \
+	$(call expect_fault,grant order with the lowest ready list first,$(GRANT_ORDER_CASE_DIR)/simulator.log,out of grant order)
+
 ifeq ($(GRADE),128)
 GRADE_CHECKS = check-placed check-bench-lists bench-random-start ir-east-core
-GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-memory-gates-case check-bump-maps-case
+GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-memory-gates-case check-bump-maps-case \
+	check-grant-order-case
 endif
 
 # bump maps

@@ -32,6 +32,20 @@ files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "buil
          "build/128/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=strict +seed=10"]
 
+# the exact round-robin grant order over the 128 lists, from list 0 after a core reset and from above the last grant
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/128/src/model/oaken_ref.sv",
+         "build/128/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=grant_order +seed=11"]
+
+# rst_core_n, then rst_fab_n, at their minimum lengths at and after a fence release that wakes all 128 lists
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/128/src/model/oaken_ref.sv",
+         "build/128/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=reset_wake +seed=12"]
+
 # hand-off views of the derivative, committed beside those of the 64-list parts
 [[rebuilt]]
 committed = "views/1.4/oaken_ha.lef"

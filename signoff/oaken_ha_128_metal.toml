@@ -59,6 +59,27 @@ files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "buil
          "build/metal/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=strict +seed=10"]
 
+# the exact round-robin grant order over the 128 lists, from list 0 after a core reset and from above the last grant
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/metal/src/model/oaken_ref.sv",
+         "build/metal/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=grant_order +seed=11"]
+
+# rst_core_n, then rst_fab_n, at their minimum lengths at and after a fence release that wakes all 128 lists
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/metal/src/model/oaken_ref.sv",
+         "build/metal/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=reset_wake +seed=12"]
+
+# STATUS.FULL_SEEN of release 1.5.1
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/metal/src/model/oaken_ref.sv",
+         "build/metal/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=full_seen +seed=13"]
+
 # hand-off views of the change, committed beside those of release 1.5
 [[rebuilt]]
 committed = "views/1.5.1/oaken_ha.lef"
