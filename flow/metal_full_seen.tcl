@@ -104,26 +104,101 @@ set new(flag) [odb::dbNet_create $block full_seen_flag]
 
 # routing on M2 to M4 alone
 # The change is drawn on three metal and three via masks. The router's incremental mode takes the nets
-# whose pins change between the start and the end of the global route, and leaves every other wire. Where
-# a joined net runs above M4, its new global route may still take off a part of that wire, which the
-# detailed route then draws again (run metal-first-route).
+# whose pins change between the start and the end of the global route, and leaves every other wire. A
+# joined net that runs above M4 would lose a via stack to its new global route (run metal-first-route).
 set_routing_layers -signal M2-M4 -clock M4-M7
 
-global_route -start_incremental
+# branches
+# The write strobe and the inverted select run above M4, where a new global route of the whole net takes
+# off via stacks. Their new pins are routed as a branch net of their own instead, which takes the net's pin
+# nearest to the cluster until the branch is routed, and then joins the net with its wire, so the router
+# never sees these two nets change. The pin is taken on a cell of three inputs at most, since the pins of a
+# larger cell left no room for the branch's via beside the net's own (DRT-0073 on an OA332).
+lassign [[$flop findITerm QN] getAvgXY] found cluster_x cluster_y
+set branches [dict create]
+set count 0
+foreach net [list $strobe $select_n] {
+    set anchor ""
+    foreach iterm [$net getITerms] {
+        set inputs 0
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs > 3} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+        if {$anchor eq "" || $distance < $anchor_distance} {
+            set anchor $iterm
+            set anchor_distance $distance
+        }
+    }
+    set branch [odb::dbNet_create $block full_seen_branch_$count]
+    set inst [$anchor getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $anchor disconnect
+    $anchor connect $branch
+    $inst setDoNotTouch $held
+    dict set branches [$net getName] $branch
+    $net setSpecial
+    puts $report [format "branch of %s from %s/%s, %.1f um from the cluster" [$net getName] [$inst getName] \
+        [[$anchor getMTerm] getName] [expr {double($anchor_distance) / $dbu}]]
+    incr count
+}
 
+# Every other net with wires in the area of the change is held the same way while the router works, so
+# that it routes around them and moves none.
+set window_x0 $cluster_x
+set window_y0 $cluster_y
+set window_x1 $cluster_x
+set window_y1 $cluster_y
+foreach inst [concat [lmap role {nor2_0 nand2_0 inv_0 nand2_1 inv_1 aoi22 flop nor2_1 oai22 xor2} {$block findInst ${cluster}_$role}] \
+        [list $read_register] [lmap branch [dict values $branches] {[lindex [$branch getITerms] 0] getInst}]] {
+    set box [$inst getBBox]
+    set window_x0 [expr {min($window_x0, [$box xMin])}]
+    set window_y0 [expr {min($window_y0, [$box yMin])}]
+    set window_x1 [expr {max($window_x1, [$box xMax])}]
+    set window_y1 [expr {max($window_y1, [$box yMax])}]
+}
+set margin [expr {3 * $dbu}]
+set routed [list $strobe $select_n $data_n $full_n $reset_n $flop_out $high $low $read_old]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $routed $net] >= 0} {
+        continue
+    }
+    set box [[$net getWire] getBBox]
+    if {[$box xMin] < $window_x1 + $margin && [$box xMax] > $window_x0 - $margin &&
+        [$box yMin] < $window_y1 + $margin && [$box yMax] > $window_y0 - $margin} {
+        $net setSpecial
+        lappend held_nets $net
+    }
+}
+puts $report [format "held while routing: %d nets with wires within 3 um of %.1f %.1f to %.1f %.1f um" [llength $held_nets] \
+    [expr {double($window_x0) / $dbu}] [expr {double($window_y0) / $dbu}] [expr {double($window_x1) / $dbu}] [expr {double($window_y1) / $dbu}]]
+
+proc route_net {net} {
+    global branches
+    return [expr {[dict exists $branches [$net getName]] ? [dict get $branches [$net getName]] : $net}]
+}
+global_route -start_incremental
 
 # connections: cell, pin, net
 # FULL_SEEN holds its flag inverted in QN. next = reset_n & (full | (flag & !(strobe & select & data[3]))),
 # read data bit 3 = old bit 3 | (select & flag).
 set joins [list \
-    nor2_0  A  $select_n  B  $data_n        Y  $new(select_data) \
-    nand2_0 A  $strobe    B  $new(select_data) Y $new(clear_n) \
+    nor2_0  A  [route_net $select_n]  B  $data_n        Y  $new(select_data) \
+    nand2_0 A  [route_net $strobe]    B  $new(select_data) Y $new(clear_n) \
     inv_0   A  $flop_out  Y  $new(flag) \
     nand2_1 A  $new(flag) B  $new(clear_n)  Y  $new(keep_n) \
     inv_1   A  $reset_n   Y  $new(reset) \
     aoi22   A1 $full_n    A2 $new(keep_n)   B1 $new(reset) B2 $high Y $new(next) \
     flop    D  $new(next) \
-    nor2_1  A  $select_n  B  $flop_out      Y  $new(read) \
+    nor2_1  A  [route_net $select_n]  B  $flop_out      Y  $new(read) \
     oai22   A1 $read_old  A2 $new(read)     B1 $high B2 $high Y $new(read_data_n) \
     xor2    A  $new(read_data_n) B $high    Y  $new(read_data) \
 ]
@@ -190,6 +265,30 @@ foreach net [list $high $low $read_old] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
+
+foreach net $held_nets {
+    $net clearSpecial
+}
+
+# each branch joins its net, pins and wire
+dict for {name branch} $branches {
+    set net [$block findNet $name]
+    $net clearSpecial
+    if {[$branch getWire] eq "NULL" || [$net getWire] eq "NULL"} {
+        error "metal: after routing, the branch of $name has wire [$branch getWire] and the net [$net getWire]"
+    }
+    [$net getWire] append [$branch getWire]
+    odb::dbWire_destroy [$branch getWire]
+    foreach iterm [$branch getITerms] {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $held
+    }
+    odb::dbNet_destroy $branch
+}
 
 set faults [check_wiring]
 drt::check_drc -output_file $::env(OUT_DIR)/drc.rpt

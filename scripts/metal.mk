@@ -49,8 +49,8 @@ metal-checks:
 	$(MAKE) project-checks GRADE=metal $(METAL_CHECK_VARS)
 
 ifeq ($(GRADE),metal)
-GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins
-GRADE_CHECK_CASES = check-metal-base-case
+GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias
+GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case
 endif
 
 # spares after the change: the map of release 1.5 with the gates now in use
@@ -78,3 +78,26 @@ check-metal-base-case:
 spare-map-metal:
 	$(PYTHON) scripts/spare_map.py --def $(METAL_LAYOUT)/oaken_ha.def --chains $(BUILD)/spares/flow/cts/scan_chains.tsv \
 		--out doc/spare_map_metal.rst
+
+# M1 mask
+# The sign-off's frozen check counts every V1 via as an M1 change, and every new connection to an ASAP7 cell
+# pin is a V1 via on the pin's M1 shape. This check holds the M1 mask itself: each V1 via that the change adds
+# or takes off must have its M1 enclosure inside the M1 shape of the pin that it lands on. Its case moves one
+# new via by 5 nm, so that its enclosure reaches past its pin.
+CHECK_M1_VIAS = $(PYTHON) scripts/check_m1_vias.py --start $(METAL_BASE)/oaken_ha.def --tech $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+	--lef $(wildcard $(FLOW_KIT)/lef/asap7sc7p5t_28_*.lef)
+
+.PHONY: check-m1-vias check-m1-vias-case
+
+check-m1-vias:
+	@$(CHECK_M1_VIAS) --final $(METAL_LAYOUT)/oaken_ha.def
+
+check-m1-vias-case:
+	@mkdir -p $(METAL_DIR)/checks/cases
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("- full_seen_flag "); \
+		match = re.compile(r"\( (\d+) (\d+) \) VIA12").search(text, start); \
+		moved = "( %d %s ) VIA12" % (int(match.group(1)) + 5, match.group(2)); \
+		open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' \
+		$(METAL_LAYOUT)/oaken_ha.def $(METAL_DIR)/checks/cases/via_moved.def
+	@$(CHECK_M1_VIAS) --final $(METAL_DIR)/checks/cases/via_moved.def > $(METAL_DIR)/checks/cases/via_moved.txt; \
+	$(call expect_fault,M1 enclosure of a moved via,$(METAL_DIR)/checks/cases/via_moved.txt,reaches past)
