@@ -62,6 +62,27 @@ oaken_ha_128,setup_slack_ns,0.106474
 oaken_ha_128,synth_cells,50645
 oaken_ha_128,timed_endpoints,71839
 oaken_ha_128,wire_length_um,636459
+oaken_ha_128_spares,bench_accept_gbps,28.803
+oaken_ha_128_spares,bench_cycles,6752
+oaken_ha_128_spares,bench_issue_gbps,28.803
+oaken_ha_128_spares,bench_latency_cycles,8
+oaken_ha_128_spares,bench_single_id_accept_gbps,28.803
+oaken_ha_128_spares,bench_single_id_issue_gbps,28.803
+oaken_ha_128_spares,bench_window_end_ns,3715.74
+oaken_ha_128_spares,bench_window_start_ns,1440.41
+oaken_ha_128_spares,cell_area_um2,10492.8
+oaken_ha_128_spares,core_area_um2,32882
+oaken_ha_128_spares,die_area_um2,33676.8
+oaken_ha_128_spares,excepted_endpoints,12160
+oaken_ha_128_spares,exceptions,14
+oaken_ha_128_spares,hold_slack_ns,0.011603
+oaken_ha_128_spares,max_delays_ns,1.111
+oaken_ha_128_spares,period_ns,1.111
+oaken_ha_128_spares,power_mw,89.9862
+oaken_ha_128_spares,setup_slack_ns,0.07323
+oaken_ha_128_spares,synth_cells,50645
+oaken_ha_128_spares,timed_endpoints,71939
+oaken_ha_128_spares,wire_length_um,641995
 oaken_ha_1ghz,bench_accept_gbps,32
 oaken_ha_1ghz,bench_cycles,7104
 oaken_ha_1ghz,bench_issue_gbps,32

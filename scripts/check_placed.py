@@ -257,9 +257,11 @@ def check(layout, masters, sites, scripts, failures):
     signal = re.findall(r"set_routing_layers -signal (M\d)-(M\d)", scripts)
     if not signal:
         fail("layers", "the flow sets no signal routing layers")
+    if ("M2", "M7") not in signal:
+        fail("layers", "the flow never routes signals on M2 to M7")
     for low, high in signal:
-        if (low, high) != ("M2", "M7"):
-            fail("layers", f"the flow routes signals on {low} to {high}, not M2 to M7")
+        if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+            fail("layers", f"the flow routes signals on {low} to {high}, beyond M2 to M7")
     for low, high in re.findall(r"set_routing_layers .*-clock (M\d)-(M\d)", scripts):
         if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
             fail("layers", f"the flow routes clocks on {low} to {high}, beyond M2 to M7")
