@@ -12,7 +12,10 @@ BUILD := build
 # GRADE=lp-control builds the low-power part's sources without its memory clock gates, as a control, and is
 # no release. The constraints are the same files for all, with the clk_core period taken from
 # CORE_PERIOD_PS. Synthesis of the parts that have the one-cell reset bypass times rst_core_n from the clock
-# edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM) and bump map.
+# edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM) and bump map. GRADE=spares
+# lays out the derivative's netlist again with spare cells (release 1.5), and GRADE=metal is the metal-only
+# change on that layout (release 1.5.1), whose own synthesis serves the equivalence check alone, while its flow
+# targets stay those of release 1.5.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -86,6 +89,7 @@ CORE_PERIOD_PS := 1111
 DESIGN_JSON := $(BUILD)/metal/design.json
 SYNTH_DIR := $(BUILD)/metal/synth
 FLOW_DIR := $(BUILD)/spares/flow
+FLOW_NETLIST := $(BUILD)/128/synth/oaken_ha.v
 EQ_DIR := $(BUILD)/eqcheck-metal
 SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_128_metal.toml
