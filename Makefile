@@ -136,7 +136,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include tools/metal.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-grade test-lp test-derivative test-layout test-random-start early ci
+.PHONY: all test test-function test-grade test-lp test-derivative test-metal test-layout test-random-start early ci
 
 all: place
 
@@ -146,6 +146,7 @@ test:
 	$(MAKE) test-grade GRADE=1ghz
 	$(MAKE) test-lp GRADE=lp
 	$(MAKE) test-derivative GRADE=128
+	$(MAKE) test-metal GRADE=metal
 	@echo "test: PASS"
 
 test-function:
@@ -169,12 +170,26 @@ test-lp:
 	python3 scripts/compare_lef_pins.py views/1.1/oaken_ha.lef views/1.3/oaken_ha.lef
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.3/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
-# the bench of the 128-list derivative on its patched RTL, its committed abstract, and the bump maps
+# the bench of the 128-list derivative on its patched RTL with its directed runs and the failing case of the
+# grant order, the committed abstracts of releases 1.4 and 1.5, and the bump maps
 test-derivative:
 	$(MAKE) derivative-source
 	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) bench-extra
+	$(MAKE) check-grant-order-case
 	$(MAKE) check-bump-maps
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.4/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
+	python3 scripts/compare_lef_pins.py views/1.4/oaken_ha.lef views/1.5/oaken_ha.lef
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.5/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views-1.5
+
+# the bench of the metal-only change of release 1.5.1 on its patched RTL, with its directed runs, and the
+# committed abstract of release 1.5.1 routed at a top
+test-metal:
+	$(MAKE) metal-source
+	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) bench-extra
+	python3 scripts/compare_lef_pins.py views/1.5/oaken_ha.lef views/1.5.1/oaken_ha.lef
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.5.1/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
 test-random-start:
 	$(MAKE) bench-random-start

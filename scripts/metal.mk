@@ -101,3 +101,7 @@ check-m1-vias-case:
 		$(METAL_LAYOUT)/oaken_ha.def $(METAL_DIR)/checks/cases/via_moved.def
 	@$(CHECK_M1_VIAS) --final $(METAL_DIR)/checks/cases/via_moved.def > $(METAL_DIR)/checks/cases/via_moved.txt; \
 	$(call expect_fault,M1 enclosure of a moved via,$(METAL_DIR)/checks/cases/via_moved.txt,reaches past)
+
+ifeq ($(GRADE),metal)
+BENCH_EXTRA_RUNS = strict:10 grant_order:11 reset_wake:12 full_seen:13
+endif
