@@ -214,8 +214,9 @@ ci:
 # sign-off
 # Every result is rebuilt to GDS and the hand-off views first, and the sign-off command then judges the
 # layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
-# off by its own configuration, and the 1 GHz grade, the low-power part and the 128-list derivative are each
-# built from synthesis and signed off by their own.
+# off by its own configuration, and the 1 GHz grade, the low-power part, the 128-list derivative and the
+# derivative with spare cells are each built from synthesis and signed off by their own. The metal-only
+# change of release 1.5.1 is drawn last, on the layout with spare cells once it matches its fingerprint.
 # The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
 # verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the rows of
 # runs/signoff.csv, which the record check holds later runs to.
@@ -227,8 +228,8 @@ SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 
 .PHONY: signoff signoff-layout
 
-# the release layout, its ECO, the 1 GHz grade, the low-power part and the 128-list derivative, each signed
-# off whatever the others give
+# the release layout, its ECO, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with
+# spare cells and the metal-only change on it, each signed off whatever the others give
 signoff:
 ifeq ($(GRADE),)
 	@status=0; \
@@ -237,6 +238,8 @@ ifeq ($(GRADE),)
 	$(MAKE) signoff-layout GRADE=1ghz || status=1; \
 	$(MAKE) signoff-layout GRADE=lp || status=1; \
 	$(MAKE) signoff-layout GRADE=128 || status=1; \
+	$(MAKE) signoff-layout GRADE=spares || status=1; \
+	$(MAKE) metal-signoff GRADE=metal || status=1; \
 	exit $$status
 else
 	$(MAKE) signoff-layout

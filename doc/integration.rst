@@ -234,38 +234,38 @@ Between releases 1.4, 1.5 and 1.5.1 nothing changes at the pins, the outline, th
      - Release 1.5.1
    * - die, signal and supply pins
      - 208.926 by 161.19 um, 2,003 and 2
-     - @@FIGURE@@
+     - 208.926 by 161.19 um, 2,003 and 2, as in release 1.4
      - @@FIGURE@@
    * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
      - 278, 205, 164
-     - @@FIGURE@@
+     - 279, 204, 162
      - @@FIGURE@@
    * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
      - 119, 87, 69
-     - @@FIGURE@@
+     - 123, 89, 71
      - @@FIGURE@@
    * - timing models against the flat block, worst difference
      - 0.8 ps
-     - @@FIGURE@@
+     - 0.5 ps
      - @@FIGURE@@
    * - power at the sustained rate, TT (estimate)
      - 90.2 mW
-     - @@FIGURE@@
+     - 90.0 mW
      - @@FIGURE@@
    * - static drop, VDD and VSS (estimates)
      - 1.50%, 1.19%
-     - @@FIGURE@@
+     - 1.43%, 1.19%
      - @@FIGURE@@
    * - scan chains 0 to 14, flip-flops each
      - 1,074 or 1,075
-     - @@FIGURE@@
+     - 1,077 or 1,078
      - @@FIGURE@@
    * - scan chain 15, flip-flops
      - 88
-     - @@FIGURE@@
+     - 90
      - @@FIGURE@@
 
-The spare flip-flops join the scan chains of their own clock, so the chain lengths change in release 1.5, and with them the chains whose pattern is inverted at ``scan_out`` (@@FIGURE@@). Release 1.5.1 uses a spare flip-flop that is already in a chain and leaves the chains as they are in release 1.5.
+The spare flip-flops join the scan chains of their own clock, so the chain lengths change in release 1.5, and with them the chains whose pattern is inverted at ``scan_out``: chains 5 to 14 in release 1.5, against chains 0 and 1 in release 1.4, since every scan flip-flop of the kit shifts out the inverse of what it took. Release 1.5.1 uses a spare flip-flop that is already in a chain and leaves the chains as they are in release 1.5.
 
 A later metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,11 +275,12 @@ A later change of the logic is made on the layout of release 1.5 in the same way
 #. The change is written as an RTL patch on the sources of release 1.5, and its effect at the ports and registers in the interface specification.
 #. The patched RTL is synthesized again, only to give the reference against which the equivalence check proves the changed netlist.
 #. The flow rebuilds release 1.5, and the metal-only stage stops unless the rebuilt DEF and GDS match the committed SHA-256 of the released base.
+#. The nets that the change joins are listed by their function over register outputs and ports, and a script finds them in the base's netlist by their truth tables.
 #. The mapping script joins the change to the spare cells of the nearest cluster whose flip-flop is on the clock of the logic it changes, with no cell added, moved, resized or removed.
-#. The router draws only the new branches and the new nets, on M2 to M4 with V1 to V3, and holds every other net as it stands.
-#. The sign-off holds the result against a frozen table of release 1.5 (base layers, placement, clock tree and the held layers), with a goal on the nets rerouted, and the hand-off views are built and committed as for any release.
+#. The router draws only the new branches and the new nets, on M2 to M4 with V1 to V3, with the nets near the change held as special nets while it works.
+#. The sign-off holds the result against a frozen table of release 1.5 (base layers, placement, clock tree and the held layers), with a goal on the nets rerouted, the project's check holds the M1 mask at every changed V1 via, and the hand-off views are built and committed as for any release.
 
-Only three metal and three via masks change. A top keeps its pins, supply and budgets, and reads the new abstract and timing models.
+The wiring changes on M2 to M4 and V1 to V3, and the V1 vias' enclosures lie inside the cells' own M1 pins. A top keeps its pins, supply and budgets, and reads the new abstract and timing models.
 
 Estimates
 ---------

@@ -345,7 +345,7 @@ Spare cells and metal-only changes
 
 Release 1.5 is the 128-list derivative with spare cells laid into its layout, so that a later change of the logic can be made in the metal masks alone. Its RTL and its synthesized netlist are those of release 1.4, byte for byte, and a frozen table against release 1.4's final DEF holds its outline and pins. Release 1.5.1 is the first such change.
 
-**Clusters.** The spares stand in clusters of 12 cells and 2 ties, 14 instances:
+**Clusters.** The spares stand in clusters of 11 cells and 2 ties, 13 instances:
 
 .. list-table::
    :header-rows: 1
@@ -371,23 +371,23 @@ Release 1.5 is the 128-list derivative with spare cells laid into its layout, so
    * - TIEHI and TIELO, which hold every spare input of the cluster
      - 1 each
 
-**Count.** The spares are set at about one cluster per 400 um2 of standard-cell area. The die is 208.926 by 161.19 um (33,677 um2) and its core 206.766 by 159.03 um (32,882 um2). The macro field spans x 14 to 121.88 um and y 30.24 to 138.624 um in the macro map, 11,692 um2, or 12,164 um2 with its 1.08 um halos, and the next-pointer macro takes 317 um2 with its halo. That leaves 20,400 um2 of core outside the macros, about 51 clusters or 714 instances, so the plan takes about 50 clusters and about 700 instances. The layout places @@FIGURE@@ clusters, @@FIGURE@@ instances. Taken at x1 drive, a cluster is 5.4 um of one row (1.458 um2), and 50 clusters add about 73 um2 to the derivative's 10,495 um2 of cells, 0.2 points of utilization.
+**Count.** The spares are set at about one cluster per 400 um2 of standard-cell area. The die is 208.926 by 161.19 um (33,677 um2) and its core 206.766 by 159.03 um (32,882 um2). The macro field spans x 14 to 121.88 um and y 30.24 to 138.624 um in the macro map, 11,692 um2, or 12,164 um2 with its 1.08 um halos, and the next-pointer macro takes 317 um2 with its halo. That leaves 20,400 um2 of core outside the macros, about 51 clusters or 663 instances, so the plan takes about 50 clusters and about 650 instances. The layout places 50 clusters, 650 instances. Taken at x1 drive, a cluster is 5.4 um of one row (1.458 um2), and 50 clusters add about 73 um2 to the derivative's 10,495 um2 of cells, 0.2 points of utilization.
 
 **Placement.** The spares are placed after global placement and legalized with the rest of the cells. They follow the data flow. They are denser over the register file and the control logic in the south strip, over the ingress classification at the south-east, and over the list table and the scheduler in the east core, and sparser over egress and the pass-through stages. None stands in the macro field or its halos. At least two clusters whose flip-flops are on ``clk_core`` stand within about 10 um of the register file's ``STATUS`` logic, because the register file and the AHB slave share the south control region and a distance alone could pick a ``clk_fab`` flip-flop there.
 
-**Clocks and scan.** The combinational spares are ``dont_touch``, so that no repair uses, moves or removes them. The flip-flops are not, since the tree builder refuses a ``dont_touch`` flip-flop. Each spare flip-flop is clocked by the clock tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, has its data input tied low, and is stitched into the nearest scan chain of its own clock, chain 15 for ``clk_fab``. The chains then hold @@FIGURE@@ flip-flops (chains 0 to 14) and @@FIGURE@@ (chain 15).
+**Clocks and scan.** The combinational spares are ``dont_touch``, so that no repair uses, moves or removes them. The flip-flops are not, since the tree builder refuses a ``dont_touch`` flip-flop. Each spare flip-flop is clocked by the clock tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, has its data input tied low, and is stitched into the nearest scan chain of its own clock, chain 15 for ``clk_fab``. The chains then hold 1,077 or 1,078 flip-flops (chains 0 to 14) and 90 (chain 15).
 
-**Spare map.** The spare map is generated from the final DEF, as the macro map is, and gives each cluster's cells, their positions and the clock of its flip-flop:
+**Spare map.** The spare map is generated from the final DEF by ``make spare-map GRADE=spares``, as the macro map is, and gives where each cluster's cells stand, the clock of its flip-flop and its place in its chain. Release 1.5.1's map (``make spare-map-metal GRADE=metal``) also names the gates in use.
 
-@@FIGURE@@
+.. include:: spare_map.rst
 
 **Base of a change.** The layout of release 1.5 is fingerprinted by the SHA-256 of its final DEF and GDS, which are committed. The flow rebuilds it byte for byte at its fixed thread count, and the metal-only stage stops unless the rebuilt base matches the fingerprint. A change is therefore drawn on the base that was released, never on a rebuild that differs from it.
 
 **Mapping.** A script maps the change onto the spares of the nearest cluster whose flip-flop is on ``clk_core``. It cuts the tie connections of the spares that it uses and joins their pins to the design's nets. No cell is added, moved, resized or removed. ``dont_touch`` is cleared on exactly the cells used while they are joined and set again afterwards, which changes no mask. The fillers stay in place.
 
-**Routing.** A joined net keeps its wiring and gains a branch. Only the new branches and the new nets are routed, and every other net is held as it stands. To hold them, a scratch session reads the DEF with the held nets as special wiring, the router draws the new wiring there, and that wiring is spliced into the patched DEF. The usual ECO route, which removes the fillers and destroys and reroutes every touched net, would change the held layers, the fillers and the neighbouring nets.
+**Routing.** The change is routed in the session that maps it, on M2 to M4, by the router's incremental mode, which routes the nets whose pins change and leaves every other wire. A joined net keeps its wiring and gains a branch. Where a joined net runs above M4, its new pins are routed as a branch net of their own from the net's pin nearest to the cluster, and the branch joins the net once it is routed, because a new global route of the whole net would take off its via stacks above M4. While the router works, those nets and every net with wires within 3 um of the change are held as special nets, so that it can neither take their wires off nor move them. Only the new nets, the tie nets and the net that loses a pin are routed whole. The fillers stay. The usual ECO route, which removes the fillers and destroys and reroutes every touched net, would change the held layers, the fillers and the neighbouring nets (run ``metal-first-route``).
 
-**Masks.** A change touches only M2 to M4 and V1 to V3, three metal and three via masks. The base layers, the placement, the clock tree, M1, M5 to M9 and V4 and above are unchanged, and the sign-off's frozen check holds them against release 1.5.
+**Masks.** A change draws M2 to M4 and V1 to V3. The base layers, the placement, the clock tree, M5 to M9 and V4 and above are unchanged, and the sign-off's frozen check holds them against release 1.5. Every cell pin is an M1 shape, so each new connection is a V1 via on a pin, and the frozen check counts the via's M1 enclosure as a change of M1. The project's check of the M1 mask (``make check-m1-vias GRADE=metal``) requires each V1 via that a change adds or takes off to have its M1 enclosure inside the M1 shape of its pin, so that the M1 mask is unchanged.
 
 **Release 1.5.1.** The change is ``STATUS`` bit 3, ``FULL_SEEN``, as the interface specification gives it (section Registers). Its logic has four terms:
 
@@ -405,7 +405,7 @@ Release 1.5 is the 128-list derivative with spare cells laid into its layout, so
    * - read
      - a term in bit 3 of the register read mux
 
-With only an inverted flip-flop output this takes about five to seven gates and one flip-flop, which one cluster holds. About 16 nets change: 7 joined nets of the design, 7 new nets between the spares and 2 tie nets. The goal is at most 40 nets rerouted, with no cell added, removed or moved. The kit has not been tried on a change of this size, so before release 1.5 is released the change is mapped on its database as a trial and timed for setup and hold at SS and FF, and a cluster is added where the trial needs one (trial: @@FIGURE@@).
+The nets that the change joins are found by their function over the full truth table of register outputs and ports (``scripts/eco_nets.py``, ``metal/nets.toml``). No net carries the ``STATUS`` write decode alone, and write data bit 3 and count bit 8 exist only as inverted register outputs, so the change takes nine gates and the flip-flop of one cluster, against the five to seven first planned: the decode from the write strobe and the inverted select (NOR2, NAND2), the next state with its reset (NAND2, two inverters, AOI22) and the read term (NOR2, OAI22, and the XOR2 as an inverter). 18 nets change: 6 joined nets of the design, the old read data net of bit 3, 9 new nets and the 2 tie nets. The goal is at most 40 nets rerouted, with no cell added, removed, moved or resized. Before release 1.5 was released the change was mapped on its database as a trial, routed and timed for setup and hold at SS and FF, and it needed no added cluster (run ``metal-trial``).
 
 Size
 ----

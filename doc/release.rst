@@ -575,9 +575,13 @@ The derivative's inputs whose loads lie over 40 um from their pin meet a buffer 
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 with spare cells, for metal-only changes. The RTL and the synthesized netlist are those of release 1.4, byte for byte, and a frozen table against release 1.4's final DEF holds the outline and the pins. @@FIGURE@@ clusters of spare cells, @@FIGURE@@ instances, are placed after global placement and legalized with the rest, as the design plan gives them (section Spare cells and metal-only changes). Each cluster holds one scan flip-flop, nine gates and a BUFx4, with a tie-high and a tie-low cell. The combinational spares are ``dont_touch``. The spare flip-flops are clocked by the tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, and stitched into the nearest scan chain of their own clock. The spare map, generated from the final DEF, is in the plan. The interface specification's section Grant order is clarified in this release, with no change to the design.
+Release 1.5 is release 1.4 with spare cells, for metal-only changes. The RTL and the synthesized netlist are those of release 1.4, byte for byte, and a frozen table against release 1.4's final DEF holds the outline, the pins and their order. 50 clusters of spare cells, 650 instances, are placed after global placement and legalized with the rest, as the design plan gives them (section Spare cells and metal-only changes). Each cluster holds one scan flip-flop, two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2 and a BUFx4, with a tie-high and a tie-low cell. The combinational spares are ``dont_touch``. The spare flip-flops are clocked by the tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, and stitched into the nearest scan chain of their own clock. The buffers' read registers are clocked behind a buffer of their own, which took the hold repair from 5,168 cells to 4,098 (run ``spares-layout``). The spare map, generated from the final DEF, is in the plan. The interface specification's section Grant order is clarified in this release, with no change to the design.
 
-The spares change the layout from legalization on, so release 1.5 is signed off in full. Its sign-off gave @@FIGURE@@ with @@FIGURE@@ checks, setup @@FIGURE@@ ps at SS and hold @@FIGURE@@ ps at FF, and every project check @@FIGURE@@ (run @@FIGURE@@, commit @@FIGURE@@). The release bars gave @@FIGURE@@ with @@FIGURE@@ checks on commit @@FIGURE@@. The SHA-256 of its final DEF (@@FIGURE@@) and GDS (@@FIGURE@@) are committed as the base of every later metal-only change, and ``make signoff`` from a fresh clone of commit @@FIGURE@@ rebuilt it to that fingerprint (@@FIGURE@@). Its LEF abstract and timing models are committed in ``views/1.5``. Releases 1.0.1 to 1.4 rebuilt after it: @@FIGURE@@.
+.. image:: ../runs/spares-signoff.png
+
+The routed layout of release 1.5 without fill, its 50 spare clusters marked in yellow (run ``spares-signoff``).
+
+The spares change the layout from legalization on, so release 1.5 is signed off in full. Its sign-off gave SIGNOFF PASS with 30 checks, setup +73.2 ps at SS and hold +11.6 ps at FF, and every project check passed once the placed-design check read the layout flow's routing layers alone (run ``spares-signoff``, commit 8a6e3f6). The release bars: @@FIGURE@@. The SHA-256 of its final DEF (``c497c7d7...``) and GDS (``b02dcb48...``) are committed in ``views/1.5/fingerprint.txt`` as the base of every later metal-only change, and the flow rebuilt the layout to them twice, once in a folder of its own. Its LEF abstract and timing models are committed in ``views/1.5``. A ``make signoff`` from a fresh clone that includes releases 1.5 and 1.5.1 was not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -587,49 +591,49 @@ The spares change the layout from legalization on, so release 1.5 is signed off 
      - Measured
    * - outline, pins and synthesized netlist against release 1.4
      - no change
-     - @@FIGURE@@
+     - no change (frozen check and the same netlist)
    * - spare clusters and instances
-     - about 50 and 700
-     - @@FIGURE@@ and @@FIGURE@@
+     - about 50 and 650
+     - 50 and 650
    * - clk_core clusters within about 10 um of the register file's ``STATUS`` logic
      - at least 2
-     - @@FIGURE@@
+     - 5, the nearest at 3.5 um
    * - spare flip-flops on ``clk_fab``, in chain 15
      - those in the AHB slave's region
-     - @@FIGURE@@
+     - 2
    * - scan chains, lengths
      - chains 0 to 14 balanced within 5%
-     - @@FIGURE@@
+     - 1,077 or 1,078 flip-flops, chain 15 90
    * - setup at SS, functional and shift
      - at least 0
-     - @@FIGURE@@ ps, @@FIGURE@@ ps
+     - +73.2 ps, +270.5 ps
    * - hold at SS and FF, both modes
      - at least 0
-     - @@FIGURE@@ ps, @@FIGURE@@ ps
+     - +22.5 ps, +11.6 ps
    * - accept to issue
      - at most 10 cycles
-     - @@FIGURE@@
+     - 8 cycles, RTL and final netlist
    * - accepted and issued, many IDs and one ID
      - at least 28.8 GB/s
-     - @@FIGURE@@
+     - 28.803 GB/s
    * - utilization at the floorplan and routed
      - 52% at the floorplan
-     - @@FIGURE@@, @@FIGURE@@
+     - 52.0%, 55.0%
    * - instances, routed, fill aside
      - none
-     - @@FIGURE@@
+     - 66,019
    * - static drop, VDD and VSS
      - at most 3%
-     - @@FIGURE@@, @@FIGURE@@ (estimates)
+     - 1.43%, 1.19% (estimates)
    * - power over the rate window, TT
      - no goal
-     - @@FIGURE@@ mW (estimate)
+     - 89.99 mW (estimate)
    * - SLVT share
      - at most 35%
-     - @@FIGURE@@
+     - 0.2%
    * - scan flush through every chain
      - pass
-     - @@FIGURE@@
+     - pass, 16 chains, 16,250 flip-flops
 
 Release 1.5.1
 -------------

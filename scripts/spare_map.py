@@ -54,6 +54,7 @@ def main():
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--out", help="write the map here")
     group.add_argument("--check", help="compare with this committed map")
+    parser.add_argument("--places", help="also list each cluster's middle here, to mark them on a picture")
     options = parser.parse_args()
 
     components, nets = read_def(options.def_file)
@@ -143,6 +144,12 @@ def main():
     lines += ["", f"{len(rows)} clusters of {len(ROLES)} cells, {sum(1 for row in rows if row[5] == 'clk_core')} "
               f"with the flip-flop on ``clk_core`` and {sum(1 for row in rows if row[5] == 'clk_fab')} on ``clk_fab``.", ""]
     text = "\n".join(lines)
+
+    if options.places:
+        with open(options.places, "w") as places:
+            places.write(f"spare clusters: {len(rows)}\n")
+            for cluster, x0, y0, x1, y1, clock, chain, position, used in rows:
+                places.write(f"  {cluster} {clock} at {(x0 + x1) / 2:.3f} {(y0 + y1) / 2:.3f}\n")
 
     for fault in faults:
         print(f"spare_map: FAIL {fault}")

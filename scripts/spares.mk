@@ -63,3 +63,11 @@ endef
 
 check-spares-fingerprint:
 	$(call check_fingerprint,$(SPARES_FINAL))
+
+# layout picture with the spare clusters marked
+.PHONY: spares-picture
+
+spares-picture: $(FLOW_DIR)/final/oaken_ha.png
+	$(SPARE_MAP) --check doc/spare_map.rst --places $(FLOW_DIR)/final/spares.txt
+	python3 scripts/mark_picture.py --picture $(FLOW_DIR)/final/oaken_ha.png --report $(FLOW_DIR)/final/spares.txt \
+		--die $(FLOW_DIE_UM) --out $(FLOW_DIR)/final/oaken_ha_spares.png
