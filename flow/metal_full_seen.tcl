@@ -310,4 +310,5 @@ close $report
 
 write_db $::env(OUT_DIR)/oaken_ha.odb
 write_def $::env(OUT_DIR)/oaken_ha.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(OUT_DIR)/oaken_ha.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::env(OUT_DIR)/oaken_ha.v

@@ -99,28 +99,33 @@ power-workload:
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/oaken_ha_128_workload.toml --only power -j $(SIGNOFF_JOBS) \
 		--out $(BUILD)/signoff/oaken_ha_128-workload
 
-# directed runs that the sign-off runs as extra bench runs, on the RTL of the part that GRADE names, for CI
-# $(1) folder, $(2) design description, $(3) runs as test:seed
+# directed runs that the sign-off runs as extra bench runs, on the RTL of the part that GRADE names or on a
+# netlist, for CI and the project checks
+# $(1) folder, $(2) design description, $(3) runs as test:seed, $(4) netlist, empty for the RTL
 define bench_extra
 	$(call need_simulator,bench_extra)
 	@mkdir -p $(1)
-	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(2) \
-		> $(1)/sources.f
-	@python3 scripts/gate_models.py $$(grep '/rtl/' $(1)/sources.f) -o $(1)/cells.v
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		print("\n".join((sys.argv[2:] or d["files"]) + d["bench"]["files"]))' $(2) $(4) > $(1)/sources.f
+	@python3 scripts/gate_models.py $$(grep -E '/rtl/|$(if $(4),$(4),/rtl/)' $(1)/sources.f) -o $(1)/cells.v
 	@{ echo $(1)/cells.v; cat $(1)/sources.f; } > $(1)/files.f
 	@status=0; for run in $(3); do \
 		test=$${run%%:*}; seed=$${run##*:}; \
-		$(CHECK_RUN) $(subst {files},$(1)/files.f,$(subst {top},oaken_ha_tb,$(SIM_RUN))) +test=$$test +seed=$$seed +period_ns=1.111 \
-			> $(1)/$$test.log 2>&1; \
-		if [ "$$(tail -n 1 $(1)/$$test.log)" = "BENCH PASS" ]; then echo "bench_extra: PASS test=$$test +seed=$$seed"; \
-		else tail -n 5 $(1)/$$test.log; echo "bench_extra: FAIL test=$$test +seed=$$seed"; status=1; fi; \
+		$(CHECK_RUN) $(subst {files},$(1)/files.f,$(subst {top},oaken_ha_tb,$(if $(4),$(SIM_RUN_GATES),$(SIM_RUN)))) \
+			+test=$$test +seed=$$seed +period_ns=1.111 > $(1)/$$test.log 2>&1; \
+		if [ "$$(tail -n 1 $(1)/$$test.log)" = "BENCH PASS" ]; then \
+			echo "CHECK bench_extra: PASS test=$$test +seed=$$seed on $(if $(4),$(4),the RTL)"; \
+		else tail -n 5 $(1)/$$test.log; echo "CHECK bench_extra: FAIL test=$$test +seed=$$seed on $(if $(4),$(4),the RTL)"; status=1; fi; \
 	done; exit $$status
 endef
 
-.PHONY: bench-extra
+.PHONY: bench-extra bench-extra-netlist
 
 bench-extra: $(DESIGN_JSON)
-	$(call bench_extra,$(CHECKS_DIR)/bench_extra,$(DESIGN_JSON),$(BENCH_EXTRA_RUNS))
+	$(call bench_extra,$(CHECKS_DIR)/bench_extra,$(DESIGN_JSON),$(BENCH_EXTRA_RUNS),)
+
+bench-extra-netlist: $(DESIGN_JSON)
+	$(call bench_extra,$(CHECKS_DIR)/bench_extra_netlist,$(DESIGN_JSON),$(BENCH_EXTRA_NETLIST_RUNS),$(FINAL_NETLIST))
 
 ifneq ($(filter 128 spares,$(GRADE)),)
 BENCH_EXTRA_RUNS = strict:10 grant_order:11 reset_wake:12

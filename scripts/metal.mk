@@ -49,8 +49,8 @@ metal-checks:
 	$(MAKE) project-checks GRADE=metal $(METAL_CHECK_VARS)
 
 ifeq ($(GRADE),metal)
-GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias
-GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case
+GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias bench-extra-netlist
+GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case check-full-seen-case
 endif
 
 # spares after the change: the map of release 1.5 with the gates now in use
@@ -104,4 +104,26 @@ check-m1-vias-case:
 
 ifeq ($(GRADE),metal)
 BENCH_EXTRA_RUNS = strict:10 grant_order:11 reset_wake:12 full_seen:13
+BENCH_EXTRA_NETLIST_RUNS = full_seen:13
 endif
+
+# test=full_seen must fail on release 1.5's RTL, whose STATUS bit 3 reads 0, with release 1.5.1's bench.
+FULL_SEEN_CASE_DIR = $(CHECKS_DIR)/cases/full_seen
+
+.PHONY: check-full-seen-case
+
+check-full-seen-case: $(METAL_DIR)/design.json
+	$(call need_simulator,full_seen_case)
+	@rm -rf $(FULL_SEEN_CASE_DIR)
+	@mkdir -p $(FULL_SEEN_CASE_DIR)
+	@cp -r $(METAL_DIR)/src $(FULL_SEEN_CASE_DIR)/src
+	@patch -R -d $(FULL_SEEN_CASE_DIR)/src -p1 --quiet --no-backup-if-mismatch < metal/rtl.patch
+	@python3 -c 'import json; d = json.load(open("$(METAL_DIR)/design.json")); \
+		print("\n".join(d["files"] + d["bench"]["files"]))' \
+		| sed 's|^$(METAL_DIR)/src/|$(FULL_SEEN_CASE_DIR)/src/|' > $(FULL_SEEN_CASE_DIR)/sources.f
+	@python3 scripts/gate_models.py $$(grep '/rtl/' $(FULL_SEEN_CASE_DIR)/sources.f) -o $(FULL_SEEN_CASE_DIR)/cells.v
+	@{ echo $(FULL_SEEN_CASE_DIR)/cells.v; cat $(FULL_SEEN_CASE_DIR)/sources.f; } > $(FULL_SEEN_CASE_DIR)/files.f
+	@{ $(CHECK_RUN) $(subst {files},$(FULL_SEEN_CASE_DIR)/files.f,$(subst {top},oaken_ha_tb,$(SIM_RUN))) \
+		+test=full_seen +seed=13 +period_ns=1.111 > $(FULL_SEEN_CASE_DIR)/simulator.log 2>&1; \
+		test "$$(tail -n 1 $(FULL_SEEN_CASE_DIR)/simulator.log)" = "BENCH PASS"; } || (exit 1); \
+	$(call expect_fault,STATUS.FULL_SEEN on the RTL of release 1.5,$(FULL_SEEN_CASE_DIR)/simulator.log,FULL_SEEN reads 0)
