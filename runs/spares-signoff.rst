@@ -72,6 +72,21 @@ The routed layout without fill, with the 50 spare clusters marked in yellow.
 
 The worst setup path is release 1.4's, an input port into the egress output gate's enable, and it kept 33 ps less in this build; its cause was not traced. The hold repair took 1,070 fewer cells (run ``spares-layout``).
 
+Release bars
+------------
+
+``signoff run signoff/oaken_ha_128_spares.toml --release`` on commit 304ecb7, on the same layout, now with the derivative's new test patch (``test=grant_order`` and ``test=reset_wake`` as extra bench runs), with 7 jobs on cores 8 to 14:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1316 s
+   PASS  coverage     3 of 3 items passed, 1407 s
+   PASS  mutants      2 of 2 items passed, 1919 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_128_spares: 31 passed; not applicable: antenna, levels, faults
+
+A first start of this run was stopped after 1 minute, since a make target of release 1.5.1 was laying the base out again from the patched RTL at the time (see Fingerprint below).
+
 Project checks
 --------------
 

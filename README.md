@@ -27,7 +27,7 @@ The rows are the specification's targets. A part with a limit of its own (the 1 
 | Static IR drop | within 3% | 1.94% VDD, 1.81% VSS (estimate) | 2.15% VDD, 2.01% VSS at 2.23 and 1.67 mW a macro (estimate) | 1.67% VDD, 1.03% VSS at the sustained rate, 1.11% and 0.87% over the workload (estimates) | 1.50% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | 1.43% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | to be measured |
 | Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists, the GDS and every hand-off view | none in the 60 files of the final layout | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | to be measured |
 | Mutants and coverage | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, 100% of lines and branches | not in the run record | mutant check passed, counts not in the run record | 30 of 30, 20 of 20, 100% of lines and branches | 30 of 30, 20 of 20, 100% of lines and branches | to be measured |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 in the release bars (1.1: 30 and 31) | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 29 checks, 30 in the release bars | SIGNOFF PASS, 30 checks | to be measured |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 in the release bars (1.1: 30 and 31) | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 29 checks, 30 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | to be measured |
 
 The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, its power by group and its hold repair are in the release notes (Oaken-HA releases), section by release.
 
@@ -37,9 +37,9 @@ The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) and the 12 bench runs on the RTL from four random start states with the assertions on, with that check's failing case. For each later part it runs the part's bench on its patched RTL and routes a top to every pin of its committed abstract: the 1 GHz grade at its periods from four random start states, with its abstract against release 1.1's pins, the low-power part from four random start states, with the failing case of its memory gates' assertions and its abstract against release 1.1's pins, and the 128-list derivative, with the bump maps against their generator. Last it runs the layout flow through detailed placement, the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) and the 12 bench runs on the RTL from four random start states with the assertions on, with that check's failing case. For each later part it runs the part's bench on its patched RTL and routes a top to every pin of its committed abstract: the 1 GHz grade at its periods from four random start states, with its abstract against release 1.1's pins, the low-power part from four random start states, with the failing case of its memory gates' assertions and its abstract against release 1.1's pins, the 128-list derivative, with its directed runs of the grant order, of the resets at a mass wake and of `CTRL.STRICT`, the grant order's failing case on a scheduler that always picks the lowest ready list, the bump maps against their generator and the abstract of release 1.5 against release 1.4's pins, and release 1.5.1, with its `STATUS.FULL_SEEN` run beside those and its abstract against release 1.5's pins. Last it runs the layout flow through detailed placement, the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
-The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The new bench cases of the derivative, a fence release that wakes all 128 lists and completion bursts split by each list bit, are in its test patch and run on releases 1.4, 1.5 and 1.5.1.
+The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The derivative's bench cases are in its test patch and run on releases 1.4, 1.5 and 1.5.1: a fence release that wakes all 128 lists, completion bursts split by each list bit, the exact round-robin grant order over the 128 lists (`test=grant_order`) and either reset at and after a fence release that wakes them all (`test=reset_wake`). Release 1.5.1's test patch adds `test=full_seen`. The sign-off runs these as extra bench runs in its coverage and mutant checks, and `make bench-extra` runs them alone.
 
 | Target | Does |
 |---|---|
@@ -50,7 +50,7 @@ The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The new ben
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map`, `make bump-map`, `make check-bump-maps` | the macro map that the plan includes, from the final DEF, the part's bump map in its sign-off configuration, and both maps compared with their generator |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part and the 128-list derivative (outside CI; all five took 152 minutes on 15 cores in run `128-signoff`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with spare cells and the metal-only change on it (outside CI; the first five took 152 minutes on 15 cores in run `128-signoff`) |
 | `make signoff-layout GRADE=...` | signs off one part alone |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make simulator-lost-fall` | the stand-alone case of the clock fall that Verilator loses |
@@ -65,6 +65,8 @@ The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The new ben
 | `lp` | low-power part, release 1.3 | `build/lp`, `views/1.3`, `signoff/oaken_ha_lp.toml` | `check-lef-pins`; `check-memory-gates-case`: the gates' assertions on RTL whose gates miss the held read or never open; `lp-picture`: the memory clock gates of the final DEF, marked on the layout picture |
 | `lp-control` | the low-power part without its gates, a control and no release | `build/lp-control`, `signoff/oaken_ha_lp_control.toml` | |
 | `128` | 128-list derivative, release 1.4 | `build/128` on its own die, `views/1.4`, `signoff/oaken_ha_128.toml` | `check-bench-lists`: the bench's `CONFIG` read on both netlists against the list count, with `check-bench-lists-case` on the 64-list part's runs; `ir-east-core`: the worst static drop in the east core beside the die's, from the sign-off's analysis; `power-workload`: power over the whole workload by the sign-off's power group alone |
+| `spares` | the derivative with spare cells, release 1.5 | `build/spares` with release 1.4's netlist and pins, `views/1.5`, `signoff/oaken_ha_128_spares.toml` | `spare-map`, `check-spare-map`: the spare map of the final DEF in the plan; `spares-fingerprint`, `check-spares-fingerprint`: the SHA-256 of the final DEF and GDS in `views/1.5/fingerprint.txt`; `spares-picture`: the clusters marked on the layout picture |
+| `metal` | the metal-only change on it, release 1.5.1 | `build/metal` on release 1.5's layout, `views/1.5.1`, `signoff/oaken_ha_128_metal.toml`; `make metal-signoff GRADE=metal` builds and signs it off | `metal-layout`: the change mapped and routed on the fingerprinted base; `check-m1-vias`: the M1 mask at every changed V1 via; `check-metal-base-case`: the stage's stop on a base built from a changed input; `bench-extra-netlist`: `test=full_seen` on the changed netlist |
 
 Every stage reruns only when the content of its inputs changes, and `build/` may be a link to a cache folder. The layout runs at 8 threads on the machine's first cores (`THREADS`, `PNR_CPUS`) and repeats exactly at a fixed thread count. The sign-off takes up to 7 of the last cores (`SIGNOFF_JOBS`, `SIGNOFF_CPUS`) and the project checks the last 4 (`CHECK_CPUS`). Each is derived from `nproc` and can be set on the command line, for example `make signoff SIGNOFF_CPUS=0-3 SIGNOFF_JOBS=4`. The tools that run each step are listed in `tools/README.rst`.
 
