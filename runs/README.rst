@@ -410,3 +410,57 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18081
+   * - `spares-layout <spares-layout.rst>`_, build 1
+     - 8a6e3f6 without READ_CLOCK_BUFFER
+     - release 1.5: 50 spare clusters after global placement, release 1.4's pins; hold repair 4,527 cells
+     - +58.9 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - 0, -
+     - -
+   * - `spares-layout <spares-layout.rst>`_, build 2
+     - 8a6e3f6
+     - read registers clocked behind a buffer of their own; hold repair 4,098 cells
+     - +66.0 (flow)
+     - 0
+     - +12.4 (flow)
+     - 0
+     - 0, -
+     - 18079
+   * - `metal-trial <metal-trial.rst>`_
+     - c7d59d1
+     - trial of release 1.5.1's mapping on release 1.5: one cluster, nine gates, no cluster added
+     - +66.0 (flow)
+     - 0
+     - +12.4 (flow)
+     - -
+     - 0, -
+     - 18079
+   * - `spares-signoff <spares-signoff.rst>`_, with --record
+     - 8a6e3f6
+     - sign-off of oaken_ha_128_spares with --record, SIGNOFF PASS, 89.99 mW, every project check passed but the placed-design check, mended in 5b25b0d
+     - +73.2
+     - 0
+     - +11.6
+     - 0
+     - 0, 0
+     - 18079
+   * - `spares-signoff <spares-signoff.rst#release-bars>`_, --release
+     - 304ecb7
+     - release bars of oaken_ha_128_spares with the new bench runs, record compared, SIGNOFF PASS
+     - +73.2
+     - 0
+     - +11.6
+     - 0
+     - 0, 0
+     - 18079
+   * - `metal-first-route <metal-first-route.rst>`_, attempts A to D
+     - 9666326
+     - release 1.5.1 routed on M2 to M4: 18 nets, M5 to M9 and V4 to V8 unchanged in attempt D
+     - -
+     - -
+     - -
+     - -
+     - 0, -
+     - 18079

@@ -2,9 +2,9 @@
 
 Oaken-HA is the posted-write ordering block of one x8 PCIe Gen5 root port on a server I/O die. It takes 64-byte writes from the port's transaction layer, holds them in 256 entries (twenty 128x64 SRAM macros and a 64x64 next-pointer macro), and issues them to the coherent fabric in the order that the relaxed-ordering bit, eight flag windows and fences allow. It is one flat block, `oaken_ha`, on ASAP7 at 900 MHz at the slow corner (SS, 0.63 V, 100 C), with an AHB-Lite control slave on a 300 MHz fabric clock and a 576-bit read-return bus passing through it. Releases 1.0.1 to 1.3 have 64 lists on one outline, and releases 1.4 to 1.5.1 have 128 lists on a larger die.
 
-![Routed layout of the 128-list derivative](runs/128-signoff.png)
+![Routed layout of the 128-list derivative with spare cells](runs/spares-signoff.png)
 
-The 128-list derivative of release 1.4 as signed off, its six memory clock gates and their buffers marked in yellow (run `128-signoff`).
+Release 1.5 as signed off, the 128-list derivative with its 50 clusters of spare cells marked in yellow: the register file and the AHB slave at the south-west, the macro field in the middle and the list table and scheduler in the east core (run `spares-signoff`).
 
 ## Targets
 
@@ -99,8 +99,9 @@ These parts are signed off, and every project check passed on each:
 - Release 1.2: `signoff/oaken_ha_1ghz.toml` with `--record` on commit 2d45b72 gave SIGNOFF PASS with 30 checks (run `1ghz-signoff`), and the release bars passed with 31 on commit 364187b.
 - Release 1.3: `signoff/oaken_ha_lp.toml` with `--record` on commit 11e3abb gave SIGNOFF PASS with 30 checks (run `lp-signoff`), and again on commit 21bc87f with power over the bench's rate window. The release bars passed with 31 on commit 01225f7.
 - Release 1.4: `signoff/oaken_ha_128.toml` with `--record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks (run `128-signoff`), and the release bars passed with 30 on commit ab57d50.
+- Release 1.5: `signoff/oaken_ha_128_spares.toml` with `--record` on commit 8a6e3f6 gave SIGNOFF PASS with 30 checks (run `spares-signoff`), and the release bars passed with 31 on commit 304ecb7. Its final DEF and GDS are fingerprinted in `views/1.5/fingerprint.txt`, and the flow rebuilt them to it twice.
 
-`make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). Releases 1.5 and 1.5.1 are not signed off yet.
+`make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). That run predates releases 1.5 and 1.5.1; a fresh-clone `make signoff` that includes them has not been run yet.
 
 Open:
 
@@ -111,8 +112,11 @@ Open:
 - The review of `CTRL.STRICT` (design review rows C1 to C9) found no design fault, and the requirements name no need for `STRICT`. No test covers a completion whose tag was issued again after a core reset, a `CTRL` write with `STRICT` cut off by `rst_fab_n`, a flag window moved in traffic, or the rates with `STRICT` at 1.
 - At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator with no error from the design, so the grade's runs take 3.334 ns (listed miss). Verilator 5.046 loses the fall, not the bench (`make simulator-lost-fall`).
 - The derivative's bench counts the lists that one fence release or completion burst wakes in the model, since no port shows a write's list, and it prints the gap between the strong writes that a completion burst releases without checking it (run `128-signoff`).
-- Fairness between lists is not specified, so a scheduler that served lists 64 to 127 only when no lower list was ready would pass the derivative's bench.
-- Coverage counts a generate loop's instances as one, and no reset is applied during a mass wake of all 128 lists (run `128-signoff`).
+- Coverage counts a generate loop's instances as one (run `128-signoff`).
+- The grant order is checked exactly only among lists that can all be granted, since the interface does not give the cycles from an accepted write or a completion to its list's first possible grant.
+- `STATUS.FULL_SEEN`'s set winning over a clear on the same edge is not told apart at the ports: an RTL whose clear wins passes `test=full_seen`, because a buffer that stays full sets the bit again at the next edge. The bench's model takes an entry as free 16 cycles after its completion, its own reading of the interface's "a few cycles".
+- The sign-off's `--only bench` leaves out the extra bench runs, which run in its coverage and mutant checks; CI runs them alone with `make bench-extra`.
+- In the hold repair of release 1.5, the list table's paths between gated branches, a new class of 143 cells at `pt_out` and the growth at the memory inputs were not traced (run `spares-layout`).
 - The derivative's east strip lies 36 um from the nearest VDD feed, since the chip's next VDD bump column falls off its die, and the east core's drop is 1.38% of VDD (estimate).
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
