@@ -62,6 +62,27 @@ oaken_ha_128,setup_slack_ns,0.106474
 oaken_ha_128,synth_cells,50645
 oaken_ha_128,timed_endpoints,71839
 oaken_ha_128,wire_length_um,636459
+oaken_ha_128-metal,bench_accept_gbps,28.803
+oaken_ha_128-metal,bench_cycles,6752
+oaken_ha_128-metal,bench_issue_gbps,28.803
+oaken_ha_128-metal,bench_latency_cycles,8
+oaken_ha_128-metal,bench_single_id_accept_gbps,28.803
+oaken_ha_128-metal,bench_single_id_issue_gbps,28.803
+oaken_ha_128-metal,bench_window_end_ns,3715.74
+oaken_ha_128-metal,bench_window_start_ns,1440.41
+oaken_ha_128-metal,cell_area_um2,10492.8
+oaken_ha_128-metal,core_area_um2,32882
+oaken_ha_128-metal,die_area_um2,33676.8
+oaken_ha_128-metal,excepted_endpoints,12166
+oaken_ha_128-metal,exceptions,14
+oaken_ha_128-metal,hold_slack_ns,0.011603
+oaken_ha_128-metal,max_delays_ns,1.111
+oaken_ha_128-metal,period_ns,1.111
+oaken_ha_128-metal,power_mw,89.9867
+oaken_ha_128-metal,setup_slack_ns,0.073139
+oaken_ha_128-metal,synth_cells,50900
+oaken_ha_128-metal,timed_endpoints,71941
+oaken_ha_128-metal,wire_length_um,642141
 oaken_ha_128_spares,bench_accept_gbps,28.803
 oaken_ha_128_spares,bench_cycles,6752
 oaken_ha_128_spares,bench_issue_gbps,28.803
