@@ -235,35 +235,35 @@ Between releases 1.4, 1.5 and 1.5.1 nothing changes at the pins, the outline, th
    * - die, signal and supply pins
      - 208.926 by 161.19 um, 2,003 and 2
      - 208.926 by 161.19 um, 2,003 and 2, as in release 1.4
-     - @@FIGURE@@
+     - 208.926 by 161.19 um, 2,003 and 2, as in release 1.5
    * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
      - 278, 205, 164
      - 279, 204, 162
-     - @@FIGURE@@
+     - 279, 204, 162
    * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
      - 119, 87, 69
      - 123, 89, 71
-     - @@FIGURE@@
+     - 123, 89, 71
    * - timing models against the flat block, worst difference
      - 0.8 ps
      - 0.5 ps
-     - @@FIGURE@@
+     - 0.5 ps
    * - power at the sustained rate, TT (estimate)
      - 90.2 mW
      - 90.0 mW
-     - @@FIGURE@@
+     - 90.0 mW
    * - static drop, VDD and VSS (estimates)
      - 1.50%, 1.19%
      - 1.43%, 1.19%
-     - @@FIGURE@@
+     - 1.43%, 1.19%
    * - scan chains 0 to 14, flip-flops each
      - 1,074 or 1,075
      - 1,077 or 1,078
-     - @@FIGURE@@
+     - 1,077 or 1,078, as in release 1.5
    * - scan chain 15, flip-flops
      - 88
      - 90
-     - @@FIGURE@@
+     - 90
 
 The spare flip-flops join the scan chains of their own clock, so the chain lengths change in release 1.5, and with them the chains whose pattern is inverted at ``scan_out``: chains 5 to 14 in release 1.5, against chains 0 and 1 in release 1.4, since every scan flip-flop of the kit shifts out the inverse of what it took. Release 1.5.1 uses a spare flip-flop that is already in a chain and leaves the chains as they are in release 1.5.
 

@@ -10,24 +10,24 @@ Release 1.5 as signed off, the 128-list derivative with its 50 clusters of spare
 
 The rows are the specification's targets. A part with a limit of its own (the 1 GHz grade's clock and rates, the derivative's die) is measured against that limit. Each column's figures come from the run in its header, unless the cell names another.
 
-| Target | Specification | 1.0.1 / 1.1, run `release-1.0.1` | 1.2 at 1 GHz, run `1ghz-signoff` | 1.3 low power, run `lp-signoff` | 1.4 128 lists, run `128-signoff` | 1.5 spares, run `spares-signoff` | 1.5.1 metal-only |
+| Target | Specification | 1.0.1 / 1.1, run `release-1.0.1` | 1.2 at 1 GHz, run `1ghz-signoff` | 1.3 low power, run `lp-signoff` | 1.4 128 lists, run `128-signoff` | 1.5 spares, run `spares-signoff` | 1.5.1 metal-only, run `metal-signoff` |
 |---|---|---|---|---|---|---|---|
-| Clock | 900 MHz at SS, setup with OCV | +107.4 ps, shift +284.5 ps, TNS 0 (1.1: +109.8 ps, run `eco1`) | +73.5 ps at 1.0 ns, shift +191.0 ps, TNS 0 | +91.7 ps, shift +344.4 ps, TNS 0 | +106.5 ps, shift +290.7 ps, TNS 0 | +73.2 ps, shift +270.5 ps, TNS 0 | to be measured |
-| Hold | met at SS and FF | +24.7 ps at SS, +7.6 ps at FF (FF at a macro input, an estimate; 1.1: +7.6 ps at FF) | +27.5 ps at SS, +6.5 ps at FF (FF at a macro input, an estimate) | +23.9 ps at SS, +12.7 ps at FF | +35.3 ps at SS, +13.0 ps at FF | +22.5 ps at SS, +11.6 ps at FF | to be measured |
-| Accept to issue | at most 10 cycles | 8 cycles, RTL and final netlist | 8 cycles | 8 cycles | 8 cycles | 8 cycles | to be measured |
-| Throughput | 28.8 GB/s in and out, also for one requester ID | 28.803 GB/s, many IDs and one ID (RTL) | 32.000 GB/s, against the grade's 32.0 | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s | to be measured |
-| Instances | about 50,000 as placed | 48,432 routed without fill, of them 1,012 clock buffers and 4,662 delay cells | 49,772, of them 1,091 clock buffers and 5,320 delay cells | 48,741, of them 1,058 clock buffers and 4,099 delay cells | 66,594, of them 1,450 clock buffers and 5,157 delay cells | 66,019, of them 650 spare cells and 4,098 cells of the hold repair | to be measured |
-| Macros | 21 | 21 | the 900 MHz part's floorplan | 21 | 21, in the columns and orientations of the 64-list parts | 21, as in release 1.4 | to be measured |
-| Starting utilization | 52% | 51.9% at the floorplan with scan, 54.7% routed | 52.1%, 55.1% routed | 52.1%, 54.8% routed | 52.0%, 55.0% routed | 52.0%, 55.0% routed | to be measured |
-| Outline | about 1.3:1, wide east to west | 192.78 by 148.77 um (1.30), 28,679.88 um2 | 28,679.88 um2, outline and pins unchanged | 28,679.88 um2, outline and pins unchanged | 208.926 by 161.19 um (core 1.30), 33,677 um2, against its 33,000 to 34,200 | release 1.4's outline, pins and pin order, unchanged | to be measured |
-| Setup and hold uncertainty | 33 ps and 8 ps | in the constraints of both modes | the same constraint files | the same constraint files | 33 ps and 8 ps | 33 ps and 8 ps | to be measured |
-| Port budgets | ingress 500 ps, completions 555 ps, egress 610 ps, pass-through 445 ps, AHB 1.67 ns | in the constraints, port skew 34.3 ps | the same in ns, port skew 25.6 ps of 50 ps, longest max delay 1.0 ns | port skew 21.8 ps of 55.6 ps, longest max delay 1.111 ns | port skew 24.2 ps of 55.6 ps, longest max delay 1.111 ns | port skew 13.2 ps of 55.6 ps | to be measured |
-| SLVT share | at most 35% of instances | 0.0% of 43,995 routed (1.5% of the synthesized cells) | 0.2% of 45,335 | 0.1% of 44,304 | 0.9% of 61,662 | 0.2% of 61,087 | to be measured |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | to be measured |
-| Static IR drop | within 3% | 1.94% VDD, 1.81% VSS (estimate) | 2.15% VDD, 2.01% VSS at 2.23 and 1.67 mW a macro (estimate) | 1.67% VDD, 1.03% VSS at the sustained rate, 1.11% and 0.87% over the workload (estimates) | 1.50% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | 1.43% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | to be measured |
-| Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists, the GDS and every hand-off view | none in the 60 files of the final layout | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | to be measured |
-| Mutants and coverage | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, 100% of lines and branches | not in the run record | mutant check passed, counts not in the run record | 30 of 30, 20 of 20, 100% of lines and branches | 30 of 30, 20 of 20, 100% of lines and branches | to be measured |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 in the release bars (1.1: 30 and 31) | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 29 checks, 30 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | to be measured |
+| Clock | 900 MHz at SS, setup with OCV | +107.4 ps, shift +284.5 ps, TNS 0 (1.1: +109.8 ps, run `eco1`) | +73.5 ps at 1.0 ns, shift +191.0 ps, TNS 0 | +91.7 ps, shift +344.4 ps, TNS 0 | +106.5 ps, shift +290.7 ps, TNS 0 | +73.2 ps, shift +270.5 ps, TNS 0 | +73.1 ps, shift +265.9 ps, TNS 0 |
+| Hold | met at SS and FF | +24.7 ps at SS, +7.6 ps at FF (FF at a macro input, an estimate; 1.1: +7.6 ps at FF) | +27.5 ps at SS, +6.5 ps at FF (FF at a macro input, an estimate) | +23.9 ps at SS, +12.7 ps at FF | +35.3 ps at SS, +13.0 ps at FF | +22.5 ps at SS, +11.6 ps at FF | +22.5 ps at SS, +11.6 ps at FF |
+| Accept to issue | at most 10 cycles | 8 cycles, RTL and final netlist | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles, RTL and changed netlist |
+| Throughput | 28.8 GB/s in and out, also for one requester ID | 28.803 GB/s, many IDs and one ID (RTL) | 32.000 GB/s, against the grade's 32.0 | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s |
+| Instances | about 50,000 as placed | 48,432 routed without fill, of them 1,012 clock buffers and 4,662 delay cells | 49,772, of them 1,091 clock buffers and 5,320 delay cells | 48,741, of them 1,058 clock buffers and 4,099 delay cells | 66,594, of them 1,450 clock buffers and 5,157 delay cells | 66,019, of them 650 spare cells and 4,098 cells of the hold repair | release 1.5's, none added, removed, moved or resized; 18 nets rerouted |
+| Macros | 21 | 21 | the 900 MHz part's floorplan | 21 | 21, in the columns and orientations of the 64-list parts | 21, as in release 1.4 | 21 |
+| Starting utilization | 52% | 51.9% at the floorplan with scan, 54.7% routed | 52.1%, 55.1% routed | 52.1%, 54.8% routed | 52.0%, 55.0% routed | 52.0%, 55.0% routed | 52.0%, 55.0% routed |
+| Outline | about 1.3:1, wide east to west | 192.78 by 148.77 um (1.30), 28,679.88 um2 | 28,679.88 um2, outline and pins unchanged | 28,679.88 um2, outline and pins unchanged | 208.926 by 161.19 um (core 1.30), 33,677 um2, against its 33,000 to 34,200 | release 1.4's outline, pins and pin order, unchanged | release 1.5's, unchanged |
+| Setup and hold uncertainty | 33 ps and 8 ps | in the constraints of both modes | the same constraint files | the same constraint files | 33 ps and 8 ps | 33 ps and 8 ps | 33 ps and 8 ps |
+| Port budgets | ingress 500 ps, completions 555 ps, egress 610 ps, pass-through 445 ps, AHB 1.67 ns | in the constraints, port skew 34.3 ps | the same in ns, port skew 25.6 ps of 50 ps, longest max delay 1.0 ns | port skew 21.8 ps of 55.6 ps, longest max delay 1.111 ns | port skew 24.2 ps of 55.6 ps, longest max delay 1.111 ns | port skew 13.2 ps of 55.6 ps | port skew 13.2 ps of 55.6 ps |
+| SLVT share | at most 35% of instances | 0.0% of 43,995 routed (1.5% of the synthesized cells) | 0.2% of 45,335 | 0.1% of 44,304 | 0.9% of 61,662 | 0.2% of 61,087 | 0.2% of 61,087 |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, M8 and M9 power only | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | as the limits, 0 router violations, DRC deck passed | the change on M2 to M4 and V1 to V3; M5 to M9 and V4 to V8 unchanged |
+| Static IR drop | within 3% | 1.94% VDD, 1.81% VSS (estimate) | 2.15% VDD, 2.01% VSS at 2.23 and 1.67 mW a macro (estimate) | 1.67% VDD, 1.03% VSS at the sustained rate, 1.11% and 0.87% over the workload (estimates) | 1.50% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | 1.43% VDD, 1.19% VSS, east core 1.38% and 1.19% (estimates) | 1.43% VDD, 1.19% VSS (estimates) |
+| Withdrawn 256x64 | in no netlist, library set or GDS | none in the library set, the netlists, the GDS and every hand-off view | none in the 60 files of the final layout | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | none in 60 layout files and 80 hand-off files | none in 60 layout files |
+| Mutants and coverage | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20, 100% of lines and branches | not in the run record | mutant check passed, counts not in the run record | 30 of 30, 20 of 20, 100% of lines and branches | 30 of 30, 20 of 20, 100% of lines and branches | 30 of 30, 20 of 20, 100% of lines and branches |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 30 in the release bars (1.1: 30 and 31) | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF PASS, 29 checks, 30 in the release bars | SIGNOFF PASS, 30 checks, 31 in the release bars | SIGNOFF OPEN, 29 checks passed, the frozen M1 item open on a tool row; not signed off |
 
 The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, its power by group and its hold repair are in the release notes (Oaken-HA releases), section by release.
 
@@ -92,7 +92,7 @@ Every stage reruns only when the content of its inputs changes, and `build/` may
 
 ## State
 
-These parts are signed off, and every project check passed on each:
+Releases 1.0.1 to 1.5 are signed off, and every project check passed on each. Release 1.5.1 is not:
 
 - Release 1.0.1: `make signoff` from a fresh clone of commit 42969b4 gave SIGNOFF PASS with 29 checks (run `release-1.0.1`), and the release bars passed with 30 on commit ab301b3. Its layout is that of release 1.0 (run `closure-signoff`, commit 354044d).
 - Release 1.1: `signoff/oaken_ha_eco1.toml` with `--record` on commit 3514320 gave SIGNOFF PASS with 30 checks (run `eco1`), and the release bars passed with 31 on commit 7d92fda.
@@ -100,6 +100,7 @@ These parts are signed off, and every project check passed on each:
 - Release 1.3: `signoff/oaken_ha_lp.toml` with `--record` on commit 11e3abb gave SIGNOFF PASS with 30 checks (run `lp-signoff`), and again on commit 21bc87f with power over the bench's rate window. The release bars passed with 31 on commit 01225f7.
 - Release 1.4: `signoff/oaken_ha_128.toml` with `--record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks (run `128-signoff`), and the release bars passed with 30 on commit ab57d50.
 - Release 1.5: `signoff/oaken_ha_128_spares.toml` with `--record` on commit 8a6e3f6 gave SIGNOFF PASS with 30 checks (run `spares-signoff`), and the release bars passed with 31 on commit 304ecb7. Its final DEF and GDS are fingerprinted in `views/1.5/fingerprint.txt`, and the flow rebuilt them to it twice.
+- Release 1.5.1 is not signed off. `make metal-signoff GRADE=metal SIGNOFF_FLAGS=--record` on commit 20b9693 gave SIGNOFF OPEN with 29 checks passed and every project check passing (run `metal-signoff`). The open item is the frozen check's M1 layer, which counts each new V1 via on a cell pin as an M1 change, listed in `signoff/pending` with a reason that starts with 'tool:'; the project's `check-m1-vias` finds the M1 mask unchanged. No cell moved, M5 to M9 are unchanged and 18 nets were rerouted.
 
 `make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). That run predates releases 1.5 and 1.5.1; a fresh-clone `make signoff` that includes them has not been run yet.
 
