@@ -464,3 +464,12 @@ deck's judged markers.
      - -
      - 0, -
      - 18079
+   * - `metal-signoff <metal-signoff.rst>`_, with --record
+     - 20b9693
+     - release 1.5.1, sign-off of oaken_ha_128-metal with --record, SIGNOFF OPEN on the frozen check's M1 item (tool row), every project check passed
+     - +73.1
+     - 0
+     - +11.6
+     - 0
+     - 0, 0
+     - 18079
