@@ -319,7 +319,7 @@ In the layout each gate and its buffer are kept in a region beside the middle of
 128-list derivative (release 1.4)
 ---------------------------------
 
-The derivative has the function of the low-power part with ``NUM_LISTS`` = 128, for root ports whose devices carry many requester IDs, and runs at 900 MHz on an outline of its own. The list is the low seven bits of the XOR of the requester ID's two bytes, and ``CONFIG`` reads 0x0100_0080. Its sources are those of the low-power part with one more patch, ``derivative/rtl.patch``, which sets the top's ``NUM_LISTS`` to 128. The build takes the count from the patched top for synthesis, the equivalence reference and every check, and ``check-bench-lists`` holds the bench's ``CONFIG`` read on both netlists to it. ``GRADE=128`` builds it into ``build/128``, and ``signoff/oaken_ha_128.toml`` signs it off. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists with every entry in use and completion bursts that wake half the lists at a time, split by each list bit.
+The derivative has the function of the low-power part with ``NUM_LISTS`` = 128, for root ports whose devices carry many requester IDs, and runs at 900 MHz on an outline of its own. The list is the low seven bits of the XOR of the requester ID's two bytes, and ``CONFIG`` reads 0x0100_0080. Its sources are those of the low-power part with one more patch, ``derivative/rtl.patch``, which sets the top's ``NUM_LISTS`` to 128. The build takes the count from the patched top for synthesis, the equivalence reference and every check, and ``check-bench-lists`` holds the bench's ``CONFIG`` read on both netlists to it. ``GRADE=128`` builds it into ``build/128``, and ``signoff/oaken_ha_128.toml`` signs it off. A test patch, ``derivative/tb.patch``, adds a fence release that wakes all 128 lists (with 129 entries in use at the release, and 256 in ``test=reset_wake``, which refills the entries that the older completions free) and completion bursts that wake half the lists at a time, split by each list bit.
 
 **Sizes.** The first synthesis gave 50,666 cells with 16,200 flip-flops, 22,033 of the cells in the list table and 3,052 in the scheduler (run ``128-first-synthesis``). The routed layout holds 66,594 instances without fill, of them 1,450 clock buffers, 5,157 delay cells, 4,932 taps and the 21 macros.
 

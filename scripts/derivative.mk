@@ -5,8 +5,9 @@
 # list count is stated: synthesis, the equivalence reference and every check take it from the patched top
 # (tools/tools.mk), and the bench reads it from CONFIG. The part runs at the periods of the 900 MHz part,
 # on an outline of its own. A test patch (derivative/tb.patch) adds directed cases to two bench runs: in
-# test=fences one fence completion wakes all 128 lists with every entry in use, and in test=capacity bursts of
-# held completions, split by each list bit, wake half the lists at a time, so that two merged lists are caught.
+# test=fences one fence completion wakes all 128 lists, with 129 entries in use at the release, and in
+# test=capacity bursts of held completions, split by each list bit, wake half the lists at a time, so that two
+# merged lists are caught.
 # It also adds two tests that run as extra bench runs of the sign-off: test=grant_order checks the exact
 # round-robin order of 256 lines over the 128 lists, and test=reset_wake asserts either reset at the edge of
 # such a fence release and in the cycles after it. Releases 1.5 and 1.5.1 take the same test patch.

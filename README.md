@@ -113,7 +113,7 @@ Open:
 - The review of `CTRL.STRICT` (design review rows C1 to C9) found no design fault, and the requirements name no need for `STRICT`. No test covers a completion whose tag was issued again after a core reset, a `CTRL` write with `STRICT` cut off by `rst_fab_n`, a flag window moved in traffic, or the rates with `STRICT` at 1.
 - At clk_fab 3.333 ns the bench's `test=registers` loses one clock fall in Verilator with no error from the design, so the grade's runs take 3.334 ns (listed miss). Verilator 5.046 loses the fall, not the bench (`make simulator-lost-fall`).
 - The derivative's bench counts the lists that one fence release or completion burst wakes in the model, since no port shows a write's list, and it prints the gap between the strong writes that a completion burst releases without checking it (run `128-signoff`).
-- Coverage counts a generate loop's instances as one (run `128-signoff`).
+- Coverage counts a generate loop's instances as one (run `128-signoff`). `test=fences` reports its mass wake as made with 256 entries in use, but 129 are in use at the fence release, since the older completions free the rest first; `test=reset_wake` refills them to 256.
 - The grant order is checked exactly only among lists that can all be granted, since the interface does not give the cycles from an accepted write or a completion to its list's first possible grant.
 - `STATUS.FULL_SEEN`'s set winning over a clear on the same edge is not told apart at the ports: an RTL whose clear wins passes `test=full_seen`, because a buffer that stays full sets the bit again at the next edge. The bench's model takes an entry as free 16 cycles after its completion, its own reading of the interface's "a few cycles".
 - The sign-off's `--only bench` leaves out the extra bench runs, which run in its coverage and mutant checks; CI runs them alone with `make bench-extra`.
