@@ -373,7 +373,46 @@ Release 1.5 is the 128-list derivative with spare cells laid into its layout, so
 
 **Count.** The spares are set at about one cluster per 400 um2 of standard-cell area. The die is 208.926 by 161.19 um (33,677 um2) and its core 206.766 by 159.03 um (32,882 um2). The macro field spans x 14 to 121.88 um and y 30.24 to 138.624 um in the macro map, 11,692 um2, or 12,164 um2 with its 1.08 um halos, and the next-pointer macro takes 317 um2 with its halo. That leaves 20,400 um2 of core outside the macros, about 51 clusters or 663 instances, so the plan takes about 50 clusters and about 650 instances. The layout places 50 clusters, 650 instances. Taken at x1 drive, a cluster is 5.4 um of one row (1.458 um2), and 50 clusters add about 73 um2 to the derivative's 10,495 um2 of cells, 0.2 points of utilization.
 
-**Placement.** The spares are placed after global placement and legalized with the rest of the cells. They follow the data flow. They are denser over the register file and the control logic in the south strip, over the ingress classification at the south-east, and over the list table and the scheduler in the east core, and sparser over egress and the pass-through stages. None stands in the macro field or its halos. At least two clusters whose flip-flops are on ``clk_core`` stand within about 10 um of the register file's ``STATUS`` logic, because the register file and the AHB slave share the south control region and a distance alone could pick a ``clk_fab`` flip-flop there.
+**Placement.** The spares are placed after global placement, before the scan chains are stitched, and legalized with the rest of the cells. They follow the data flow, by the units' placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Flip-flop clock
+   * - ``STATUS`` logic of the register file, west and east of it
+     - 2
+     - ``clk_core``
+   * - register file
+     - 4
+     - ``clk_core``
+   * - AHB slave
+     - 2
+     - ``clk_fab``
+   * - ingress, with its classification
+     - 4
+     - ``clk_core``
+   * - fence epochs
+     - 1
+     - ``clk_core``
+   * - list table
+     - 18
+     - ``clk_core``
+   * - scheduler and next-pointer table
+     - 3 and 1
+     - ``clk_core``
+   * - entry table, completions and allocator
+     - 3, 2 and 2
+     - ``clk_core``
+   * - egress
+     - 6
+     - ``clk_core``
+   * - pass-through stages
+     - 2
+     - ``clk_core``
+
+The south strip, about 3,400 um2 of rows, thus holds about 13 clusters, one per 260 um2, and the east core, about 13,200 um2, about 29, one per 460 um2, while egress and the pass-through take 8 over the rest. A unit's placed cells outside the macro field and every macro's halo are cut in two along their wider spread, in proportion to the clusters on each side, until each part holds one cluster, and the cluster's region of 5.4 by 2.16 um stands at the part's middle cell, clear of the keep-outs and of the regions placed before. The two clusters at the ``STATUS`` logic stand on the register file's cells nearest to points 3.5 um west and east of it, because the register file and the AHB slave share the south control region and a distance alone could pick a ``clk_fab`` flip-flop there. The stage stops unless two clusters with ``clk_core`` flip-flops lie within 10 um of that logic.
 
 **Clocks and scan.** The combinational spares are ``dont_touch``, so that no repair uses, moves or removes them. The flip-flops are not, since the tree builder refuses a ``dont_touch`` flip-flop. Each spare flip-flop is clocked by the clock tree on ``clk_core``, or on ``clk_fab`` in the AHB slave's region, has its data input tied low, and is stitched into the nearest scan chain of its own clock, chain 15 for ``clk_fab``. The chains then hold 1,077 or 1,078 flip-flops (chains 0 to 14) and 90 (chain 15).
 
