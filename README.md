@@ -117,7 +117,7 @@ Open:
 - The grant order is checked exactly only among lists that can all be granted, since the interface does not give the cycles from an accepted write or a completion to its list's first possible grant.
 - `STATUS.FULL_SEEN`'s set winning over a clear on the same edge is not told apart at the ports: an RTL whose clear wins passes `test=full_seen`, because a buffer that stays full sets the bit again at the next edge. The bench's model takes an entry as free 16 cycles after its completion, its own reading of the interface's "a few cycles".
 - The sign-off's `--only bench` leaves out the extra bench runs, which run in its coverage and mutant checks; CI runs them alone with `make bench-extra`.
-- In the hold repair of release 1.5, the list table's paths between gated branches, a new class of 143 cells at `pt_out` and the growth at the memory inputs were not traced (run `spares-layout`).
+- In the hold repair of release 1.5, the list table's paths between gated branches and the growth at the memory inputs were not traced, and the 143 delay cells at `pt_out`, where the tree clocks the second pass-through stage early, were left as they are (run `spares-layout`).
 - The derivative's east strip lies 36 um from the nearest VDD feed, since the chip's next VDD bump column falls off its die, and the east core's drop is 1.38% of VDD (estimate).
 - The timing models were checked against the flat block but not used at a top level. The routed top of the LEF abstract reaches each pin straight from the top's edge, and its wires are not timed.
 - The memories have typical-only timing views and their power is the specification's figure, so the slacks through them, the power and the drop are estimates.
