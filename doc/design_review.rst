@@ -261,7 +261,7 @@ The plan's section on spare cells and metal-only changes was read against the re
      - The change is drawn on a rebuild of release 1.5 and not on the base that was released. A rebuild from a changed input can differ from the released layout, and a change drawn on it would not fit the base layers that were released.
      - high
      - The layout of release 1.5 is fingerprinted by the SHA-256 of its final DEF and GDS, which are committed. The flow rebuilds it byte for byte at its fixed thread count, and the metal-only stage stops unless the rebuilt base matches.
-     - The stage's stop, seen on a base built from a changed input (run ``metal-first-route``), and two rebuilds of release 1.5 to the fingerprint (run ``spares-signoff``). The fresh-clone ``make signoff`` of all releases was not run yet.
+     - The stage's stop, seen on a base built from a changed input (run ``metal-first-route``), two rebuilds of release 1.5 to the fingerprint, and the fresh-clone ``make signoff`` of commit ba604b4, which rebuilt release 1.5 to it before release 1.5.1 (run ``spares-signoff``).
    * - S2
      - The usual ECO route, which removes the fillers and destroys and reroutes every touched net, as in release 1.1, would change the held layers, the fillers and the neighbouring nets.
      - medium

@@ -120,3 +120,19 @@ The SHA-256 of the final DEF and GDS are committed in ``views/1.5/fingerprint.tx
    oaken_ha.gds b02dcb481660467988cb7e0fb16eba8ec8e15e508682db61013ca28069f9bb16
 
 The flow rebuilt release 1.5 to these values twice: from the floorplan into a folder of its own (``FLOW_DIR=build/metal/repro/flow``, 60 s on 8 threads), and in its own folder after a make target of release 1.5.1 had laid the base out again from the patched RTL. That target now keeps the base on release 1.5's netlist (commit 304ecb7).
+
+Fresh clone, commit ba604b4
+---------------------------
+
+``make signoff`` from a fresh clone of commit ba604b4, with an empty build folder and ``HOME``, on 15 cores, rebuilt and signed off every release in turn. At the time of this record releases 1.0.1 to 1.5 had passed and release 1.5.1 was running:
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS oaken_ha-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_1ghz: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_128: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS oaken_ha_128_spares: 30 passed; not applicable: lock, antenna, levels, faults
+
+Each record check compared its figures, and every project check of releases 1.0.1 to 1.4 passed. The synthesized, placed and final netlists, final DEF and GDS of releases 1.0.1 to 1.4 equal the SHA-256 recorded in runs ``lp-signoff`` and ``128-signoff``, and release 1.5's final DEF and GDS equal its fingerprint (``c497c7d7...`` and ``b02dcb48...``). Release 1.4 was signed off there with its two new extra bench runs. The clone has no lock folder beside it, so the lock check had nothing to compare there.
