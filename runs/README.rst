@@ -473,3 +473,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18079
+   * - `spares-signoff <spares-signoff.rst#fresh-clone-commit-ba604b4>`_, fresh clone
+     - ba604b4
+     - make signoff from a fresh clone: releases 1.0.1 to 1.5 SIGNOFF PASS, records compared, byte for byte as released and release 1.5 to its fingerprint; release 1.5.1 running at the time of the record
+     - +73.2
+     - 0
+     - +11.6
+     - 0
+     - 0, 0
+     - 18079
