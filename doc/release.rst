@@ -581,7 +581,7 @@ Release 1.5 is release 1.4 with spare cells, for metal-only changes. The RTL and
 
 The routed layout of release 1.5 without fill, its 50 spare clusters marked in yellow (run ``spares-signoff``).
 
-The spares change the layout from legalization on, so release 1.5 is signed off in full. Its sign-off gave SIGNOFF PASS with 30 checks, setup +73.2 ps at SS and hold +11.6 ps at FF, and every project check passed once the placed-design check read the layout flow's routing layers alone (run ``spares-signoff``, commit 8a6e3f6). The release bars passed with 31 checks and the record check comparing all 23 recorded figures, with the derivative's new bench runs (commit 304ecb7). The SHA-256 of its final DEF (``c497c7d7...``) and GDS (``b02dcb48...``) are committed in ``views/1.5/fingerprint.txt`` as the base of every later metal-only change, and the flow rebuilt the layout to them twice, once in a folder of its own. Its LEF abstract and timing models are committed in ``views/1.5``. ``make signoff`` from a fresh clone of commit ba604b4 rebuilt release 1.5 to that fingerprint and signed it off again, after releases 1.0.1 to 1.4 had come out byte for byte as released (run ``spares-signoff``).
+The spares change the layout from legalization on, so release 1.5 is signed off in full. Its sign-off gave SIGNOFF PASS with 30 checks, setup +73.2 ps at SS and hold +11.6 ps at FF, and every project check passed once the placed-design check read the layout flow's routing layers alone (run ``spares-signoff``, commit 8a6e3f6). The release bars passed with 31 checks and the record check comparing all 23 recorded figures, with the derivative's new bench runs (commit 304ecb7). The SHA-256 of its final DEF (``c497c7d7...``) and GDS (``b02dcb48...``) are committed in ``views/1.5/fingerprint.txt`` as the base of every later metal-only change, and the flow rebuilt the layout to them twice, once in a folder of its own. Its LEF abstract and timing models are committed in ``views/1.5``. ``make signoff`` from a fresh clone of commit ba604b4 rebuilt release 1.5 to that fingerprint and signed it off again, after releases 1.0.1 to 1.4 had come out byte for byte as released, and then drew release 1.5.1 on it as in its own run, in 253 minutes on 15 cores (run ``spares-signoff``).
 
 .. list-table::
    :header-rows: 1

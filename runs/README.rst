@@ -475,7 +475,7 @@ deck's judged markers.
      - 18079
    * - `spares-signoff <spares-signoff.rst#fresh-clone-commit-ba604b4>`_, fresh clone
      - ba604b4
-     - make signoff from a fresh clone: releases 1.0.1 to 1.5 SIGNOFF PASS, records compared, byte for byte as released and release 1.5 to its fingerprint; release 1.5.1 running at the time of the record
+     - make signoff from a fresh clone, 253 minutes: releases 1.0.1 to 1.5 SIGNOFF PASS, byte for byte as released and release 1.5 to its fingerprint; release 1.5.1 SIGNOFF OPEN on its M1 item alone; records compared, every project check passed
      - +73.2
      - 0
      - +11.6

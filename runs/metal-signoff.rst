@@ -94,4 +94,4 @@ Project checks
 
 The scan chains are those of release 1.5, and the flush passed through all 16 with the changed flip-flop in chain 1. ``test=full_seen`` ran on the RTL in the sign-off's coverage and mutant checks and on the changed netlist above; on release 1.5's RTL it fails with ``STATUS.FULL_SEEN reads 0 with all 256 entries in use`` (``make check-full-seen-case GRADE=metal``).
 
-Not run: the release bars, which require that nothing be open. The fresh-clone ``make signoff`` of commit ba604b4 rebuilt the base to its fingerprint (run ``spares-signoff``); its part for release 1.5.1 was still running when this was written.
+Not run: the release bars, which require that nothing be open. The fresh-clone ``make signoff`` of commit ba604b4 rebuilt the base to its fingerprint and drew the change again with the same DEF and GDS, SIGNOFF OPEN on the M1 item alone and every project check passing (run ``spares-signoff``).

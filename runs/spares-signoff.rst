@@ -124,7 +124,7 @@ The flow rebuilt release 1.5 to these values twice: from the floorplan into a fo
 Fresh clone, commit ba604b4
 ---------------------------
 
-``make signoff`` from a fresh clone of commit ba604b4, with an empty build folder and ``HOME``, on 15 cores, rebuilt and signed off every release in turn. At the time of this record releases 1.0.1 to 1.5 had passed and release 1.5.1 was running:
+``make signoff`` from a fresh clone of commit ba604b4, with an empty build folder and ``HOME``, on 15 cores, rebuilt and signed off every release in turn, and exited 0 after 253 minutes:
 
 .. code-block:: text
 
@@ -134,5 +134,11 @@ Fresh clone, commit ba604b4
    SIGNOFF PASS oaken_ha_lp: 30 passed; not applicable: lock, antenna, levels, faults
    SIGNOFF PASS oaken_ha_128: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS oaken_ha_128_spares: 30 passed; not applicable: lock, antenna, levels, faults
+   fingerprint: PASS build/spares/flow/final is the base of release 1.5
+   SIGNOFF OPEN oaken_ha_128-metal (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, levels, faults
+   CHECK m1_vias: PASS 54 V1 vias added or taken off, each with its M1 enclosure inside the M1 shape of the cell pin that it lands on, so the M1 mask is unchanged
+   CHECK bench_extra: PASS test=full_seen +seed=13 on build/metal/layout/oaken_ha.v
+   project-checks: PASS
+   real	252m51.274s
 
-Each record check compared its figures, and every project check of releases 1.0.1 to 1.4 passed. The synthesized, placed and final netlists, final DEF and GDS of releases 1.0.1 to 1.4 equal the SHA-256 recorded in runs ``lp-signoff`` and ``128-signoff``, and release 1.5's final DEF and GDS equal its fingerprint (``c497c7d7...`` and ``b02dcb48...``). Release 1.4 was signed off there with its two new extra bench runs. The clone has no lock folder beside it, so the lock check had nothing to compare there.
+Each record check compared its figures, and every project check of every release passed. Release 1.5.1 stays open on the frozen check's M1 item alone, as in run ``metal-signoff``, and its DEF, GDS and the synthesized netlist of its patched RTL equal that run's. The synthesized, placed and final netlists, final DEF and GDS of releases 1.0.1 to 1.4 equal the SHA-256 recorded in runs ``lp-signoff`` and ``128-signoff``, and release 1.5's final DEF and GDS equal its fingerprint (``c497c7d7...`` and ``b02dcb48...``). Release 1.4 was signed off there with its two new extra bench runs. The clone has no lock folder beside it, so the lock check had nothing to compare there.

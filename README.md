@@ -50,7 +50,7 @@ The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The derivat
 | `make handoff-checks` | the LEF abstract against the DEF, a top routed to every pin of the abstract, the timing models against the flat block at each corner, and no withdrawn memory in any view; `make handoff-checks-cases` shows each failing on a bad input |
 | `make eco-all`, `make eco-signoff` | the ECO of release 1.1 on the final database into `build/eco`, and its hand-off views, sign-off and project checks |
 | `make macro-map`, `make bump-map`, `make check-bump-maps` | the macro map that the plan includes, from the final DEF, the part's bump map in its sign-off configuration, and both maps compared with their generator |
-| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with spare cells and the metal-only change on it (outside CI; the first five took 152 minutes on 15 cores in run `128-signoff`) |
+| `make signoff` | rebuilds everything to GDS and the hand-off views, runs the whole sign-off into `build/signoff/oaken_ha` and the project's own checks, and does the same for the ECO of release 1.1, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with spare cells and the metal-only change on it (outside CI; all seven took 253 minutes on 15 cores in run `spares-signoff`) |
 | `make signoff-layout GRADE=...` | signs off one part alone |
 | `make project-checks-selftest` | shows each project check failing on a bad input |
 | `make simulator-lost-fall` | the stand-alone case of the clock fall that Verilator loses |
@@ -102,7 +102,7 @@ Releases 1.0.1 to 1.5 are signed off, and every project check passed on each. Re
 - Release 1.5: `signoff/oaken_ha_128_spares.toml` with `--record` on commit 8a6e3f6 gave SIGNOFF PASS with 30 checks (run `spares-signoff`), and the release bars passed with 31 on commit 304ecb7. Its final DEF and GDS are fingerprinted in `views/1.5/fingerprint.txt`, and the flow rebuilt them to it twice.
 - Release 1.5.1 is not signed off. `make metal-signoff GRADE=metal SIGNOFF_FLAGS=--record` on commit 20b9693 gave SIGNOFF OPEN with 29 checks passed and every project check passing (run `metal-signoff`). The open item is the frozen check's M1 layer, which counts each new V1 via on a cell pin as an M1 change, listed in `signoff/pending` with a reason that starts with 'tool:'; the project's `check-m1-vias` finds the M1 mask unchanged. No cell moved, M5 to M9 are unchanged and 18 nets were rerouted.
 
-`make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). A `make signoff` from a fresh clone of commit ba604b4 then rebuilt releases 1.0.1 to 1.5 and gave SIGNOFF PASS on each (29, 30, 30, 30, 29 and 30 checks) with every record check comparing; their netlists, DEF and GDS came out byte for byte as released, release 1.5's to its fingerprint, and release 1.5.1 was still running when this was written (run `spares-signoff`).
+`make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). A `make signoff` from a fresh clone of commit ba604b4 then rebuilt all seven in 253 minutes on 15 cores: SIGNOFF PASS on releases 1.0.1 to 1.5 (29, 30, 30, 30, 29 and 30 checks) and SIGNOFF OPEN on release 1.5.1 with its frozen M1 item alone, every record check comparing and every project check passing. Their netlists, DEF and GDS came out byte for byte as released, release 1.5's to its fingerprint, before release 1.5.1 was drawn on it (run `spares-signoff`).
 
 Open:
 
