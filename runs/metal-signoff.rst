@@ -94,4 +94,12 @@ Project checks
 
 The scan chains are those of release 1.5, and the flush passed through all 16 with the changed flip-flop in chain 1. ``test=full_seen`` ran on the RTL in the sign-off's coverage and mutant checks and on the changed netlist above; on release 1.5's RTL it fails with ``STATUS.FULL_SEEN reads 0 with all 256 entries in use`` (``make check-full-seen-case GRADE=metal``).
 
-Not run: the release bars, which require that nothing be open. The fresh-clone ``make signoff`` of commit ba604b4 rebuilt the base to its fingerprint and drew the change again with the same DEF and GDS, SIGNOFF OPEN on the M1 item alone and every project check passing (run ``spares-signoff``).
+The release bars (``signoff run signoff/oaken_ha_128_metal.toml --release`` on commit 9fbea92) passed every other check, the record check comparing 23 figures, and failed on the open item, since the bars take no pending row:
+
+.. code-block:: text
+
+   FAIL  frozen       17 of 18 items passed, 288 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL oaken_ha_128-metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults
+
+The fresh-clone ``make signoff`` of commit ba604b4 rebuilt the base to its fingerprint and drew the change again with the same DEF and GDS, SIGNOFF OPEN on the M1 item alone and every project check passing (run ``spares-signoff``).
