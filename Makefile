@@ -188,6 +188,7 @@ test-metal:
 	$(MAKE) metal-source
 	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
 	$(MAKE) bench-extra
+	$(MAKE) check-full-seen-proof check-full-seen-proof-case
 	python3 scripts/compare_lef_pins.py views/1.5/oaken_ha.lef views/1.5.1/oaken_ha.lef
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.5.1/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 

@@ -49,8 +49,9 @@ metal-checks:
 	$(MAKE) project-checks GRADE=metal $(METAL_CHECK_VARS)
 
 ifeq ($(GRADE),metal)
-GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias bench-extra-netlist
-GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case check-full-seen-case
+GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias bench-extra-netlist \
+	check-full-seen-proof
+GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case check-full-seen-case check-full-seen-proof-case
 endif
 
 # spares after the change: the map of release 1.5 with the gates now in use
@@ -127,3 +128,31 @@ check-full-seen-case: $(METAL_DIR)/design.json
 		+test=full_seen +seed=13 +period_ns=1.111 > $(FULL_SEEN_CASE_DIR)/simulator.log 2>&1; \
 		test "$$(tail -n 1 $(FULL_SEEN_CASE_DIR)/simulator.log)" = "BENCH PASS"; } || (exit 1); \
 	$(call expect_fault,STATUS.FULL_SEEN on the RTL of release 1.5,$(FULL_SEEN_CASE_DIR)/simulator.log,FULL_SEEN reads 0)
+
+# STATUS.FULL_SEEN's set, clear, reset and priority, proved on the patched register file by k-induction
+# (tests/formal/full_seen.sv). The bench cannot tell the set's priority over a clear at the block's ports.
+# The equivalence check carries the proof from the RTL to the changed netlist. Its case swaps the priority.
+FULL_SEEN_PROOF_FILES = rtl/oaken_pkg.sv rtl/oaken_clock_gate.sv rtl/oaken_register_file.sv
+full_seen_proof = rm -rf $(2); mkdir -p $(2); \
+	{ printf '[options]\nmode prove\ndepth 4\n\n[engines]\nsmtbmc z3\n\n[script]\n'; \
+	  printf 'read_slang --top oaken_register_file %s clock_gate_cell.sv full_seen.sv\n' '$(notdir $(FULL_SEEN_PROOF_FILES))'; \
+	  printf 'prep -top oaken_register_file\n\n[files]\n'; \
+	  for file in $(FULL_SEEN_PROOF_FILES); do echo $(abspath $(1))/$$file; done; \
+	  echo $(abspath tests/formal/clock_gate_cell.sv); echo $(abspath tests/formal/full_seen.sv); } > $(2)/full_seen.sby; \
+	cd $(2) && sby -f -d run full_seen.sby > proof.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' proof.log; then echo "CHECK full_seen_proof: PASS"; exit 0; fi; \
+	grep 'failed assertion\|DONE\|ERROR' proof.log; echo "CHECK full_seen_proof: FAIL ($(2)/proof.log)"; exit 1
+
+.PHONY: check-full-seen-proof check-full-seen-proof-case
+
+check-full-seen-proof: $(METAL_DIR)/design.json
+	@$(call full_seen_proof,$(METAL_DIR)/src,$(METAL_DIR)/checks/proof)
+
+check-full-seen-proof-case: $(METAL_DIR)/design.json
+	@rm -rf $(METAL_DIR)/checks/cases/proof
+	@mkdir -p $(METAL_DIR)/checks/cases/proof
+	@cp -r $(METAL_DIR)/src $(METAL_DIR)/checks/cases/proof/src
+	@patch -d $(METAL_DIR)/checks/cases/proof/src -p1 --quiet --no-backup-if-mismatch < tests/cases/full_seen_clear_wins.patch
+	@( $(call full_seen_proof,$(METAL_DIR)/checks/cases/proof/src,$(METAL_DIR)/checks/cases/proof/run) ) \
+		> $(METAL_DIR)/checks/cases/proof/check.txt 2>&1; \
+	$(call expect_fault,STATUS.FULL_SEEN with the clear winning,$(METAL_DIR)/checks/cases/proof/check.txt,failed assertion)

@@ -37,7 +37,7 @@ The test command, which CI runs from a clean clone, is
 
     make test
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) and the 12 bench runs on the RTL from four random start states with the assertions on, with that check's failing case. For each later part it runs the part's bench on its patched RTL and routes a top to every pin of its committed abstract: the 1 GHz grade at its periods from four random start states, with its abstract against release 1.1's pins, the low-power part from four random start states, with the failing case of its memory gates' assertions and its abstract against release 1.1's pins, the 128-list derivative, with its directed runs of the grant order, of the resets at a mass wake and of `CTRL.STRICT`, the grant order's failing case on a scheduler that always picks the lowest ready list, the bump maps against their generator and the abstract of release 1.5 against release 1.4's pins, and release 1.5.1, with its `STATUS.FULL_SEEN` run beside those and its abstract against release 1.5's pins. Last it runs the layout flow through detailed placement, the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) and the 12 bench runs on the RTL from four random start states with the assertions on, with that check's failing case. For each later part it runs the part's bench on its patched RTL and routes a top to every pin of its committed abstract: the 1 GHz grade at its periods from four random start states, with its abstract against release 1.1's pins, the low-power part from four random start states, with the failing case of its memory gates' assertions and its abstract against release 1.1's pins, the 128-list derivative, with its directed runs of the grant order, of the resets at a mass wake and of `CTRL.STRICT`, the grant order's failing case on a scheduler that always picks the lowest ready list, the bump maps against their generator and the abstract of release 1.5 against release 1.4's pins, and release 1.5.1, with its `STATUS.FULL_SEEN` run beside those, the proof of that bit's set, clear and priority on the register file with its failing case, and its abstract against release 1.5's pins. Last it runs the layout flow through detailed placement, the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
 The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The derivative's bench cases are in its test patch and run on releases 1.4, 1.5 and 1.5.1: a fence release that wakes all 128 lists, completion bursts split by each list bit, the exact round-robin grant order over the 128 lists (`test=grant_order`) and either reset at and after a fence release that wakes them all (`test=reset_wake`). Release 1.5.1's test patch adds `test=full_seen`. The sign-off runs these as extra bench runs in its coverage and mutant checks, and `make bench-extra` runs them alone.
 
@@ -75,6 +75,7 @@ Every stage reruns only when the content of its inputs changes, and `build/` may
 - The installed `signoff` command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
 - OpenROAD (layout pictures and the timer of the project's checks), Verilator, Python 3 and GNU make.
+- SymbiYosys with Yosys (read_slang built in) and Z3, for the property proof of `STATUS.FULL_SEEN`.
 - rumur, from Debian's packages, for `make model`.
 - The ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The build copies the libraries it uses into `build/kit`, without the withdrawn 256x64 memory.
 
@@ -115,7 +116,7 @@ Open:
 - The derivative's bench counts the lists that one fence release or completion burst wakes in the model, since no port shows a write's list, and it prints the gap between the strong writes that a completion burst releases without checking it (run `128-signoff`).
 - Coverage counts a generate loop's instances as one (run `128-signoff`). `test=fences` reports its mass wake as made with 256 entries in use, but 129 are in use at the fence release, since the older completions free the rest first; `test=reset_wake` refills them to 256.
 - The grant order is checked exactly only among lists that can all be granted, since the interface does not give the cycles from an accepted write or a completion to its list's first possible grant.
-- `STATUS.FULL_SEEN`'s set winning over a clear on the same edge is not told apart at the ports: an RTL whose clear wins passes `test=full_seen`, because a buffer that stays full sets the bit again at the next edge. The bench's model takes an entry as free 16 cycles after its completion, its own reading of the interface's "a few cycles".
+- `STATUS.FULL_SEEN`'s set winning over a clear on the same edge is not told apart at the ports: an RTL whose clear wins passes `test=full_seen`, because a buffer that stays full sets the bit again at the next edge. `make check-full-seen-proof GRADE=metal` proves the set's priority, the clear, the hold and the reset on the register file by k-induction, and fails on a register file whose clear wins; the equivalence check carries the register file's RTL to the changed netlist. The bench's model takes an entry as free 16 cycles after its completion, its own reading of the interface's "a few cycles".
 - The sign-off's `--only bench` leaves out the extra bench runs, which run in its coverage and mutant checks; CI runs them alone with `make bench-extra`.
 - In the hold repair of release 1.5, the list table's paths between gated branches and the growth at the memory inputs were not traced, and the 143 delay cells at `pt_out`, where the tree clocks the second pass-through stage early, were left as they are (run `spares-layout`).
 - The derivative's east strip lies 36 um from the nearest VDD feed, since the chip's next VDD bump column falls off its die, and the east core's drop is 1.38% of VDD (estimate).
