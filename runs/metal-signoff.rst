@@ -103,3 +103,30 @@ The release bars (``signoff run signoff/oaken_ha_128_metal.toml --release`` on c
    SIGNOFF FAIL oaken_ha_128-metal (not signed off): 30 passed; failed: frozen; not applicable: antenna, levels, faults
 
 The fresh-clone ``make signoff`` of commit ba604b4 rebuilt the base to its fingerprint and drew the change again with the same DEF and GDS, SIGNOFF OPEN on the M1 item alone and every project check passing (run ``spares-signoff``).
+
+Frozen check tried again
+------------------------
+
+The frozen check was run again on the same layout with ``signoff 1.6d`` (``signoff run signoff/oaken_ha_128_metal.toml --only frozen``, commit 4eabcf1), and counted the same 17 M1 changes, so the tool row stays:
+
+.. code-block:: text
+
+   OPEN  frozen       17 of 18 items passed, 161 s
+           fail layer/M1: 17 changes: _13692_ (VIA12 new at 35.019 13.113), full_seen_clear_n (VIA12 new at 37.881 12.609), full_seen_flag (VIA12 new at 34.695 12.771), full_seen_keep_n (VIA12 new at 37.287 12.645), full_seen_next (VIA12 new at 34.911 13.149) and 12 more [open: tool: ...]
+
+Property proof of STATUS.FULL_SEEN
+----------------------------------
+
+``test=full_seen`` cannot tell at the ports whether the set wins over a clear on the same edge. ``make check-full-seen-proof GRADE=metal`` (commit 01cda8e) binds ``tests/formal/full_seen.sv`` into the patched register file and proves, for every state, that the bit is cleared by the core reset, set at an edge with all 256 entries in use also when a clear falls on it, cleared by a ``STATUS`` write with bit 3 set, and held otherwise. The clock gate cells are plain wires there, since the bit's register is on the ungated clock. Its case (``make check-full-seen-proof-case GRADE=metal``) makes the clear win and fails on the set's assertion:
+
+.. code-block:: text
+
+   SBY [run] summary: engine_0 (smtbmc z3) returned pass for basecase
+   SBY [run] summary: engine_0 (smtbmc z3) returned pass for induction
+   SBY [run] summary: successful proof by k-induction.
+   CHECK full_seen_proof: PASS
+   SBY [run] summary:   failed assertion oaken_register_file._witness_.check_1026 at full_seen.sv:50.9-50.42 step 1
+   CHECK full_seen_proof: FAIL (build/metal/checks/cases/proof/run/proof.log)
+   STATUS.FULL_SEEN with the clear winning: PASS, the fault was caught
+
+The sign-off's equivalence check proved the changed netlist equal to the resynthesized patched RTL (commit 20b9693), so the proof holds for the register file as laid out.
