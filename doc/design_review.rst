@@ -266,7 +266,7 @@ The plan's section on spare cells and metal-only changes was read against the re
      - The usual ECO route, which removes the fillers and destroys and reroutes every touched net, as in release 1.1, would change the held layers, the fillers and the neighbouring nets.
      - medium
      - The fillers stay in place and the joined nets keep their wiring. Only the new nets, the new branches and the nets that lose a pin are routed, by the router's incremental mode on M2 to M4. Joined nets that run above M4 are routed as branch nets, and they and every net with wires near the change are held as special nets while the router works (run ``metal-first-route``, attempt D). The frozen check counts each new V1 via on a cell pin as an M1 change, so the project's own check holds the M1 mask.
-     - The frozen check of release 1.5.1 against release 1.5 (base layers, placement, clock tree and the held layers), its goal of at most 40 nets rerouted (18), and ``make check-m1-vias GRADE=metal``.
+     - The frozen check of release 1.5.1 against release 1.5 (base layers, placement, clock tree and the held layers), its goal of at most 40 nets rerouted (18), ``make check-m1-vias GRADE=metal`` and ``make check-masks GRADE=metal`` (GDS compared mask by mask).
    * - S3
      - A spare chosen by distance could sit on the wrong clock, since the register file on ``clk_core`` and the AHB slave on ``clk_fab`` share the south control region.
      - medium

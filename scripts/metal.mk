@@ -49,9 +49,10 @@ metal-checks:
 	$(MAKE) project-checks GRADE=metal $(METAL_CHECK_VARS)
 
 ifeq ($(GRADE),metal)
-GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias bench-extra-netlist \
+GRADE_CHECKS = check-bench-lists check-spare-map-metal check-lef-pins check-m1-vias check-masks bench-extra-netlist \
 	check-full-seen-proof
-GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case check-full-seen-case check-full-seen-proof-case
+GRADE_CHECK_CASES = check-metal-base-case check-m1-vias-case check-masks-case check-full-seen-case \
+	check-full-seen-proof-case
 endif
 
 # spares after the change: the map of release 1.5 with the gates now in use
@@ -102,6 +103,26 @@ check-m1-vias-case:
 		$(METAL_LAYOUT)/oaken_ha.def $(METAL_DIR)/checks/cases/via_moved.def
 	@$(CHECK_M1_VIAS) --final $(METAL_DIR)/checks/cases/via_moved.def > $(METAL_DIR)/checks/cases/via_moved.txt; \
 	$(call expect_fault,M1 enclosure of a moved via,$(METAL_DIR)/checks/cases/via_moved.txt,reaches past)
+
+# masks
+# Release 1.5's GDS and release 1.5.1's, compared layer by layer by XOR after flattening: only V1 to V3 and M2
+# to M4 may differ. Its case adds one M1 square beside a new via of the change.
+CHECK_MASKS = taskset -c $(CHECK_CPUS) $(PYTHON) scripts/check_masks.py --start $(METAL_BASE)/oaken_ha.gds \
+	--lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --changeable V1 M2 V2 M3 V3 M4
+
+.PHONY: check-masks check-masks-case
+
+check-masks:
+	@$(CHECK_MASKS) --final $(METAL_LAYOUT)/oaken_ha.gds > $(METAL_DIR)/checks/masks.txt; status=$$?; \
+	tail -n 1 $(METAL_DIR)/checks/masks.txt; exit $$status
+
+check-masks-case:
+	@mkdir -p $(METAL_DIR)/checks/cases
+	@$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.top_cell().shapes(layout.layer(19, 0)).insert(db.DBox(34.70, 12.80, 34.718, 12.818)); \
+		layout.write(sys.argv[2])' $(METAL_LAYOUT)/oaken_ha.gds $(METAL_DIR)/checks/cases/m1_added.gds
+	@$(CHECK_MASKS) --final $(METAL_DIR)/checks/cases/m1_added.gds > $(METAL_DIR)/checks/cases/m1_added.txt; \
+	$(call expect_fault,an M1 square added beside a new via,$(METAL_DIR)/checks/cases/m1_added.txt,held layers differ: 19/0 M1)
 
 ifeq ($(GRADE),metal)
 BENCH_EXTRA_RUNS = strict:10 grant_order:11 reset_wake:12 full_seen:13

@@ -101,7 +101,7 @@ Releases 1.0.1 to 1.5 are signed off, and every project check passed on each. Re
 - Release 1.3: `signoff/oaken_ha_lp.toml` with `--record` on commit 11e3abb gave SIGNOFF PASS with 30 checks (run `lp-signoff`), and again on commit 21bc87f with power over the bench's rate window. The release bars passed with 31 on commit 01225f7.
 - Release 1.4: `signoff/oaken_ha_128.toml` with `--record` on commit e80f7b8 gave SIGNOFF PASS with 29 checks (run `128-signoff`), and the release bars passed with 30 on commit ab57d50.
 - Release 1.5: `signoff/oaken_ha_128_spares.toml` with `--record` on commit 8a6e3f6 gave SIGNOFF PASS with 30 checks (run `spares-signoff`), and the release bars passed with 31 on commit 304ecb7. Its final DEF and GDS are fingerprinted in `views/1.5/fingerprint.txt`, and the flow rebuilt them to it twice.
-- Release 1.5.1 is not signed off. `make metal-signoff GRADE=metal SIGNOFF_FLAGS=--record` on commit 20b9693 gave SIGNOFF OPEN with 29 checks passed and every project check passing (run `metal-signoff`). The open item is the frozen check's M1 layer, which counts each new V1 via on a cell pin as an M1 change, listed in `signoff/pending` with a reason that starts with 'tool:'; the project's `check-m1-vias` finds the M1 mask unchanged. No cell moved, M5 to M9 are unchanged and 18 nets were rerouted. Its release bars failed on that item alone, with 30 checks passed (commit 9fbea92).
+- Release 1.5.1 is not signed off. `make metal-signoff GRADE=metal SIGNOFF_FLAGS=--record` on commit 20b9693 gave SIGNOFF OPEN with 29 checks passed and every project check passing (run `metal-signoff`). The open item is the frozen check's M1 layer, which counts each new V1 via on a cell pin as an M1 change, listed in `signoff/pending` with a reason that starts with 'tool:'; the project's `check-m1-vias` finds each changed via's M1 enclosure inside its pin, and `check-masks` compares release 1.5's GDS with release 1.5.1's by XOR and finds M1 and every other held layer unchanged, only V1 to V3 and M2 to M4 differing. No cell moved, M5 to M9 are unchanged and 18 nets were rerouted. Its release bars failed on that item alone, with 30 checks passed (commit 9fbea92).
 
 `make signoff` from a fresh clone of commit ca3a411 rebuilt all five and gave SIGNOFF PASS on each (29, 30, 30, 30 and 29 checks), with every record check comparing and every project check passing, in 152 minutes on 15 cores. Releases 1.0.1 to 1.3 came out byte for byte as released, and the derivative's layout is the one signed off (SHA-256 in run `128-signoff`). A `make signoff` from a fresh clone of commit ba604b4 then rebuilt all seven in 253 minutes on 15 cores: SIGNOFF PASS on releases 1.0.1 to 1.5 (29, 30, 30, 30, 29 and 30 checks) and SIGNOFF OPEN on release 1.5.1 with its frozen M1 item alone, every record check comparing and every project check passing. Their netlists, DEF and GDS came out byte for byte as released, release 1.5's to its fingerprint, before release 1.5.1 was drawn on it (run `spares-signoff`).
 
