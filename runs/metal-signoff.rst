@@ -130,3 +130,25 @@ Property proof of STATUS.FULL_SEEN
    STATUS.FULL_SEEN with the clear winning: PASS, the fault was caught
 
 The sign-off's equivalence check proved the changed netlist equal to the resynthesized patched RTL (commit 20b9693), so the proof holds for the register file as laid out.
+
+Masks
+-----
+
+``make check-masks check-masks-case GRADE=metal`` (commit b8812f6) flattens release 1.5's GDS (``build/spares/flow/final``) and release 1.5.1's (``build/metal/layout``), compares each of their 43 layers by XOR, and names the layers by the kit's KLayout layer map. Only the changeable masks differ, and M1 is equal shape for shape, which is what the frozen check's M1 item leaves open:
+
+.. code-block:: text
+
+   masks: 19/0 M1          held            0 differences, 0.0000 um2
+   masks: 19/251 M1.PIN    held            0 differences, 0.0000 um2
+   masks: 20/0 M2          changeable    144 differences, 0.5792 um2
+   masks: 21/0 V1          changeable     42 differences, 0.0136 um2
+   masks: 25/0 V2          changeable     68 differences, 0.0220 um2
+   masks: 30/0 M3          changeable    198 differences, 0.8094 um2
+   masks: 35/0 V3          changeable     61 differences, 0.0264 um2
+   masks: 40/0 M4          changeable     92 differences, 1.8657 um2
+   masks: 45/0 V4          held            0 differences, 0.0000 um2
+   CHECK masks: PASS 36 held layers unchanged (named: GATE V0 M1 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 BOUNDARY DIEAREA); changed: M2 144, V1 42, V2 68, M3 198, V3 61, M4 92; 43 layers compared in 148 s
+   CHECK masks: FAIL 1 held layers differ: 19/0 M1 (1 differences, 0.0003 um2)
+   an M1 square added beside a new via: PASS, the fault was caught
+
+The case adds an 18 nm M1 square beside the new via of ``full_seen_flag``. The unnamed layers (the kit's base layers below V0 and the boundary layers) are held like the named ones, and all 36 held layers have no difference.
