@@ -151,4 +151,4 @@ Masks
    CHECK masks: FAIL 1 held layers differ: 19/0 M1 (1 differences, 0.0003 um2)
    an M1 square added beside a new via: PASS, the fault was caught
 
-The case adds an 18 nm M1 square beside the new via of ``full_seen_flag``. The unnamed layers (the kit's base layers below V0 and the boundary layers) are held like the named ones, and all 36 held layers have no difference.
+The case adds an 18 nm M1 square beside the new via of ``full_seen_flag``. The layers that the map does not name (1/0 to 17/0 of the base, 31/0, 88/0, 97/0 and 98/0) are held like the named ones, and none of the 36 held layers has a difference.
