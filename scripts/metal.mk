@@ -113,6 +113,7 @@ CHECK_MASKS = taskset -c $(CHECK_CPUS) $(PYTHON) scripts/check_masks.py --start 
 .PHONY: check-masks check-masks-case
 
 check-masks:
+	@mkdir -p $(METAL_DIR)/checks
 	@$(CHECK_MASKS) --final $(METAL_LAYOUT)/oaken_ha.gds > $(METAL_DIR)/checks/masks.txt; status=$$?; \
 	tail -n 1 $(METAL_DIR)/checks/masks.txt; exit $$status
 
