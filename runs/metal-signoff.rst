@@ -152,3 +152,5 @@ Masks
    an M1 square added beside a new via: PASS, the fault was caught
 
 The case adds an 18 nm M1 square beside the new via of ``full_seen_flag``. The layers that the map does not name (1/0 to 17/0 of the base, 31/0, 88/0, 97/0 and 98/0) are held like the named ones, and none of the 36 held layers has a difference.
+
+``make metal-checks GRADE=metal`` on commit 58553ed ran every project check of release 1.5.1 again on the same layout, with the two new ones, in 8 minutes: all passed, ending ``CHECK masks: PASS ...``, ``CHECK bench_extra: PASS test=full_seen +seed=13 on build/metal/layout/oaken_ha.v``, ``CHECK full_seen_proof: PASS`` and ``project-checks: PASS``.
