@@ -102,8 +102,45 @@ FLOW_SPARES := 1
 FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 GRADE_LEF_REFERENCE := views/1.5/oaken_ha.lef
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
+else ifeq ($(GRADE),rev)
+GRADE_BUILD := $(BUILD)/rev
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(GRADE_BUILD)/design.json
+EQ_DIR := $(BUILD)/eqcheck-rev
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_128_rev.toml
+SIGNOFF_NAME := oaken_ha_128_rev
+VIEWS_DIR := views/1.6
+FLOW_DIE_UM := 208.926 161.19
+FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PIN_DEF := $(BUILD)/128/flow/final/oaken_ha.def
+FLOW_SPARES := 1
+FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+FLOW_ENABLE_SLEW_PS := 40
+FLOW_SUCCESSOR_JOIN := 1
+FLOW_MEMORY_LEAD_FROM := launch
+FLOW_PASSTHROUGH_BALANCE := 1
+GRADE_LEF_REFERENCE := views/1.4/oaken_ha.lef
+BUMP_MAP := signoff/oaken_ha_128.bumps.toml
+MACRO_MAP_OUT := doc/macro_map_128.rst
+SPARE_MAP_OUT := doc/spare_map_rev.rst
+else ifeq ($(GRADE),rev-control)
+GRADE_BUILD := $(BUILD)/rev-control
+CORE_PERIOD_PS := 1111
+DESIGN_JSON := $(BUILD)/rev/design.json
+SYNTH_DIR := $(BUILD)/rev/synth
+EQ_DIR := $(BUILD)/eqcheck-rev-control
+SYNTH_RESET_PIN_EARLY := 1
+CONFIG := signoff/oaken_ha_128_rev_control.toml
+SIGNOFF_NAME := oaken_ha_128_rev_control
+FLOW_DIE_UM := 208.926 161.19
+FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PIN_DEF := $(BUILD)/128/flow/final/oaken_ha.def
+FLOW_SPARES := 1
+FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 else
-$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128, spares or metal, not $(GRADE))
+$(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128, spares, metal, rev or rev-control, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
 # die of the layout, width and height in um: the outline of the 64-list parts unless the part has its own
@@ -132,6 +169,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/derivative.mk
 -include scripts/spares.mk
 -include scripts/metal.mk
+-include scripts/revision.mk
 -include tools/eco.mk
 -include tools/metal.mk
 -include model/murphi/model.mk
