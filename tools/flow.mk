@@ -36,6 +36,26 @@ FLOW_READ_CLOCK_BUFFER ?=
 ifneq ($(FLOW_READ_CLOCK_BUFFER),)
 FLOW_SETTINGS += read_clock=$(FLOW_READ_CLOCK_BUFFER)
 endif
+# the tree stage's fixes of the derivative's revision, each empty for off: the slew limit on the clock-gate
+# enables in ps, the successor gates joined to their head gates' clock nets, the memory gates' lead read
+# against the registers that launch into their macros (launch), and the second pass-through stage balanced
+# to the output budget's reference
+FLOW_ENABLE_SLEW_PS ?=
+FLOW_SUCCESSOR_JOIN ?=
+FLOW_MEMORY_LEAD_FROM ?=
+FLOW_PASSTHROUGH_BALANCE ?=
+ifneq ($(FLOW_ENABLE_SLEW_PS),)
+FLOW_SETTINGS += enable_slew=$(FLOW_ENABLE_SLEW_PS)
+endif
+ifneq ($(FLOW_SUCCESSOR_JOIN),)
+FLOW_SETTINGS += successor_join=$(FLOW_SUCCESSOR_JOIN)
+endif
+ifneq ($(FLOW_MEMORY_LEAD_FROM),)
+FLOW_SETTINGS += memory_lead=$(FLOW_MEMORY_LEAD_FROM)
+endif
+ifneq ($(FLOW_PASSTHROUGH_BALANCE),)
+FLOW_SETTINGS += passthrough_balance=$(FLOW_PASSTHROUGH_BALANCE)
+endif
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not
@@ -52,7 +72,9 @@ define flow_stage
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
 			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" PORT_WIRE_MAX_UM=$(FLOW_PORT_WIRE_MAX_UM) \
-			READ_CLOCK_BUFFER=$(FLOW_READ_CLOCK_BUFFER) \
+			READ_CLOCK_BUFFER=$(FLOW_READ_CLOCK_BUFFER) ENABLE_SLEW_PS=$(FLOW_ENABLE_SLEW_PS) \
+			SUCCESSOR_JOIN=$(FLOW_SUCCESSOR_JOIN) MEMORY_LEAD_FROM=$(FLOW_MEMORY_LEAD_FROM) \
+			PASSTHROUGH_BALANCE=$(FLOW_PASSTHROUGH_BALANCE) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
