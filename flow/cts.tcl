@@ -127,6 +127,38 @@ foreach iterm $memory_pins {
 global_connect
 detailed_placement
 
+# successor gates on their head gate's net
+# A grant moves a list's successor entry up to its head, from the registers of one clock gate to those of
+# the other. Where the tree hangs the two gates on branches that part near the root, the path gets little
+# common-path credit and takes delay cells for hold. Where the build sets SUCCESSOR_JOIN, each successor gate
+# joins the clock net of its own list's head gate, a few um away.
+set successor_joins {}
+if {[info exists ::env(SUCCESSOR_JOIN)] && $::env(SUCCESSOR_JOIN) ne ""} {
+    set lists 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_list_table\.g_list\\?\[([0-9]+)\\?\]\.u_successor_gate\.u_cell$} [$inst getName] -> index]} {
+            continue
+        }
+        incr lists
+        set head [$block findInst [string map {u_successor_gate u_head_gate} [$inst getName]]]
+        if {$head eq "NULL"} {
+            error "cts: list $index has no head gate"
+        }
+        set head_net [[$head findITerm CLK] getNet]
+        set clock_pin [$inst findITerm CLK]
+        set old_net [$clock_pin getNet]
+        if {$old_net ne $head_net} {
+            $clock_pin disconnect
+            $clock_pin connect $head_net
+            lappend successor_joins [list $index [$inst getName] [$head getName] [$old_net getName] [$head_net getName]]
+        }
+    }
+    if {$lists == 0} {
+        error "cts: no successor gate found"
+    }
+    puts "cts: [llength $successor_joins] of $lists successor gates join their head gate's clock net"
+}
+
 # scan chains by leaf
 file mkdir $::env(OUT_DIR)
 source flow/scan_reorder.tcl
@@ -174,6 +206,10 @@ estimate_parasitics -placement
 # pass-through outputs then took 1,100 delay cells for hold. Arrivals are in the libraries' time unit,
 # ps for the kit.
 set memory_clock_lead 25.0
+set memory_lead_from [expr {[info exists ::env(MEMORY_LEAD_FROM)] ? $::env(MEMORY_LEAD_FROM) : ""}]
+if {$memory_lead_from ni {"" launch}} {
+    error "cts: MEMORY_LEAD_FROM is empty or launch, not $memory_lead_from"
+}
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -184,6 +220,105 @@ proc mean_arrival {pins} {
 
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Where the build sets MEMORY_LEAD_FROM to launch, the lead is read against the registers that launch into
+# the gate's macros, which sit behind gates of their own and are clocked earlier than the nearest leaf's
+# registers. Going up from the nearest leaf, each candidate net is tried through one buffer beside the gate
+# and then alone, and the gate takes the first that gives its macros at least the lead. The buffer puts the
+# lead between two levels of the tree, which lie 30 to 90 ps apart.
+proc scene_arrival {pin scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clk_core arrival at [get_full_name $pin] in $scene"
+    }
+    return [list $early $late]
+}
+
+proc mean_scene_arrival {pins scene which} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lindex [scene_arrival $pin $scene] [expr {$which eq "late"}]]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc launch_rule {gate clock_pin nearest macro_pins} {
+    global memory_clock_lead
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach pin $macro_pins {
+        foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+            if {![sta::is_clock $input] && [get_full_name $input] ne [get_full_name $pin]} {
+                lappend inputs $input
+            }
+        }
+    }
+    set launch {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $start is_port]} {
+            continue
+        }
+        if {[string match SDFH* [get_property [$start instance] ref_name]]} {
+            lappend launch $start
+        }
+    }
+    if {[llength $launch] == 0} {
+        error "cts: no register launches into the macros of [$gate getName]"
+    }
+    set launch_arrival [mean_arrival $launch]
+    set launch_fast [mean_scene_arrival $launch fast late]
+
+    set candidates {}
+    set buffer $nearest
+    for {set level 1} {$level <= 6 && $buffer ne "NULL"} {incr level} {
+        set net [[$buffer findITerm A] getNet]
+        lappend candidates $level $net 1 $level $net 0
+        set driver [$net getFirstOutput]
+        set buffer [expr {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]] ? "NULL" : [$driver getInst]}]
+    }
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set chosen ""
+    foreach {level net through} $candidates {
+        if {$through} {
+            set name "[string map {. _ \\ {} [ {} ] {}} [$gate getName]]_clock"
+            set added [odb::dbInst_create $block $master "${name}_buffer"]
+            set added_net [odb::dbNet_create $block $name]
+            $added_net setSigType CLOCK
+            [$added findITerm A] connect $net
+            [$added findITerm Y] connect $added_net
+            $clock_pin connect $added_net
+            $added setLocation $gate_x $gate_y
+            $added setPlacementStatus PLACED
+        } else {
+            $clock_pin connect $net
+        }
+        estimate_parasitics -placement
+        set arrival [mean_arrival $macro_pins]
+        set lead [expr {$launch_arrival - $arrival}]
+        set lead_fast [expr {$launch_fast - [mean_scene_arrival $macro_pins fast late]}]
+        puts [format "cts: %s on %s%s, %d above leaf %s: macros at %.1f ps, %d launching registers at %.1f ps, lead %.1f ps, %.1f ps at FF" \
+            [$gate getName] [$net getName] [expr {$through ? " through a buffer" : ""}] $level [$nearest getName] \
+            $arrival [llength $launch] $launch_arrival $lead $lead_fast]
+        if {$lead >= $memory_clock_lead} {
+            set chosen [list $level $net $through $lead $lead_fast]
+            break
+        }
+        $clock_pin disconnect
+        if {$through} {
+            odb::dbInst_destroy $added
+            odb::dbNet_destroy $added_net
+        }
+    }
+    if {$chosen eq ""} {
+        error "cts: no candidate net gives the macros of [$gate getName] a lead of $memory_clock_lead ps"
+    }
+    lassign $chosen level net through lead lead_fast
+    puts [format "cts: %s joins %s%s, %d above its leaf, macros %.1f ps ahead of their launching registers, %.1f ps at FF, late arrivals" \
+        [$gate getName] [$net getName] [expr {$through ? " through a buffer" : ""}] $level $lead $lead_fast]
 }
 
 if {[llength $memory_gates] > 0} {
@@ -212,9 +347,13 @@ foreach entry $memory_gates {
             lappend registers [pin_of $iterm]
         }
     }
+    set macro_pins [lmap iterm [dict get $entry pins] {pin_of $iterm}]
+    if {$memory_lead_from eq "launch"} {
+        launch_rule $gate $clock_pin $nearest $macro_pins
+        continue
+    }
     set registers_arrival [mean_arrival $registers]
     set target [expr {$registers_arrival - $memory_clock_lead}]
-    set macro_pins [lmap iterm [dict get $entry pins] {pin_of $iterm}]
 
     set candidates {}
     set buffer $nearest
@@ -282,6 +421,53 @@ if {[info exists ::env(READ_CLOCK_BUFFER)] && $::env(READ_CLOCK_BUFFER) ne ""} {
     estimate_parasitics -placement
 }
 
+# second pass-through stage
+# pt_out leaves the second stage's registers through a buffer alone, against a minimum output delay of 0 from
+# the output budget's reference register. At FF the tree clocks the stage early enough against that
+# reference's late arrival that its fastest bits take delay cells for hold. Where the build sets
+# PASSTHROUGH_BALANCE, the stage's registers of each leaf net get a buffer of their own, and then another,
+# up to three, until their mean early arrival at FF is no earlier than the reference's late one. pt_out has
+# over 500 ps of setup slack.
+if {[info exists ::env(PASSTHROUGH_BALANCE)] && $::env(PASSTHROUGH_BALANCE) ne ""} {
+    set reference [lindex [at_mean_arrival clk_core] 3]
+    set target [lindex [scene_arrival $reference fast] 1]
+    puts [format "cts: pt_out's reference %s at %.1f ps late at FF" [get_full_name $reference] $target]
+    set stage_nets [dict create]
+    foreach pin [get_pins -of_objects [get_cells u_passthrough.stage2_q*] -filter "lib_pin_name == CLK"] {
+        dict lappend stage_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set short [dict create]
+        dict for {net pins} $stage_nets {
+            set early [mean_scene_arrival $pins fast early]
+            if {$early < $target} {
+                dict set short $net $pins
+                puts [format "cts: round %d, %d second-stage registers on %s at %.1f ps early at FF" $round [llength $pins] $net $early]
+            }
+        }
+        if {[dict size $short] == 0} {
+            break
+        }
+        set stage_nets [dict create]
+        dict for {net pins} $short {
+            insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+                -buffer_name passthrough_clock_buffer_$count -net_name passthrough_clock_$count
+            dict set stage_nets passthrough_clock_$count $pins
+            incr count
+        }
+        estimate_parasitics -placement
+    }
+    dict for {net pins} $stage_nets {
+        puts [format "cts: %d second-stage registers on %s at %.1f ps early at FF" [llength $pins] $net \
+            [mean_scene_arrival $pins fast early]]
+    }
+    puts "cts: the second pass-through stage takes $count clock buffers"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # port buffers
 # A port must meet a buffer, an inverter or a delay cell alone, not logic. Repair leaves some ports
 # (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,
@@ -339,6 +525,85 @@ if {[info exists ::env(PORT_WIRE_MAX_UM)] && $::env(PORT_WIRE_MAX_UM) ne ""} {
         }
     }
     puts "cts: $driven inputs drive wires over $::env(PORT_WIRE_MAX_UM) um and take a buffer beside their pin"
+}
+
+# successor gates after their join, slew at SS and the two gates' registers at FF
+foreach join $successor_joins {
+    lassign $join index successor head old_net head_net
+    set successor_pins [get_pins -of_objects [get_nets -of_objects [get_pins $successor/GCLK]] -filter "direction == input"]
+    set head_pins [get_pins -of_objects [get_nets -of_objects [get_pins $head/GCLK]] -filter "direction == input"]
+    set slew [get_property [get_pins $successor/CLK] slew_max_rise]
+    set apart [expr {[mean_scene_arrival $successor_pins fast late] - [mean_scene_arrival $head_pins fast late]}]
+    puts [format "cts: list %d successor gate from %s to %s, clock slew %.1f ps, its registers %+.1f ps from the head gate's at FF" \
+        $index $old_net $head_net $slew $apart]
+}
+
+# clock-gate enables
+# At SS a gate's setup time grows from about 70 ps at 20 to 40 ps of enable slew to about 85 ps at 110 ps,
+# and the setup repair does not visit paths with that much slack. Where the build sets ENABLE_SLEW_PS, each
+# enable over the limit at SS gets the smallest size of its driver's kind that meets it, in place, and a
+# buffer beside it where no size does. The timer takes a slew limit on ports and designs, not on pins, so
+# the limit is read here. The design repair then runs ahead of the setup repair.
+if {[info exists ::env(ENABLE_SLEW_PS)] && $::env(ENABLE_SLEW_PS) ne ""} {
+    set limit $::env(ENABLE_SLEW_PS)
+    set record [open $::env(OUT_DIR)/enables.txt w]
+    puts $record "enable, driver, cell before and after, slew before and after at SS (ps)"
+    set resized 0
+    set buffered 0
+    set over 0
+    foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"] {
+        set slew [expr {max([get_property $enable slew_max_rise], [get_property $enable slew_max_fall])}]
+        if {$slew <= $limit} {
+            continue
+        }
+        incr over
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == output"] 0]
+        set done 0
+        if {$driver ne "" && ![[$block findInst [get_full_name [$driver instance]]] isDoNotTouch]} {
+            set inst [$driver instance]
+            set before [get_property $inst ref_name]
+            if {[regexp {^(.+?)x[0-9]+f?_(ASAP7_75t_[A-Z]+)$} $before -> kind threshold]} {
+                set area [get_property [lindex [get_lib_cells */$before] 0] area]
+                set sizes {}
+                foreach cell [get_lib_cells */${kind}x*_$threshold] {
+                    if {[regexp "^${kind}x\[0-9\]+f?_$threshold\$" [get_name $cell]] && ![get_property $cell dont_use] &&
+                        [get_property $cell area] > $area} {
+                        lappend sizes [list [get_property $cell area] [get_name $cell]]
+                    }
+                }
+                foreach size [lsort -unique -real -index 0 $sizes] {
+                    replace_cell $inst [lindex $size 1]
+                    set after [expr {max([get_property $enable slew_max_rise], [get_property $enable slew_max_fall])}]
+                    if {$after <= $limit} {
+                        puts $record [format "%s %s %s %s %.1f %.1f resized" [get_full_name $enable] [get_full_name $inst] \
+                            $before [lindex $size 1] $slew $after]
+                        incr resized
+                        set done 1
+                        break
+                    }
+                }
+                if {!$done} {
+                    replace_cell $inst $before
+                }
+            }
+        }
+        if {!$done} {
+            set buffer [insert_buffer -load_pins [list $enable] -buffer_cell BUFx2_ASAP7_75t_L \
+                -buffer_name enable_buffer_$buffered -net_name enable_$buffered]
+            set after [expr {max([get_property $enable slew_max_rise], [get_property $enable slew_max_fall])}]
+            puts $record [format "%s %s %s %s %.1f %.1f buffered" [get_full_name $enable] \
+                [expr {$driver eq "" ? "none" : [get_full_name [$driver instance]]}] \
+                [expr {$driver eq "" ? "none" : [get_property [$driver instance] ref_name]}] \
+                [get_property $buffer ref_name] $slew $after]
+            incr buffered
+        }
+    }
+    close $record
+    puts "cts: $over clock-gate enables over $limit ps at SS, $resized drivers resized, $buffered enables buffered"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design
 }
 
 puts "cts: before repair"
