@@ -40,10 +40,33 @@ def read_def(path):
     return masters, nets
 
 
+def detail_parts(source, sinks, masters, nets, net_of, driver):
+    """The parts of the detail that one chain counts in: the clock gate of each memory that it ends at, pt_out,
+    a list's head registers, or any other list-table register."""
+    parts = set()
+    for inst, pin in sinks:
+        if inst == "PIN":
+            if pin.startswith("pt_out"):
+                parts.add("pt_out")
+        elif masters.get(inst, "").startswith(MACROS):
+            buffer = driver(net_of.get((inst, "clk"), ""))
+            gate = driver(net_of.get((buffer[0], "A"), "")) if buffer else None
+            parts.add(f"memory gate {gate[0] if gate else 'none'}")
+        elif inst.startswith("u_list_table.") and pin != "SI":
+            if re.match(r"u_list_table\.g_list\[[0-9]+\]\.head_", inst):
+                parts.add("list head register")
+            else:
+                parts.add("other list-table register")
+    return parts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--prefix", default="hold", help="instance name of the hold repair's cells")
+    parser.add_argument("--detail", action="store_true",
+                        help="also count the chains that end at each memory clock gate's macros, at pt_out, at a list's head "
+                             "registers and at every other list-table register; a chain counts at each that it reaches")
     options = parser.parse_args()
     masters, nets = read_def(options.def_file)
 
@@ -77,6 +100,8 @@ def main():
     # chains: a hold cell whose input is driven by no hold cell starts one
     classes = collections.Counter()
     cells_by_class = collections.Counter()
+    detail_chains = collections.Counter()
+    detail_cells = collections.Counter()
     examples = {}
     seen = set()
     for start in sorted(holds):
@@ -146,6 +171,10 @@ def main():
         classes[key] += 1
         cells_by_class[key] += len(members)
         examples.setdefault(key, (start, source, sinks[:1]))
+        if options.detail:
+            for part in detail_parts(source, sinks, masters, nets, net_of, driver):
+                detail_chains[part] += 1
+                detail_cells[part] += len(members)
 
     unplaced = holds - seen
     print(f"hold_cells: {len(holds)} delay cells of the hold repair in {options.def_file}")
@@ -155,6 +184,10 @@ def main():
     for key in cells_by_class:
         start, source, sinks = examples[key]
         print(f"example {key}: {source} -> {start} ... -> {sinks}")
+    if options.detail:
+        print(f"{'chains ending at':42s} {'chains':>7s} {'cells':>7s}")
+        for part in sorted(detail_cells):
+            print(f"{part:42s} {detail_chains[part]:7d} {detail_cells[part]:7d}")
     if unplaced:
         print(f"hold_cells: {len(unplaced)} cells were not reached from a chain start, first {sorted(unplaced)[0]}")
         return 1
