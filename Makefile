@@ -15,7 +15,9 @@ BUILD := build
 # edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM) and bump map. GRADE=spares
 # lays out the derivative's netlist again with spare cells (release 1.5), and GRADE=metal is the metal-only
 # change on that layout (release 1.5.1), whose own synthesis serves the equivalence check alone, while its flow
-# targets stay those of release 1.5.
+# targets stay those of release 1.5. GRADE=rev is the derivative's full-mask revision (release 1.6), synthesized
+# from release 1.5.1's RTL and laid out with spare cells and four settings of the tree stage, which its control
+# build (GRADE=rev-control, no release) leaves off.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -255,8 +257,9 @@ ci:
 # layout in both modes at every corner. The ECO of release 1.1 is then built on that layout and signed
 # off by its own configuration, and the 1 GHz grade, the low-power part, the 128-list derivative and the
 # derivative with spare cells are each built from synthesis and signed off by their own. The metal-only
-# change of release 1.5.1 is drawn last, on the layout with spare cells once it matches its fingerprint.
-# The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
+# change of release 1.5.1 is drawn on the layout with spare cells once it matches its fingerprint, and the
+# derivative's full-mask revision is built from synthesis and signed off last. Every release's final DEF and
+# GDS are then compared with the SHA-256 recorded at its sign-off. The project's own checks of each layout are listed in SIGNOFF_CHECKS and run after it, whatever its
 # verdict, and the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the rows of
 # runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_CHECKS ?=
@@ -268,7 +271,7 @@ SIGNOFF_CPUS ?= $(call last_cpus,$(SIGNOFF_JOBS))
 .PHONY: signoff signoff-layout
 
 # the release layout, its ECO, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with
-# spare cells and the metal-only change on it, each signed off whatever the others give
+# spare cells, the metal-only change on it and the revision, each signed off whatever the others give
 signoff:
 ifeq ($(GRADE),)
 	@status=0; \
@@ -279,6 +282,8 @@ ifeq ($(GRADE),)
 	$(MAKE) signoff-layout GRADE=128 || status=1; \
 	$(MAKE) signoff-layout GRADE=spares || status=1; \
 	$(MAKE) metal-signoff GRADE=metal || status=1; \
+	$(MAKE) signoff-layout GRADE=rev || status=1; \
+	$(MAKE) check-fingerprints || status=1; \
 	exit $$status
 else
 	$(MAKE) signoff-layout

@@ -191,3 +191,19 @@ check-bench-latency-selftest:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@python3 scripts/bench_latency.py tests/cases/latency_over.json > $(CHECKS_DIR)/cases/latency.txt; \
 	$(call expect_fault,latency over the bound,$(CHECKS_DIR)/cases/latency.txt,11 cycles.*over 10)
+
+# released layouts
+# Every release's final DEF and GDS must equal the SHA-256 recorded at its sign-off. The case changes one
+# recorded value.
+FINGERPRINTS ?= views/fingerprints.txt
+
+.PHONY: check-fingerprints check-fingerprints-case
+
+check-fingerprints:
+	@python3 scripts/check_fingerprints.py $(FINGERPRINTS)
+
+check-fingerprints-case:
+	@mkdir -p $(BUILD)/checks/cases
+	@sed '0,/ fd00b11c/s// fd00b11d/' $(FINGERPRINTS) > $(BUILD)/checks/cases/fingerprints.txt
+	@python3 scripts/check_fingerprints.py $(BUILD)/checks/cases/fingerprints.txt > $(BUILD)/checks/cases/fingerprints.log; \
+	$(call expect_fault,a release signed off with another DEF,$(BUILD)/checks/cases/fingerprints.log,FAIL release 1.0.1)
