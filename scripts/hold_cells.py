@@ -41,9 +41,11 @@ def read_def(path):
 
 
 def detail_parts(source, sinks, masters, nets, net_of, driver):
-    """The parts of the detail that one chain counts in: the clock gate of each memory that it ends at, pt_out,
-    a list's head registers, or any other list-table register."""
+    """The parts of the detail that one chain counts in: the input bus that it starts at, the clock gate of each
+    memory that it ends at, pt_out, a list's head registers, or any other list-table register."""
     parts = set()
+    if source and source[0] == "PIN":
+        parts.add(f"from {source[1].split('[')[0]}")
     for inst, pin in sinks:
         if inst == "PIN":
             if pin.startswith("pt_out"):
@@ -65,8 +67,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--prefix", default="hold", help="instance name of the hold repair's cells")
     parser.add_argument("--detail", action="store_true",
-                        help="also count the chains that end at each memory clock gate's macros, at pt_out, at a list's head "
-                             "registers and at every other list-table register; a chain counts at each that it reaches")
+                        help="also count the chains from each input bus, and those that end at each memory clock gate's macros, "
+                             "at pt_out, at a list's head registers and at every other list-table register; a chain "
+                             "counts at each that it reaches")
     options = parser.parse_args()
     masters, nets = read_def(options.def_file)
 
@@ -185,7 +188,7 @@ def main():
         start, source, sinks = examples[key]
         print(f"example {key}: {source} -> {start} ... -> {sinks}")
     if options.detail:
-        print(f"{'chains ending at':42s} {'chains':>7s} {'cells':>7s}")
+        print(f"{'chains from or to':42s} {'chains':>7s} {'cells':>7s}")
         for part in sorted(detail_cells):
             print(f"{part:42s} {detail_chains[part]:7d} {detail_cells[part]:7d}")
     if unplaced:

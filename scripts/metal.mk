@@ -165,16 +165,19 @@ full_seen_proof = rm -rf $(2); mkdir -p $(2); \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' proof.log; then echo "CHECK full_seen_proof: PASS"; exit 0; fi; \
 	grep 'failed assertion\|DONE\|ERROR' proof.log; echo "CHECK full_seen_proof: FAIL ($(2)/proof.log)"; exit 1
 
+# It runs on the sources of the part that FULL_SEEN_DIR names, release 1.5.1's unless the part sets another.
+FULL_SEEN_DIR ?= $(METAL_DIR)
+
 .PHONY: check-full-seen-proof check-full-seen-proof-case
 
-check-full-seen-proof: $(METAL_DIR)/design.json
-	@$(call full_seen_proof,$(METAL_DIR)/src,$(METAL_DIR)/checks/proof)
+check-full-seen-proof: $(FULL_SEEN_DIR)/design.json
+	@$(call full_seen_proof,$(FULL_SEEN_DIR)/src,$(FULL_SEEN_DIR)/checks/proof)
 
-check-full-seen-proof-case: $(METAL_DIR)/design.json
-	@rm -rf $(METAL_DIR)/checks/cases/proof
-	@mkdir -p $(METAL_DIR)/checks/cases/proof
-	@cp -r $(METAL_DIR)/src $(METAL_DIR)/checks/cases/proof/src
-	@patch -d $(METAL_DIR)/checks/cases/proof/src -p1 --quiet --no-backup-if-mismatch < tests/cases/full_seen_clear_wins.patch
-	@( $(call full_seen_proof,$(METAL_DIR)/checks/cases/proof/src,$(METAL_DIR)/checks/cases/proof/run) ) \
-		> $(METAL_DIR)/checks/cases/proof/check.txt 2>&1; \
-	$(call expect_fault,STATUS.FULL_SEEN with the clear winning,$(METAL_DIR)/checks/cases/proof/check.txt,failed assertion)
+check-full-seen-proof-case: $(FULL_SEEN_DIR)/design.json
+	@rm -rf $(FULL_SEEN_DIR)/checks/cases/proof
+	@mkdir -p $(FULL_SEEN_DIR)/checks/cases/proof
+	@cp -r $(FULL_SEEN_DIR)/src $(FULL_SEEN_DIR)/checks/cases/proof/src
+	@patch -d $(FULL_SEEN_DIR)/checks/cases/proof/src -p1 --quiet --no-backup-if-mismatch < tests/cases/full_seen_clear_wins.patch
+	@( $(call full_seen_proof,$(FULL_SEEN_DIR)/checks/cases/proof/src,$(FULL_SEEN_DIR)/checks/cases/proof/run) ) \
+		> $(FULL_SEEN_DIR)/checks/cases/proof/check.txt 2>&1; \
+	$(call expect_fault,STATUS.FULL_SEEN with the clear winning,$(FULL_SEEN_DIR)/checks/cases/proof/check.txt,failed assertion)

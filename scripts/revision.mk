@@ -27,3 +27,39 @@ ifeq ($(GRADE),rev-control)
 $(FLOW_NETLIST):
 	$(MAKE) synth GRADE=rev
 endif
+
+# checks of the revision's layout, and the STATUS.FULL_SEEN proof on its own sources
+ifeq ($(GRADE),rev)
+FULL_SEEN_DIR = $(REVISION_DIR)
+GRADE_CHECKS = check-placed check-bench-lists bench-random-start ir-east-core check-lef-pins check-spare-map \
+	check-macro-map bench-extra-netlist check-full-seen-proof
+GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-lef-pins-case check-spare-map-case \
+	check-macro-map-case check-full-seen-proof-case
+BENCH_EXTRA_NETLIST_RUNS = full_seen:13
+endif
+
+# macro map
+# The revision keeps release 1.4's macro field, so its final DEF must give the committed map of release 1.4.
+# The case moves one macro by one placement site.
+.PHONY: check-macro-map check-macro-map-case
+
+check-macro-map:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/macro_map.py --def $(FLOW_DIR)/final/oaken_ha.def --lef $(wildcard $(HANDOFF_KIT)/lef/*.lef) \
+		--out $(CHECKS_DIR)/macro_map.rst > /dev/null
+	@if cmp -s $(CHECKS_DIR)/macro_map.rst $(MACRO_MAP_OUT); then \
+		echo "CHECK macro_map: PASS $(FLOW_DIR)/final/oaken_ha.def gives $(MACRO_MAP_OUT)"; \
+	else \
+		diff $(MACRO_MAP_OUT) $(CHECKS_DIR)/macro_map.rst | head -n 6; \
+		echo "CHECK macro_map: FAIL $(FLOW_DIR)/final/oaken_ha.def does not give $(MACRO_MAP_OUT)"; exit 1; \
+	fi
+
+check-macro-map-case:
+	@mkdir -p $(CHECKS_DIR)/cases/macro_moved/final
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r"(fakeram7_128x64 \+ (?:FIXED|PLACED) \( )(\d+)", text); \
+		open(sys.argv[2], "w").write(text[:match.start(2)] + str(int(match.group(2)) + 54) + text[match.end(2):])' \
+		$(FLOW_DIR)/final/oaken_ha.def $(CHECKS_DIR)/cases/macro_moved/final/oaken_ha.def
+	@$(MAKE) --no-print-directory check-macro-map FLOW_DIR=$(CHECKS_DIR)/cases/macro_moved CHECKS_DIR=$(CHECKS_DIR)/cases \
+		> $(CHECKS_DIR)/cases/macro_moved.txt 2>&1 || (exit 1); \
+	$(call expect_fault,macro map with a moved macro,$(CHECKS_DIR)/cases/macro_moved.txt,CHECK macro_map: FAIL)

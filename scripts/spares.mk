@@ -16,21 +16,22 @@ endif
 # spare map
 # The clusters, their cells and each flip-flop's clock and chain, from the final DEF, into the plan.
 SPARE_MAP = $(PYTHON) scripts/spare_map.py --def $(FLOW_DIR)/final/oaken_ha.def --chains $(FLOW_DIR)/cts/scan_chains.tsv
+SPARE_MAP_OUT ?= doc/spare_map.rst
 
 .PHONY: spare-map check-spare-map check-spare-map-case
 
 spare-map:
-	$(SPARE_MAP) --out doc/spare_map.rst
+	$(SPARE_MAP) --out $(SPARE_MAP_OUT)
 
 check-spare-map:
-	@$(SPARE_MAP) --check doc/spare_map.rst
+	@$(SPARE_MAP) --check $(SPARE_MAP_OUT)
 
 # The check must fail on a DEF whose first cluster's flip-flop has lost its clock.
 check-spare-map-case:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@sed 's/( spare_00_flop CLK )//' $(FLOW_DIR)/final/oaken_ha.def > $(CHECKS_DIR)/cases/spare_clock_lost.def
 	@$(PYTHON) scripts/spare_map.py --def $(CHECKS_DIR)/cases/spare_clock_lost.def --chains $(FLOW_DIR)/cts/scan_chains.tsv \
-		--check doc/spare_map.rst > $(CHECKS_DIR)/cases/spare_clock_lost.txt; \
+		--check $(SPARE_MAP_OUT) > $(CHECKS_DIR)/cases/spare_clock_lost.txt; \
 	$(call expect_fault,spare map with a flip-flop off its clock,$(CHECKS_DIR)/cases/spare_clock_lost.txt,spare_00)
 
 # fingerprint of the released base
@@ -68,6 +69,6 @@ check-spares-fingerprint:
 .PHONY: spares-picture
 
 spares-picture: $(FLOW_DIR)/final/oaken_ha.png
-	$(SPARE_MAP) --check doc/spare_map.rst --places $(FLOW_DIR)/final/spares.txt
+	$(SPARE_MAP) --check $(SPARE_MAP_OUT) --places $(FLOW_DIR)/final/spares.txt
 	python3 scripts/mark_picture.py --picture $(FLOW_DIR)/final/oaken_ha.png --report $(FLOW_DIR)/final/spares.txt \
 		--die $(FLOW_DIE_UM) --out $(FLOW_DIR)/final/oaken_ha_spares.png
