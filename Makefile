@@ -172,6 +172,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include scripts/spares.mk
 -include scripts/metal.mk
 -include scripts/revision.mk
+-include scripts/revision_bench.mk
 -include tools/eco.mk
 -include tools/metal.mk
 -include model/murphi/model.mk

@@ -7,7 +7,7 @@
 # so that each fix is told from the spread of a rebuild. It is no release.
 
 REVISION_DIR = $(BUILD)/rev
-REVISION_PATCHES = $(METAL_PATCHES)
+REVISION_PATCHES = $(METAL_PATCHES) revision/tb.patch
 
 .PHONY: revision-source
 
@@ -32,9 +32,9 @@ endif
 ifeq ($(GRADE),rev)
 FULL_SEEN_DIR = $(REVISION_DIR)
 GRADE_CHECKS = check-placed check-bench-lists bench-random-start ir-east-core check-lef-pins check-spare-map \
-	check-macro-map bench-extra-netlist check-full-seen-proof
+	check-macro-map bench-extra-netlist check-full-seen-proof bench-revision-parts
 GRADE_CHECK_CASES = check-placed-case check-bench-lists-case check-lef-pins-case check-spare-map-case \
-	check-macro-map-case check-full-seen-proof-case
+	check-macro-map-case check-full-seen-proof-case check-revision-tests-cases
 BENCH_EXTRA_NETLIST_RUNS = full_seen:13
 endif
 
