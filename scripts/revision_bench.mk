@@ -52,8 +52,8 @@ REVISION_PARTS_DIR = $(CHECKS_DIR)/revision_parts
 # known misses, as release/test
 # A CTRL write whose request leaves clk_fab at the edge before rst_fab_n falls, and is taken by no clk_core
 # edge before the fall, still lands at the fifth clk_core edge after it. The reset behaviour table allows four.
-# The revision has the same RTL and the same miss.
-REVISION_PART_MISSES = 1.1/strict_cut 1.3/strict_cut 1.5.1/strict_cut 1.6/strict_cut
+# The revision takes rst_fab_n into clk_core at the pin (revision/rtl.patch) and passes.
+REVISION_PART_MISSES = 1.1/strict_cut 1.3/strict_cut 1.5.1/strict_cut
 REVISION_MISS_strict_cut = accepted 5 clk_core edges after rst_fab_n fell, left as relaxed with CTRL at 00000007
 
 .PHONY: bench-revision-parts

@@ -15,12 +15,6 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized in each clock domain"
 
-# fabric reset into the core half of the register bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.fab_reset_q"]
-reason = "the clk_fab register of HRESETn crosses into clk_core through a two-flop synchronizer"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

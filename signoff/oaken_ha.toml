@@ -1,4 +1,4 @@
-include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
+include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 design = "design.json"
 
 # modes, from the same constraint files for every grade, with the clk_core period in ps

@@ -1,6 +1,6 @@
 # the 128-list derivative (release 1.4): the function of the low-power part with NUM_LISTS = 128, laid out
 # from synthesis at 900 MHz on an outline of its own, with the chip's bump map over that outline
-include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha_128.bumps.toml"]
 name = "oaken_ha_128"
 design = "build/128/design.json"
 

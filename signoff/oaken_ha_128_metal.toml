@@ -1,6 +1,6 @@
 # the metal-only change of release 1.5.1: STATUS.FULL_SEEN on one cluster of the spare cells of release 1.5,
 # with M2 to M4 and V1 to V3 changed and every other layer as released
-include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha_128.bumps.toml"]
 name = "oaken_ha_128-metal"
 design = "build/metal/design.json"
 

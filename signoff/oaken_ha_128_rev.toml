@@ -9,17 +9,23 @@ design = "build/rev/design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "1111" }
+vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1111" }
+vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
 
 # power over the bench's rate window, where the block runs at the sustained rate, as for the low-power part
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# fabric reset into the core half of the register bridge, taken at the pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fab_n"]
+reason = "HRESETn crosses into clk_core at the pin, through the two-flop reset synchronizer of the bridge's core half"
 
 [files]
 synth = "build/rev/synth/oaken_ha.v"
@@ -59,6 +65,34 @@ top = "oaken_ha_tb"
 files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
          "build/rev/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=full_seen +seed=13"]
+
+# completions of writes issued before a core reset, dropped until their tags are issued again and then taken
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=cpl_reissue +seed=14"]
+
+# a CTRL write that sets STRICT cut off by rst_fab_n at each point of the transfer and of its crossing
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict_cut +seed=15"]
+
+# flag windows moved while the strong writes inside them are held
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=window_move +seed=16"]
+
+# accept and issue rates with STRICT at 1, one write of a list outstanding at a time
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=strict_rates +seed=17"]
 
 # hand-off views of the revision, committed beside those of release 1.4
 [[rebuilt]]

@@ -7,12 +7,18 @@ design = "build/rev/design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "1111" }
+vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1111" }
+vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
+
+# fabric reset into the core half of the register bridge, taken at the pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fab_n"]
+reason = "HRESETn crosses into clk_core at the pin, through the two-flop reset synchronizer of the bridge's core half"
 
 [files]
 synth = "build/rev/synth/oaken_ha.v"

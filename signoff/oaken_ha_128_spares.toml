@@ -1,6 +1,6 @@
 # the 128-list derivative with spare cells in its base (release 1.5): release 1.4's function and synthesized
 # netlist, laid out again with 50 clusters of spare cells, in release 1.4's outline and pins
-include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+include = ["signoff/oaken_ha_128.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha_128.bumps.toml"]
 name = "oaken_ha_128_spares"
 design = "build/128/design.json"
 

@@ -1,6 +1,6 @@
 # the 1 GHz grade (release 1.2): the function of release 1.1, laid out again from synthesis at 1.0 ns,
 # on the outline and pins of the 900 MHz part
-include = ["signoff/oaken_ha_1ghz.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
+include = ["signoff/oaken_ha_1ghz.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha_1ghz"
 design = "build/1ghz/design.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
+include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha-eco1"
 design = "build/eco/design.json"
 

@@ -1,6 +1,6 @@
 # release 1.1's power over the bench's rate window, the baseline of the low-power part's figure over the
 # same window; only the power group is run on it (make power-window-baseline), on the layout of release 1.1
-include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
+include = ["signoff/oaken_ha.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha-eco1-window"
 design = "build/eco/design.json"
 

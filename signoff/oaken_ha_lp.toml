@@ -1,6 +1,6 @@
 # the low-power part (release 1.3): the function of release 1.1 with its memory clocks gated by their access
 # enables, laid out again from synthesis at 900 MHz, on the outline and pins of the 900 MHz part
-include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.bumps.toml"]
+include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha_lp"
 design = "build/lp/design.json"
 
