@@ -120,7 +120,6 @@ FLOW_SPARES := 1
 FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 FLOW_ENABLE_SLEW_PS := 40
 FLOW_SUCCESSOR_JOIN := 1
-FLOW_MEMORY_LEAD_FROM := launch
 FLOW_PASSTHROUGH_BALANCE := 1
 FAB_RESET_AT_PIN := 1
 GRADE_LEF_REFERENCE := views/1.4/oaken_ha.lef
@@ -183,7 +182,7 @@ last_cpus = $(shell n=$(CPU_COUNT); k=$$(( $(1) < n ? $(1) : n )); echo $$((n - 
 -include tools/metal.mk
 -include model/murphi/model.mk
 
-.PHONY: all test test-function test-grade test-lp test-derivative test-metal test-layout test-random-start early ci
+.PHONY: all test test-function test-grade test-lp test-derivative test-metal test-revision test-layout test-random-start early ci
 
 all: place
 
@@ -194,6 +193,7 @@ test:
 	$(MAKE) test-lp GRADE=lp
 	$(MAKE) test-derivative GRADE=128
 	$(MAKE) test-metal GRADE=metal
+	$(MAKE) test-revision GRADE=rev
 	@echo "test: PASS"
 
 test-function:
@@ -238,6 +238,18 @@ test-metal:
 	$(MAKE) check-full-seen-proof check-full-seen-proof-case
 	python3 scripts/compare_lef_pins.py views/1.5/oaken_ha.lef views/1.5.1/oaken_ha.lef
 	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.5.1/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
+
+# the bench of the revision on its patched RTL with every directed run, its four new tests on the RTL of
+# releases 1.1, 1.3, 1.5.1 and the revision with their failing cases, the FULL_SEEN proof on its sources, and
+# its committed abstract against release 1.4's pins
+test-revision:
+	$(MAKE) revision-source
+	signoff run $(CONFIG) --only design,bench --out $(GRADE_BUILD)/signoff/function
+	$(MAKE) bench-extra
+	$(MAKE) bench-revision-parts check-revision-tests-cases
+	$(MAKE) check-full-seen-proof
+	python3 scripts/compare_lef_pins.py views/1.4/oaken_ha.lef views/1.6/oaken_ha.lef
+	$(MAKE) check-handoff-top HANDOFF_TOP_LEF=views/1.6/oaken_ha.lef HANDOFF_CHECKS_DIR=$(GRADE_BUILD)/checks/views
 
 test-random-start:
 	$(MAKE) bench-random-start
