@@ -25,6 +25,7 @@ to_ns = "window_end_ns"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_fab_n"]
+to = ["u_control.u_fab_reset_sync.stage_q*"]
 reason = "HRESETn crosses into clk_core at the pin, through the two-flop reset synchronizer of the bridge's core half"
 
 [files]

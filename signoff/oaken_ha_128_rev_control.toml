@@ -18,6 +18,7 @@ vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_fab_n"]
+to = ["u_control.u_fab_reset_sync.stage_q*"]
 reason = "HRESETn crosses into clk_core at the pin, through the two-flop reset synchronizer of the bridge's core half"
 
 [files]
