@@ -101,10 +101,10 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # fabric reset pin into clk_core
 # Where the part sets FAB_RESET_AT_PIN (the derivative's revision), rst_fab_n crosses into clk_core at the pin,
 # into the first flip-flop of the core's two-flop reset synchronizer, and nowhere else in this mode. The pin
-# carries the AHB input budget of 1.67 ns, which leaves nothing of the crossing bound of one core period, and
-# the synchronizer's second flip-flop gives the crossing a whole core period to settle.
+# carries the AHB input budget of 1.67 ns outside the block, so the crossing's bound of one core period is
+# taken from the end of that budget.
 if {[info exists ::env(FAB_RESET_AT_PIN)] && $::env(FAB_RESET_AT_PIN) eq "1"} {
-    set_false_path -setup -from [get_ports rst_fab_n] -to [get_clocks clk_core]
+    set_max_delay [expr {1670 + $core_period}] -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks clk_core]
 }
 
 # reset pin
