@@ -426,43 +426,71 @@ if {[info exists ::env(READ_CLOCK_BUFFER)] && $::env(READ_CLOCK_BUFFER) ne ""} {
 # the output budget's reference register. At FF the tree clocks the stage early enough against that
 # reference's late arrival that its fastest bits take delay cells for hold. Where the build sets
 # PASSTHROUGH_BALANCE, the stage's registers of each leaf net get a buffer of their own, and then another,
-# up to three, until their mean early arrival at FF is no earlier than the reference's late one. pt_out has
-# over 500 ps of setup slack.
+# up to three, until their mean early arrival at FF is no earlier than the reference's late one. The stage's
+# registers are port registers, so a buffer that takes any of them more than 40 ps past the mean clk_core
+# arrival at SS, the tree's own skew bound, is taken out again. pt_out has over 300 ps of setup slack.
+proc midway_arrival {pin scene} {
+    lassign [scene_arrival $pin $scene] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
 if {[info exists ::env(PASSTHROUGH_BALANCE)] && $::env(PASSTHROUGH_BALANCE) ne ""} {
     set reference [lindex [at_mean_arrival clk_core] 3]
     set target [lindex [scene_arrival $reference fast] 1]
-    puts [format "cts: pt_out's reference %s at %.1f ps late at FF" [get_full_name $reference] $target]
+    set bound [expr {[mean_clock_arrival clk_core slow] + 40.0}]
+    puts [format "cts: pt_out's reference %s at %.1f ps late at FF, second stage at most %.1f ps at SS" \
+        [get_full_name $reference] $target $bound]
     set stage_nets [dict create]
     foreach pin [get_pins -of_objects [get_cells u_passthrough.stage2_q*] -filter "lib_pin_name == CLK"] {
         dict lappend stage_nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
     set count 0
-    for {set round 1} {$round <= 3} {incr round} {
-        set short [dict create]
+    set kept 0
+    for {set round 1} {$round <= 3 && [dict size $stage_nets] > 0} {incr round} {
+        set added [dict create]
         dict for {net pins} $stage_nets {
             set early [mean_scene_arrival $pins fast early]
-            if {$early < $target} {
-                dict set short $net $pins
-                puts [format "cts: round %d, %d second-stage registers on %s at %.1f ps early at FF" $round [llength $pins] $net $early]
+            if {$early >= $target} {
+                continue
             }
-        }
-        if {[dict size $short] == 0} {
-            break
-        }
-        set stage_nets [dict create]
-        dict for {net pins} $short {
-            insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
-                -buffer_name passthrough_clock_buffer_$count -net_name passthrough_clock_$count
-            dict set stage_nets passthrough_clock_$count $pins
+            set buffer [insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+                -buffer_name passthrough_clock_buffer_$count -net_name passthrough_clock_$count]
+            if {[catch {set name [get_full_name $buffer]}]} {
+                set name [$buffer getName]
+            }
+            dict set added $name [list $net $pins $early]
             incr count
         }
         estimate_parasitics -placement
+        set stage_nets [dict create]
+        dict for {name entry} $added {
+            lassign $entry net pins early
+            set inst [$block findInst $name]
+            set latest [tcl::mathfunc::max {*}[lmap pin $pins {midway_arrival $pin slow}]]
+            if {$latest > $bound} {
+                set input [[$inst findITerm A] getNet]
+                set output [[$inst findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm getInst] ne $inst} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                puts [format "cts: round %d, %d second-stage registers on %s stay at %.1f ps early at FF, a buffer would take them to %.1f ps at SS" \
+                    $round [llength $pins] $net $early $latest]
+            } else {
+                incr kept
+                set buffered_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+                dict set stage_nets $buffered_net $pins
+                puts [format "cts: round %d, %d second-stage registers on %s from %.1f to %.1f ps early at FF, at most %.1f ps at SS" \
+                    $round [llength $pins] $net $early [mean_scene_arrival $pins fast early] $latest]
+            }
+        }
+        estimate_parasitics -placement
     }
-    dict for {net pins} $stage_nets {
-        puts [format "cts: %d second-stage registers on %s at %.1f ps early at FF" [llength $pins] $net \
-            [mean_scene_arrival $pins fast early]]
-    }
-    puts "cts: the second pass-through stage takes $count clock buffers"
+    puts "cts: the second pass-through stage takes $kept clock buffers"
     global_connect
     detailed_placement
     estimate_parasitics -placement
