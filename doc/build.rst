@@ -13,11 +13,12 @@ For each later part it runs the part's bench on its patched RTL and routes a top
 - the 1 GHz grade at its periods from four random start states, with its abstract against release 1.1's pins;
 - the low-power part from four random start states, with the failing case of its memory gates' assertions and its abstract against release 1.1's pins;
 - the 128-list derivative, with its directed runs of the grant order, of the resets at a mass wake and of ``CTRL.STRICT``, the grant order's failing case on a scheduler that always picks the lowest ready list, the bump maps against their generator and the abstract of release 1.5 against release 1.4's pins;
-- release 1.5.1, with its ``STATUS.FULL_SEEN`` run beside those, the proof of that bit's set, clear and priority on the register file with its failing case, and its abstract against release 1.5's pins.
+- release 1.5.1, with its ``STATUS.FULL_SEEN`` run beside those, the proof of that bit's set, clear and priority on the register file with its failing case, and its abstract against release 1.5's pins;
+- release 1.6, with its four new directed runs beside those, the four also on the RTL of releases 1.1, 1.3 and 1.5.1 with their listed misses (``bench-revision-parts``), each new test's failing case, the ``STATUS.FULL_SEEN`` proof on its own sources, and its abstract against release 1.4's pins.
 
 Last it runs the layout flow through detailed placement, the placed-design check and its failing case, the equivalence of the placed netlist with the RTL, the sign-off command's early run on the placed DEF, and the withdrawn-macro check with its self-test. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply pin.
 
-The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The derivative's bench cases are in its test patch and run on releases 1.4, 1.5 and 1.5.1: a fence release that wakes all 128 lists, completion bursts split by each list bit, the exact round-robin grant order over the 128 lists (``test=grant_order``) and either reset at and after a fence release that wakes them all (``test=reset_wake``). Release 1.5.1's test patch adds ``test=full_seen``. The sign-off runs these as extra bench runs in its coverage and mutant checks, and ``make bench-extra`` runs them alone.
+The 64-list parts (releases 1.0.1 to 1.3) keep their released bench. The derivative's bench cases are in its test patch and run on releases 1.4, 1.5 and 1.5.1: a fence release that wakes all 128 lists, completion bursts split by each list bit, the exact round-robin grant order over the 128 lists (``test=grant_order``) and either reset at and after a fence release that wakes them all (``test=reset_wake``). Release 1.5.1's test patch adds ``test=full_seen``. Release 1.6's (``revision/tb.patch``) adds ``test=cpl_reissue`` (completions of writes issued before a core reset, dropped until their tags are issued again and then taken), ``test=strict_cut`` (a ``CTRL`` write that sets ``STRICT`` cut off by ``rst_fab_n``), ``test=window_move`` (flag windows moved while the strong writes in them are held) and ``test=strict_rates`` (the rates with ``STRICT`` at 1). The sign-off runs these as extra bench runs in its coverage and mutant checks, and ``make bench-extra`` runs them alone.
 
 Targets
 -------
@@ -43,7 +44,9 @@ Targets
    * - ``make macro-map``, ``make bump-map``, ``make check-bump-maps``
      - the macro map that the plan includes, from the final DEF, the part's bump map in its sign-off configuration, and both maps compared with their generator
    * - ``make signoff``
-     - rebuilds every part to GDS and the hand-off views, runs the whole sign-off and the project's own checks on each: release 1.0.1, the ECO of release 1.1, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with spare cells and the metal-only change on it (outside CI)
+     - rebuilds every part to GDS and the hand-off views, runs the whole sign-off and the project's own checks on each: release 1.0.1, the ECO of release 1.1, the 1 GHz grade, the low-power part, the 128-list derivative, the derivative with spare cells, the metal-only change on it and the derivative's revision, and then compares every release's final DEF and GDS with the SHA-256 recorded at its sign-off (outside CI)
+   * - ``make check-fingerprints``
+     - every release's final DEF and GDS in ``build`` against ``views/fingerprints.txt``; ``check-fingerprints-case`` shows it failing on a changed value
    * - ``make signoff-layout GRADE=...``
      - signs off one part alone
    * - ``make project-checks-selftest``
@@ -92,6 +95,43 @@ Parts
      - the metal-only change on it, release 1.5.1
      - ``build/metal`` on release 1.5's layout, ``views/1.5.1``, ``signoff/oaken_ha_128_metal.toml``; ``make metal-signoff GRADE=metal`` builds the base and the change and signs it off
      - ``metal-layout``: the change mapped and routed on the fingerprinted base; ``check-m1-vias``: the M1 mask at every changed V1 via; ``check-masks``: release 1.5's and release 1.5.1's GDS compared mask by mask; ``check-metal-base-case``: the stage's stop on a base built from a changed input; ``bench-extra-netlist``: ``test=full_seen`` on the changed netlist; ``check-full-seen-proof``: the property proof of ``STATUS.FULL_SEEN``
+
+   * - ``rev``
+     - the derivative's full-mask revision, release 1.6
+     - ``build/rev`` with release 1.4's pins, ``views/1.6``, ``signoff/oaken_ha_128_rev.toml``
+     - ``check-macro-map`` (with ``check-macro-map-case``): the final DEF against release 1.4's macro map; ``spare-map``, ``check-spare-map``: the spare map in ``doc/spare_map_rev.rst``; ``bench-revision-parts``, ``check-revision-tests-cases``: the four new tests on four parts and on their failing cases
+   * - ``rev-control``
+     - the revision's netlist with the tree stage's fixes off, a control and no release
+     - ``build/rev-control``, ``signoff/oaken_ha_128_rev_control.toml``
+     -
+
+Layout settings
+---------------
+
+A part's build sets these for the layout flow. Each is empty unless the part names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Setting
+     - Effect
+     - Parts
+   * - ``FLOW_DIE_UM``, ``FLOW_PIN_DEF``, ``FLOW_PORT_WIRE_MAX_UM``
+     - the die, the pins taken from a released layout, the longest input wire before a buffer beside the pin
+     - the derivative and its later parts
+   * - ``FLOW_SPARES``, ``FLOW_READ_CLOCK_BUFFER``
+     - spare clusters after global placement, the buffers' read registers clocked behind a buffer of their own
+     - releases 1.5 and 1.6
+   * - ``FLOW_ENABLE_SLEW_PS``, ``FLOW_SUCCESSOR_JOIN``
+     - the tree stage's enable limit and successor join
+     - release 1.6
+   * - ``FLOW_MEMORY_LEAD_FROM``, ``FLOW_PASSTHROUGH_BALANCE``
+     - the memory gates' lead read against their launching registers, and the second pass-through stage balanced to ``pt_out``'s reference
+     - none; tried on the revision's control and taken out (run ``rev-fixes``)
+   * - ``FAB_RESET_AT_PIN``
+     - the constraints for ``rst_fab_n`` taken into ``clk_core`` at the pin
+     - release 1.6 and its control
 
 Cores
 -----

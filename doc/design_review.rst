@@ -282,3 +282,38 @@ The plan's section on spare cells and metal-only changes was read against the re
      - low
      - The mapping script clears ``dont_touch`` on exactly the cells that it uses while it joins them, and sets it again. This changes no mask.
      - The mapping report of the release 1.5.1 stage, which lists every pin that it joins, and its frozen check (cells added, removed, moved and resized 0).
+
+Review of the derivative's full-mask revision (release 1.6)
+-----------------------------------------------------------
+
+The plan's section on the revision and its locked limits were read against the requirements, the records of releases 1.3 to 1.5 and the tree stage's script before the revision was built. The trace's figures, the ICGx1's setup time against its enable slew, the expected count of about 3,667 delay cells, the area goal against the cells that the fixes free, the outline inside the die goal, ``FULL_SEEN`` in the RTL with its proof, the spare stage finding the ``STATUS`` logic without the change, the successor join in shift mode and ``pt_out``'s setup were recomputed and hold. Rows F1 to F4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A setup goal of 100 ps rested on a spread and a premise that the records do not support. Release 1.4's two builds of one netlist signed off at +94.3 and +106.5 ps and release 1.5 at +73.2 ps, the register file's counter carry fell 50 ps between the tree and sign-off in one build, and the egress path needs 26.8 ps from its data side to reach 100 ps with release 1.5's capture clock.
+     - high
+     - The goal is at least 80 ps, release 1.5's +73.2 ps with the enable's setup time recovered, less a rebuild's spread. About +106 ps is the egress fix's expected result and is reported against it. The counter carry and ``egr_ready`` to ``u_egress.count_q[2]`` are timed at the first route.
+     - The revision's sign-off with the goal, and the first route's table of the three paths (runs ``rev-fixes`` and ``rev-signoff``).
+   * - F2
+     - The enable limit would change nothing without a design repair, since the tree stage runs only the setup repair at a 10 ps margin and the hold repair, and buffering the enable gains about 15 ps where resizing its INVx1 gains about 38 ps.
+     - medium
+     - The tree stage sizes the driver of each clock-gate enable over 40 ps at SS in place, to the smallest size of its kind that meets the limit, buffers it where none does, and runs ``repair_design`` ahead of the setup repair. The timer takes no slew limit on a pin, so the stage reads the slews itself. Its record lists each enable as resized or buffered.
+     - The tree stage's list of enables (``enables.txt``) and the egress path stage by stage at the first route (run ``rev-fixes``).
+   * - F3
+     - Measuring the memory gates' lead against the launching registers leaves column 1 where it was, since its leaf's registers and the launching ingress registers are clocked within 5 ps of each other at FF, and the nearest candidate to 25 ps stays the same net. The change would move column 0 instead and cost setup into its macros.
+     - medium
+     - Each gate takes the lowest candidate whose lead over the registers that launch into its macros is at least 25 ps, a candidate also tried through one buffer beside the gate. The stage's log gives each gate's lead at SS and FF, and the read address, ``ce_in`` and the bank gate enables are timed at the tree.
+     - The memory-input class by column against the control at the tree and the first route (run ``rev-fixes``). On three netlists the rule moved the class by -28, +109 and -105 cells, and on the last took column 1 from 190 chains to 46 while ``pt_out`` rose from 219 cells to 1,050, so it was taken out of release 1.6.
+   * - F4
+     - Judging each fix against release 1.5 cannot tell the fix from the rebuild. Between releases 1.4 and 1.5, on one netlist, the memory-input class moved by 230 cells, the list-table class by 62, ``pt_out`` by 143 and the worst setup by 33 ps, and the revision starts from a fresh netlist.
+     - medium
+     - A control build of the revision's netlist with the four fixes off (``GRADE=rev-control``), and each fix also built alone on it, judged by class against the control at the tree stage and at the first route.
+     - Run ``rev-fixes``.

@@ -446,6 +446,35 @@ The south strip, about 3,400 um2 of rows, thus holds about 13 clusters, one per 
 
 The nets that the change joins are found by their function over the full truth table of register outputs and ports (``scripts/eco_nets.py``, ``metal/nets.toml``). No net carries the ``STATUS`` write decode alone, and write data bit 3 and count bit 8 exist only as inverted register outputs, so the change takes nine gates and the flip-flop of one cluster, against the five to seven first planned: the decode from the write strobe and the inverted select (NOR2, NAND2), the next state with its reset (NAND2, two inverters, AOI22) and the read term (NOR2, OAI22, and the XOR2 as an inverter). 18 nets change: 6 joined nets of the design, the old read data net of bit 3, 9 new nets and the 2 tie nets. The goal is at most 40 nets rerouted, with no cell added, removed, moved or resized. Before release 1.5 was released the change was mapped on its database as a trial, routed and timed for setup and hold at SS and FF, and it needed no added cluster (run ``metal-trial``).
 
+Full-mask revision (release 1.6)
+--------------------------------
+
+Release 1.6 is the 128-list derivative taped out again on all layers, in release 1.4's slot: the same outline, pins, pin order, supply pins and bump map, held by a frozen table against release 1.4's final DEF. Its RTL is release 1.5.1's, with ``STATUS.FULL_SEEN`` synthesized from it rather than drawn on spares, and one fix of its own. ``GRADE=rev`` builds it into ``build/rev``, and ``signoff/oaken_ha_128_rev.toml`` holds it to the derivative's limits with two more goals: setup at SS with OCV of at least 80 ps, and at most 10,600 um2 of cell area, 1% above release 1.5's. The layout keeps release 1.5's 50 spare clusters by the same rule, all unused, with their map in ``doc/spare_map_rev.rst``, so that a later metal-only change can be drawn on it.
+
+**Fabric reset.** Release 1.5.1 registered ``rst_fab_n`` on ``clk_fab`` before its two-flop synchronizer into ``clk_core``, which held the core half of the register bridge out of reset for up to one more ``clk_fab`` period. A ``CTRL`` write whose request toggled at the ``clk_fab`` edge before the pin fell then took effect at the fifth ``clk_core`` edge after the fall, where the interface allows four (``test=strict_cut``, which fails the same way on releases 1.1 and 1.3). ``revision/rtl.patch`` takes the pin into the synchronizer directly. The core half is then in reset from the third ``clk_core`` edge after the fall, or the fourth when the first flip-flop goes metastable, so a request toggled just before the fall lands by the fourth edge or is cleared. The cleared toggle, launched at the first ``clk_fab`` edge that samples the reset, still meets the core half in reset behind the four-flop request synchronizer. The pin carries the AHB input budget of 1.67 ns, so where the build sets ``FAB_RESET_AT_PIN`` the constraints of both modes bound its path into the synchronizer's first flip-flop by one core period after the end of that budget, and the crossing is listed in the revision's sign-off settings with that flip-flop as its only end.
+
+**Tree stage.** Each cause that run ``spares-trace`` found in release 1.5's layout has a setting of the tree stage (``flow/cts.tcl``). The settings are empty for every earlier part, and each was judged by class against a control build of the same netlist with all of them off (``GRADE=rev-control``, run ``rev-fixes``). Both pass-through classes are held to the one register nearest the clk_core mean, which the route stage picks again, so a fix that moves many clock arrivals moves ``pt_in`` and ``pt_out`` against each other by hundreds of cells. The two fixes that did so were taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Setting
+     - What the tree stage does
+     - In release 1.6
+   * - ``FLOW_ENABLE_SLEW_PS`` = 40
+     - Every clock-gate enable over the limit at SS gets the smallest size of its driver's kind that meets it, in place, or a BUFx2 beside it where none does, and ``repair_design`` runs ahead of the setup repair. An ICGx1 needs about 70 ps of setup at 20 to 40 ps of enable slew and about 85 ps at 110 ps.
+     - on: 164 drivers resized, 41 enables buffered
+   * - ``FLOW_SUCCESSOR_JOIN``
+     - Each list's successor gate joins the clock net of its own head gate, so that the grant path from successor to head registers shares its clock path.
+     - on: 32 of 128 gates joined
+   * - ``FLOW_PASSTHROUGH_BALANCE``
+     - The second pass-through stage's registers of each leaf net get a clock buffer of their own, up to three in a row, until their mean early arrival at FF is no earlier than the late arrival of ``pt_out``'s reference register, while they stay within 40 ps of the clk_core mean at SS.
+     - off: it took ``pt_out``'s delay cells to 0, and ``pt_in``'s rose by more (804 against the control)
+   * - ``FLOW_MEMORY_LEAD_FROM`` = launch
+     - Each memory gate takes the lowest candidate net, also through one buffer beside it, whose macros lead the registers that launch into them by 25 ps at SS.
+     - off: it took column 1's chains from 190 to 46, and ``pt_out``'s cells rose from 219 to 1,050
+
 Size
 ----
 
