@@ -56,9 +56,6 @@ endif
 ifneq ($(FLOW_PASSTHROUGH_BALANCE),)
 FLOW_SETTINGS += passthrough_balance=$(FLOW_PASSTHROUGH_BALANCE)
 endif
-ifneq ($(FAB_RESET_AT_PIN),)
-FLOW_SETTINGS += fab_reset_at_pin=$(FAB_RESET_AT_PIN)
-endif
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not

@@ -32,7 +32,7 @@ $(SYNTH_NETLIST): $(DESIGN_JSON) FORCE | $(KIT_DIR)/files.txt
 	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json names no sources"; exit 1; }
 	@test -n "$(NUM_LISTS)" || { echo "synthesis: no NUM_LISTS default in the top among the sources"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
-	@sum=$$( { cat $(SYNTH_INPUTS); echo "NUM_LISTS=$(NUM_LISTS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_RESET_PIN_EARLY=$(SYNTH_RESET_PIN_EARLY)$(if $(FAB_RESET_AT_PIN), FAB_RESET_AT_PIN=$(FAB_RESET_AT_PIN))"; } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { cat $(SYNTH_INPUTS); echo "NUM_LISTS=$(NUM_LISTS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_RESET_PIN_EARLY=$(SYNTH_RESET_PIN_EARLY)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $@ ] && [ "$$sum" = "$$(cat $(SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
 	    echo "synthesis: up to date"; exit 0; \
 	fi; \
