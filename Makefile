@@ -120,7 +120,6 @@ FLOW_SPARES := 1
 FLOW_READ_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 FLOW_ENABLE_SLEW_PS := 40
 FLOW_SUCCESSOR_JOIN := 1
-FAB_RESET_AT_PIN := 1
 GRADE_LEF_REFERENCE := views/1.4/oaken_ha.lef
 BUMP_MAP := signoff/oaken_ha_128.bumps.toml
 MACRO_MAP_OUT := doc/macro_map_128.rst
@@ -134,7 +133,6 @@ EQ_DIR := $(BUILD)/eqcheck-rev-control
 SYNTH_RESET_PIN_EARLY := 1
 CONFIG := signoff/oaken_ha_128_rev_control.toml
 SIGNOFF_NAME := oaken_ha_128_rev_control
-FAB_RESET_AT_PIN := 1
 FLOW_DIE_UM := 208.926 161.19
 FLOW_PORT_WIRE_MAX_UM := 40
 FLOW_PIN_DEF := $(BUILD)/128/flow/final/oaken_ha.def
@@ -145,10 +143,6 @@ else
 $(error GRADE is empty for the 900 MHz part, 1ghz, lp, lp-control, 128, spares, metal, rev or rev-control, not $(GRADE))
 endif
 export CORE_PERIOD_PS SYNTH_RESET_PIN_EARLY
-# rst_fab_n taken into clk_core at the pin (constraints/func.sdc), for the revision's RTL alone
-ifneq ($(FAB_RESET_AT_PIN),)
-export FAB_RESET_AT_PIN
-endif
 # die of the layout, width and height in um: the outline of the 64-list parts unless the part has its own
 FLOW_DIE_UM ?= 192.78 148.77
 BUMP_MAP ?= signoff/oaken_ha.bumps.toml

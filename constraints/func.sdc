@@ -98,15 +98,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to 
 # Hold between asynchronous clocks has no meaning. The setup bound above stays.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
-# fabric reset pin into clk_core
-# Where the part sets FAB_RESET_AT_PIN (the derivative's revision), rst_fab_n crosses into clk_core at the pin,
-# into the first flip-flop of the core's two-flop reset synchronizer, and nowhere else in this mode. The pin
-# carries the AHB input budget of 1.67 ns outside the block, so the crossing's bound of one core period is
-# taken from the end of that budget.
-if {[info exists ::env(FAB_RESET_AT_PIN)] && $::env(FAB_RESET_AT_PIN) eq "1"} {
-    set_max_delay [expr {1670 + $core_period}] -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks clk_core]
-}
-
 # reset pin
 # rst_core_n is asynchronous at the pin and feeds only the reset synchronizers. It takes the
 # budget of the other ports against clk_core, and its copy into clk_fab is bounded by the crossing above.

@@ -84,9 +84,3 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -data_pins]
 # No hold relation exists for an asynchronous input. The setup bound above stays.
 set_false_path -hold -from [get_ports rst_core_n]
-# Where the part sets FAB_RESET_AT_PIN, rst_fab_n also bypasses the core's synchronizer in test mode and reaches
-# the reset logic of the core half of the register bridge. Its input budget on clk_fab is half the shift period,
-# so the crossing's bound of one core period is taken from the end of that budget.
-if {[info exists ::env(FAB_RESET_AT_PIN)] && $::env(FAB_RESET_AT_PIN) eq "1"} {
-    set_max_delay [expr {5000 + $core_period}] -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks clk_core]
-}

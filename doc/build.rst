@@ -129,9 +129,6 @@ A part's build sets these for the layout flow. Each is empty unless the part nam
    * - ``FLOW_MEMORY_LEAD_FROM``, ``FLOW_PASSTHROUGH_BALANCE``
      - the memory gates' lead read against their launching registers, and the second pass-through stage balanced to ``pt_out``'s reference
      - none; tried on the revision's control and taken out (run ``rev-fixes``)
-   * - ``FAB_RESET_AT_PIN``
-     - the constraints for ``rst_fab_n`` taken into ``clk_core`` at the pin
-     - release 1.6 and its control
 
 Cores
 -----

@@ -57,7 +57,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n`` seen by the AHB side
      - An AHB transfer whose address phase is sampled while the ``clk_fab`` copy of ``rst_core_n`` is low ends with an ERROR response, and so does a transfer that was waiting for the core when that copy fell. The copy follows the pin through two ``clk_fab`` flip-flops.
    * - ``rst_fab_n`` low
-     - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges after the pin falls. In releases 1.0.1 to 1.5.1 a write whose request leaves ``clk_fab`` at the edge before the fall can take effect at the fifth edge (fixed in release 1.6). No other register of the register file changes, and ingress, egress and completion traffic goes on.
+     - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges later, counted from the first ``clk_fab`` edge that samples the reset low. Counted from the pin's fall, a write whose request left ``clk_fab`` at the edge before the fall can take effect at the fifth ``clk_core`` edge (clarified in release 1.6). No other register of the register file changes, and ingress, egress and completion traffic goes on.
    * - after ``rst_fab_n`` rises
      - A transfer whose address phase is sampled at the first ``clk_fab`` edge with ``rst_fab_n`` high is taken and completes normally.
    * - after ``rst_core_n`` rises

@@ -449,9 +449,9 @@ The nets that the change joins are found by their function over the full truth t
 Full-mask revision (release 1.6)
 --------------------------------
 
-Release 1.6 is the 128-list derivative taped out again on all layers, in release 1.4's slot: the same outline, pins, pin order, supply pins and bump map, held by a frozen table against release 1.4's final DEF. Its RTL is release 1.5.1's, with ``STATUS.FULL_SEEN`` synthesized from it rather than drawn on spares, and one fix of its own. ``GRADE=rev`` builds it into ``build/rev``, and ``signoff/oaken_ha_128_rev.toml`` holds it to the derivative's limits with two more goals: setup at SS with OCV of at least 80 ps, and at most 10,600 um2 of cell area, 1% above release 1.5's. The layout keeps release 1.5's 50 spare clusters by the same rule, all unused, with their map in ``doc/spare_map_rev.rst``, so that a later metal-only change can be drawn on it.
+Release 1.6 is the 128-list derivative taped out again on all layers, in release 1.4's slot: the same outline, pins, pin order, supply pins and bump map, held by a frozen table against release 1.4's final DEF. Its RTL is release 1.5.1's, with ``STATUS.FULL_SEEN`` synthesized from it rather than drawn on spares. ``GRADE=rev`` builds it into ``build/rev``, and ``signoff/oaken_ha_128_rev.toml`` holds it to the derivative's limits with two more goals: setup at SS with OCV of at least 80 ps, and at most 10,600 um2 of cell area, 1% above release 1.5's. The layout keeps release 1.5's 50 spare clusters by the same rule, all unused, with their map in ``doc/spare_map_rev.rst``, so that a later metal-only change can be drawn on it.
 
-**Fabric reset.** Release 1.5.1 registered ``rst_fab_n`` on ``clk_fab`` before its two-flop synchronizer into ``clk_core``, which held the core half of the register bridge out of reset for up to one more ``clk_fab`` period. A ``CTRL`` write whose request toggled at the ``clk_fab`` edge before the pin fell then took effect at the fifth ``clk_core`` edge after the fall, where the interface allows four (``test=strict_cut``, which fails the same way on releases 1.1 and 1.3). ``revision/rtl.patch`` takes the pin into the synchronizer directly. The core half is then in reset from the third ``clk_core`` edge after the fall, or the fourth when the first flip-flop goes metastable, so a request toggled just before the fall lands by the fourth edge or is cleared. The cleared toggle, launched at the first ``clk_fab`` edge that samples the reset, still meets the core half in reset behind the four-flop request synchronizer. The pin carries the AHB input budget of 1.67 ns, so where the build sets ``FAB_RESET_AT_PIN`` the constraints of both modes bound its path into the synchronizer's first flip-flop by one core period after the end of that budget, and the crossing is listed in the revision's sign-off settings with that flip-flop as its only end.
+**Fabric reset.** ``rst_fab_n`` is registered on ``clk_fab`` before its two-flop synchronizer into ``clk_core``, which holds the core half of the register bridge out of reset for up to one more ``clk_fab`` period. A ``CTRL`` write whose request toggled at the ``clk_fab`` edge before the pin fell can then take effect at the fifth ``clk_core`` edge after the fall (``test=strict_cut``, on every part from release 1.1). Taking the pin into the synchronizer directly clears the core half by the fourth edge and passes the test, but the pin carries the AHB input budget of 1.67 ns, and its path into ``clk_core`` is then a crossing that the limits bound to one core period (``set_max_delay`` at most 1.111 ns). The revision keeps the register, the interface counts the four edges from the first ``clk_fab`` edge that samples the reset (section Reset behaviour), and ``test=strict_cut`` stays a listed miss of every part.
 
 **Tree stage.** Each cause that run ``spares-trace`` found in release 1.5's layout has a setting of the tree stage (``flow/cts.tcl``). The settings are empty for every earlier part, and each was judged by class against a control build of the same netlist with all of them off (``GRADE=rev-control``, run ``rev-fixes``). Both pass-through classes are held to the one register nearest the clk_core mean, which the route stage picks again, so a fix that moves many clock arrivals moves ``pt_in`` and ``pt_out`` against each other by hundreds of cells. The two fixes that did so were taken out.
 

@@ -1,15 +1,14 @@
 # the derivative's full-mask revision (release 1.6)
 # Its RTL and bench are release 1.5.1's: the derivative's patches, then STATUS.FULL_SEEN (metal/rtl.patch) and
-# its test (metal/tb.patch), now synthesized and laid out on all layers. Its own RTL patch (revision/rtl.patch)
-# takes rst_fab_n into clk_core at the pin, which test=strict_cut of its test patch (revision/tb.patch) asks
-# for, and FAB_RESET_AT_PIN gives the constraints that crossing. The layout is built in release 1.4's
+# its test (metal/tb.patch), now synthesized and laid out on all layers, with four more tests of its own
+# (revision/tb.patch). The layout is built in release 1.4's
 # outline and pins with release 1.5's spare clusters. Four settings of the tree stage answer the causes traced
 # on release 1.5 (FLOW_ENABLE_SLEW_PS, FLOW_SUCCESSOR_JOIN, FLOW_MEMORY_LEAD_FROM, FLOW_PASSTHROUGH_BALANCE), and
 # the revision keeps the first two. The control build (GRADE=rev-control) takes the revision's netlist through
 # the same flow with all four off, so that each fix is told from the spread of a rebuild. It is no release.
 
 REVISION_DIR = $(BUILD)/rev
-REVISION_PATCHES = $(METAL_PATCHES) revision/rtl.patch revision/tb.patch
+REVISION_PATCHES = $(METAL_PATCHES) revision/tb.patch
 
 .PHONY: revision-source
 

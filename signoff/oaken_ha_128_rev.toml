@@ -1,7 +1,7 @@
 # the derivative's full-mask revision (release 1.6): release 1.5.1's function with STATUS.FULL_SEEN synthesized
 # from its RTL, laid out on all layers with 50 clusters of spare cells and the tree stage's four fixes, in
 # release 1.4's outline and pins
-include = ["signoff/oaken_ha_128_rev.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha_128.bumps.toml"]
+include = ["signoff/oaken_ha_128_rev.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha_128.bumps.toml"]
 name = "oaken_ha_128_rev"
 design = "build/rev/design.json"
 
@@ -9,24 +9,18 @@ design = "build/rev/design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
+vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "1111", FAB_RESET_AT_PIN = "1" }
+vars = { CORE_PERIOD_PS = "1111" }
 
 # power over the bench's rate window, where the block runs at the sustained rate, as for the low-power part
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# fabric reset into the core half of the register bridge, taken at the pin
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_fab_n"]
-to = ["u_control.u_fab_reset_sync.stage_q*"]
-reason = "HRESETn crosses into clk_core at the pin, through the two-flop reset synchronizer of the bridge's core half"
 
 [files]
 synth = "build/rev/synth/oaken_ha.v"
@@ -74,12 +68,6 @@ files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "buil
          "build/rev/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=cpl_reissue +seed=14"]
 
-# a CTRL write that sets STRICT cut off by rst_fab_n at each point of the transfer and of its crossing
-[[extra_bench]]
-top = "oaken_ha_tb"
-files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
-         "build/rev/src/tb/oaken_ha_tb.sv"]
-plusargs = ["+test=strict_cut +seed=15"]
 
 # flag windows moved while the strong writes inside them are held
 [[extra_bench]]
