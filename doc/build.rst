@@ -123,11 +123,11 @@ A part's build sets these for the layout flow. Each is empty unless the part nam
    * - ``FLOW_SPARES``, ``FLOW_READ_CLOCK_BUFFER``
      - spare clusters after global placement, the buffers' read registers clocked behind a buffer of their own
      - releases 1.5 and 1.6
-   * - ``FLOW_ENABLE_SLEW_PS``, ``FLOW_SUCCESSOR_JOIN``
-     - the tree stage's enable limit and successor join
+   * - ``FLOW_ENABLE_SLEW_PS``, ``FLOW_SUCCESSOR_JOIN``, ``FLOW_PASSTHROUGH_BALANCE``
+     - the tree stage's enable limit, successor join, and second pass-through stage balanced to ``pt_out``'s reference
      - release 1.6
-   * - ``FLOW_MEMORY_LEAD_FROM``, ``FLOW_PASSTHROUGH_BALANCE``
-     - the memory gates' lead read against their launching registers, and the second pass-through stage balanced to ``pt_out``'s reference
+   * - ``FLOW_MEMORY_LEAD_FROM``
+     - the memory gates' lead read against their launching registers
      - none; tried on the revision's control and taken out (run ``rev-fixes``)
 
 Cores

@@ -311,7 +311,7 @@ The plan's section on the revision and its locked limits were read against the r
      - Measuring the memory gates' lead against the launching registers leaves column 1 where it was, since its leaf's registers and the launching ingress registers are clocked within 5 ps of each other at FF, and the nearest candidate to 25 ps stays the same net. The change would move column 0 instead and cost setup into its macros.
      - medium
      - Each gate takes the lowest candidate whose lead over the registers that launch into its macros is at least 25 ps, a candidate also tried through one buffer beside the gate. The stage's log gives each gate's lead at SS and FF, and the read address, ``ce_in`` and the bank gate enables are timed at the tree.
-     - The memory-input class by column against the control at the tree and the first route (run ``rev-fixes``). On three netlists the rule moved the class by -28, +109 and -105 cells, and on the last took column 1 from 190 chains to 46 while ``pt_out`` rose from 219 cells to 1,050, so it was taken out of release 1.6.
+     - The memory-input class by column against the control at the tree and the first route (run ``rev-fixes``). On the revision's netlist the rule moved column 0 up, as the review expected, and column 1's chains rose from 44 to 82; on three netlists the class moved by -28, +109 and -105 cells. The rule was taken out of release 1.6.
    * - F4
      - Judging each fix against release 1.5 cannot tell the fix from the rebuild. Between releases 1.4 and 1.5, on one netlist, the memory-input class moved by 230 cells, the list-table class by 62, ``pt_out`` by 143 and the worst setup by 33 ps, and the revision starts from a fresh netlist.
      - medium

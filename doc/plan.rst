@@ -453,7 +453,7 @@ Release 1.6 is the 128-list derivative taped out again on all layers, in release
 
 **Fabric reset.** ``rst_fab_n`` is registered on ``clk_fab`` before its two-flop synchronizer into ``clk_core``, which holds the core half of the register bridge out of reset for up to one more ``clk_fab`` period. A ``CTRL`` write whose request toggled at the ``clk_fab`` edge before the pin fell can then take effect at the fifth ``clk_core`` edge after the fall (``test=strict_cut``, on every part from release 1.1). Taking the pin into the synchronizer directly clears the core half by the fourth edge and passes the test, but the pin carries the AHB input budget of 1.67 ns, and its path into ``clk_core`` is then a crossing that the limits bound to one core period (``set_max_delay`` at most 1.111 ns). The revision keeps the register, the interface counts the four edges from the first ``clk_fab`` edge that samples the reset (section Reset behaviour), and ``test=strict_cut`` stays a listed miss of every part.
 
-**Tree stage.** Each cause that run ``spares-trace`` found in release 1.5's layout has a setting of the tree stage (``flow/cts.tcl``). The settings are empty for every earlier part, and each was judged by class against a control build of the same netlist with all of them off (``GRADE=rev-control``, run ``rev-fixes``). Both pass-through classes are held to the one register nearest the clk_core mean, which the route stage picks again, so a fix that moves many clock arrivals moves ``pt_in`` and ``pt_out`` against each other by hundreds of cells. The two fixes that did so were taken out.
+**Tree stage.** Each cause that run ``spares-trace`` found in release 1.5's layout has a setting of the tree stage (``flow/cts.tcl``). The settings are empty for every earlier part, and each was judged by class against a control build of the same netlist with all of them off (``GRADE=rev-control``, run ``rev-fixes``). Both pass-through classes are held to the one register nearest the clk_core mean, which the route stage picks again, so a fix that moves many clock arrivals can move ``pt_in`` and ``pt_out`` against each other by hundreds of cells, and the record gives them for every build.
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +464,16 @@ Release 1.6 is the 128-list derivative taped out again on all layers, in release
      - In release 1.6
    * - ``FLOW_ENABLE_SLEW_PS`` = 40
      - Every clock-gate enable over the limit at SS gets the smallest size of its driver's kind that meets it, in place, or a BUFx2 beside it where none does, and ``repair_design`` runs ahead of the setup repair. An ICGx1 needs about 70 ps of setup at 20 to 40 ps of enable slew and about 85 ps at 110 ps.
-     - on: 164 drivers resized, 41 enables buffered
+     - on: 168 drivers resized, 35 enables buffered
    * - ``FLOW_SUCCESSOR_JOIN``
      - Each list's successor gate joins the clock net of its own head gate, so that the grant path from successor to head registers shares its clock path.
-     - on: 32 of 128 gates joined
+     - on: 34 of 128 gates joined
    * - ``FLOW_PASSTHROUGH_BALANCE``
      - The second pass-through stage's registers of each leaf net get a clock buffer of their own, up to three in a row, until their mean early arrival at FF is no earlier than the late arrival of ``pt_out``'s reference register, while they stay within 40 ps of the clk_core mean at SS.
-     - off: it took ``pt_out``'s delay cells to 0, and ``pt_in``'s rose by more (804 against the control)
+     - on: 31 buffers, one on each leaf net of the stage
    * - ``FLOW_MEMORY_LEAD_FROM`` = launch
      - Each memory gate takes the lowest candidate net, also through one buffer beside it, whose macros lead the registers that launch into them by 25 ps at SS.
-     - off: it took column 1's chains from 190 to 46, and ``pt_out``'s cells rose from 219 to 1,050
+     - off: column 0's chains fell from 300 to 205 while column 1's rose from 44 to 82, against a prediction for column 1
 
 Size
 ----

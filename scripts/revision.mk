@@ -4,7 +4,7 @@
 # (revision/tb.patch). The layout is built in release 1.4's
 # outline and pins with release 1.5's spare clusters. Four settings of the tree stage answer the causes traced
 # on release 1.5 (FLOW_ENABLE_SLEW_PS, FLOW_SUCCESSOR_JOIN, FLOW_MEMORY_LEAD_FROM, FLOW_PASSTHROUGH_BALANCE), and
-# the revision keeps the first two. The control build (GRADE=rev-control) takes the revision's netlist through
+# the revision keeps all but the memory lead. The control build (GRADE=rev-control) takes the revision's netlist through
 # the same flow with all four off, so that each fix is told from the spread of a rebuild. It is no release.
 
 REVISION_DIR = $(BUILD)/rev
