@@ -83,6 +83,27 @@ oaken_ha_128-metal,setup_slack_ns,0.073139
 oaken_ha_128-metal,synth_cells,50900
 oaken_ha_128-metal,timed_endpoints,71941
 oaken_ha_128-metal,wire_length_um,642141
+oaken_ha_128_rev,bench_accept_gbps,28.803
+oaken_ha_128_rev,bench_cycles,6752
+oaken_ha_128_rev,bench_issue_gbps,28.803
+oaken_ha_128_rev,bench_latency_cycles,8
+oaken_ha_128_rev,bench_single_id_accept_gbps,28.803
+oaken_ha_128_rev,bench_single_id_issue_gbps,28.803
+oaken_ha_128_rev,bench_window_end_ns,3715.74
+oaken_ha_128_rev,bench_window_start_ns,1440.41
+oaken_ha_128_rev,cell_area_um2,10553.8
+oaken_ha_128_rev,core_area_um2,32882
+oaken_ha_128_rev,die_area_um2,33676.8
+oaken_ha_128_rev,excepted_endpoints,12166
+oaken_ha_128_rev,exceptions,14
+oaken_ha_128_rev,hold_slack_ns,0.011373
+oaken_ha_128_rev,max_delays_ns,1.111
+oaken_ha_128_rev,period_ns,1.111
+oaken_ha_128_rev,power_mw,90.5001
+oaken_ha_128_rev,setup_slack_ns,0.143814
+oaken_ha_128_rev,synth_cells,50900
+oaken_ha_128_rev,timed_endpoints,71943
+oaken_ha_128_rev,wire_length_um,645057
 oaken_ha_128_spares,bench_accept_gbps,28.803
 oaken_ha_128_spares,bench_cycles,6752
 oaken_ha_128_spares,bench_issue_gbps,28.803
