@@ -96,7 +96,7 @@ Each budget is the share of the clock period taken outside the block, in functio
      - 500 ps
      - none
 
-``rst_fab_n`` is timed like the AHB inputs. ``rst_core_n`` is asynchronous at the pin and synchronized in each domain.
+``rst_fab_n`` is timed like the AHB inputs, and it reaches ``clk_core`` only through a ``clk_fab`` register and a two-flop synchronizer. ``rst_core_n`` is asynchronous at the pin and synchronized in each domain.
 
 Resets
 ------
@@ -281,6 +281,44 @@ A later change of the logic is made on the layout of release 1.5 in the same way
 #. The sign-off holds the result against a frozen table of release 1.5 (base layers, placement, clock tree and the held layers, M1 among them), with a goal on the nets rerouted. The change's own nets are listed under the table's ``except`` by the names that the frozen check prints, since each lands V1 vias on unchanged M1 pins. The project's checks hold the M1 mask at every changed V1 via and compare the two GDS files mask by mask, and the hand-off views are built and committed as for any release.
 
 The wiring changes on M2 to M4 and V1 to V3, and the V1 vias' enclosures lie inside the cells' own M1 pins. A top keeps its pins, supply and budgets, and reads the new abstract and timing models.
+
+Full-mask revision (release 1.6)
+--------------------------------
+
+Release 1.6 is the derivative taped out again on all layers with ``STATUS.FULL_SEEN`` in its RTL, and it is placed, connected and tested as release 1.5.1. Nothing changes at the pins, the outline, the pin order, the supply pins, the bump map or the port budgets, so it drops into release 1.4's slot. The inside of the block is laid out again, and its LEF abstract and timing models are new files in ``views/1.6``, pin for pin those of release 1.4 (``make check-lef-pins GRADE=rev``). A top routed to every pin of the abstract passed with no router violation. The base holds 50 unused spare clusters by release 1.5's rule (``doc/spare_map_rev.rst``), and a later metal-only change is drawn on it as on release 1.5, against the SHA-256 of its final DEF and GDS in ``views/fingerprints.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1
+     - Release 1.6
+   * - die, signal and supply pins
+     - 208.926 by 161.19 um, 2,003 and 2
+     - 208.926 by 161.19 um, 2,003 and 2, as in release 1.4
+   * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
+     - 279, 204, 162
+     - 288, 210, 166
+   * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
+     - 123, 89, 71
+     - 140, 102, 81
+   * - timing models against the flat block, worst difference
+     - 0.5 ps
+     - 0.5 ps
+   * - power at the sustained rate, TT (estimate)
+     - 90.0 mW
+     - 90.5 mW
+   * - static drop, VDD and VSS (estimates)
+     - 1.43%, 1.19%
+     - 1.43%, 1.18%
+   * - scan chains 0 to 14, flip-flops each
+     - 1,077 or 1,078
+     - 1,077 or 1,078
+   * - scan chain 15, flip-flops
+     - 90
+     - 90
+
+The chains whose pattern is inverted at ``scan_out`` are those of odd length, since every scan flip-flop of the kit shifts out the inverse of what it took: chains 6 to 14 in release 1.6.
 
 Estimates
 ---------

@@ -685,6 +685,68 @@ The stage checked the base against release 1.5's fingerprint before the change, 
      - at least 28.8 GB/s
      - 28.803 GB/s
 
+Release 1.6
+-----------
+
+Release 1.6 is the 128-list derivative taped out again on all layers, in release 1.4's slot, with ``STATUS.FULL_SEEN`` synthesized from the RTL of release 1.5.1 instead of drawn on spares. The function at the ports and registers is release 1.5.1's. Its netlist is the one that release 1.5.1 synthesizes for its equivalence check, byte for byte. ``GRADE=rev`` builds it into ``build/rev``, ``signoff/oaken_ha_128_rev.toml`` holds it to the derivative's limits with a setup goal of at least 80 ps and a cell-area goal of at most 10,600 um2, and a frozen table holds its outline, pins and pin order to release 1.4's final DEF. It keeps 50 unused spare clusters by release 1.5's rule (``doc/spare_map_rev.rst``).
+
+.. image:: ../runs/rev-signoff.png
+
+The routed layout of release 1.6 without fill, its 50 spare clusters marked in yellow (run ``rev-signoff``).
+
+Three settings of the tree stage answer causes that run ``spares-trace`` found in release 1.5: each clock-gate enable over 40 ps of slew at SS has its driver resized or a buffer beside it, each list's successor gate joins its head gate's clock net, and the second pass-through stage is clocked behind a buffer of its own where that keeps it within 40 ps of the clk_core mean. A fourth, the memory gates' join by their launching registers, did not give its prediction against a control build of the same netlist and was taken out (run ``rev-fixes``). Against that control the egress gate's path gained 37.4 ps at the first route, and the list head registers and ``pt_out`` took no delay cell, against 54 and 691. The four new tests of the bench (``revision/tb.patch``) run on the RTL of releases 1.1, 1.3, 1.5.1 and 1.6. ``test=strict_cut`` fails on all four, and the interface's reset table now counts the four ``clk_core`` edges of a cut-off write from the first ``clk_fab`` edge that samples ``rst_fab_n`` (run ``rev-signoff``, section Fabric reset).
+
+``signoff run signoff/oaken_ha_128_rev.toml --record`` on commit 6375260 gave SIGNOFF PASS with 30 checks, and every project check passed (run ``rev-signoff``). The release bars passed with BARS_COUNT checks and the record check comparing (commit BARS_COMMIT). The SHA-256 of its final DEF and GDS are in ``views/fingerprints.txt``, and its LEF abstract and timing models in ``views/1.6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - outline, pins and pin order against release 1.4
+     - no change
+     - no change
+   * - setup at SS, functional (TT, FF) and shift
+     - at least 80 ps (goal)
+     - +143.8 ps (+259.7 ps, +316.5 ps), +330.9 ps
+   * - hold at SS and FF, both modes
+     - at least 0
+     - +25.2 ps, +11.4 ps
+   * - cell area
+     - at most 10,600 um2 (goal)
+     - 10,553.8 um2
+   * - delay cells of the hold repair
+     - about 3,650 expected
+     - 4,337, against 4,098 in release 1.5 and 5,120 in the control
+   * - port skew of clk_core, SS
+     - at most 55.6 ps
+     - 31.4 ps, mean arrival 287.7 ps
+   * - accepted and issued, many IDs and one ID; accept to issue
+     - at least 28.8 GB/s; at most 10 cycles
+     - 28.803 GB/s each; 8 cycles, RTL and final netlist
+   * - spare clusters and instances
+     - about 50 and 650
+     - 50 and 650, none in use
+   * - instances, routed, fill aside
+     - none
+     - 66,860
+   * - utilization at the floorplan and routed
+     - 52% at the floorplan
+     - 52.1%, 55.2%
+   * - static drop, VDD
+     - at most 3%
+     - 1.43% (estimate)
+   * - power over the rate window, TT
+     - no goal
+     - 90.50 mW (estimate)
+   * - SLVT share
+     - at most 35%
+     - 0.8%
+   * - scan flush through every chain
+     - pass
+     - pass, 16 chains, 16,251 flip-flops
+
 Contents
 --------
 
@@ -702,7 +764,7 @@ Contents
    * - Macro map
      - the plan, section Macro map, generated from the final DEF
    * - Spare map, from release 1.5
-     - the plan, section Spare cells and metal-only changes, generated from the final DEF
+     - the plan, section Spare cells and metal-only changes, and ``doc/spare_map_rev.rst`` for release 1.6, generated from the final DEF
    * - Withdrawn-macro check
      - ``make check-withdrawn-final`` and ``make check-withdrawn-handoff``
    * - Specification, interface and integration notes
@@ -713,7 +775,7 @@ The hand-off views are built by ``make handoff``. The LEF abstract and the timin
 Figures
 -------
 
-Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, and the 128-list derivative's from run ``128-signoff`` against the derivative's limits. The README's targets table sets them side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, the 128-list derivative's from run ``128-signoff`` against the derivative's limits, and the revision's from run ``rev-signoff`` against its own. The README's targets table sets them side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
@@ -725,4 +787,5 @@ Known limits
 * The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, since the interface gives no exact cycle counts for them.
 * The 1 GHz grade's bench runs take clk_fab at 3.334 ns, since at 3.333 ns ``test=registers`` loses one clock fall in Verilator with no error from the design.
+* From the fall of ``rst_fab_n``, a ``CTRL`` write whose request left ``clk_fab`` at the edge before can take effect at the fifth ``clk_core`` edge, in every part (``test=strict_cut``, a listed miss). The interface counts the four edges from the first ``clk_fab`` edge that samples the reset.
 * The 128-list derivative does not drop into the slot of the 64-list parts: its die is 16.146 um wider and 12.42 um taller, and its pins keep their sides and layers but not their positions.

@@ -527,3 +527,39 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18079
+   * - `rev-signoff <rev-signoff.rst#earlier-sign-offs-of-the-revision>`_, all four fixes
+     - dc044ff, flow
+     - release 1.6 on release 1.5.1's netlist with the four tree-stage fixes, sign-off before the views were committed: 29 passed, rebuilt and record failed
+     - +146.8
+     - 0
+     - +11.6
+     - 0
+     - 0, 0
+     - 18147
+   * - `rev-fixes <rev-fixes.rst#other-netlists>`_, reset patch netlists
+     - 10c1620, 20cbca6
+     - the four fixes against a control on the netlists of a patch that took rst_fab_n into clk_core at the pin; the patch's crossing failed three sign-offs and was withdrawn
+     - +68.6 to +143.3 (flow)
+     - 0
+     - -
+     - 0
+     - -
+     - 18122 to 18230
+   * - `rev-fixes <rev-fixes.rst>`_
+     - 836effb, flow
+     - the four fixes against a control on release 1.5.1's netlist, each alone and combined, at the tree and the first route: enable limit, successor join and pass-through balance kept, memory lead out; 4,337 delay cells against 5,120
+     - +138.2 (flow)
+     - 0
+     - -
+     - 0
+     - -
+     - 18155
+   * - `rev-signoff <rev-signoff.rst>`_, with --record
+     - 6375260
+     - sign-off of oaken_ha_128_rev with --record, SIGNOFF PASS with 30 checks, setup +143.8 ps at SS, cell area 10,553.8 um2, every project check passed
+     - +143.8
+     - 0
+     - +11.4
+     - 0
+     - 0, 0
+     - 18155
