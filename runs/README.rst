@@ -563,3 +563,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18155
+   * - `rev-signoff <rev-signoff.rst#release-bars>`_, --release
+     - a3d128b
+     - release bars of oaken_ha_128_rev in the checkout, lock and record compared, SIGNOFF PASS with 31 checks, 34 minutes
+     - +143.8
+     - 0
+     - +11.4
+     - 0
+     - 0, 0
+     - 18155

@@ -156,7 +156,16 @@ The handoff LEF and top checks passed as well. ``bench-revision-parts`` passed w
 Release bars
 ------------
 
-BARS
+``signoff run signoff/oaken_ha_128_rev.toml --release`` on commit a3d128b, with the rows of the run above committed, in an output folder of its own and on cores 0 to 6, gave SIGNOFF PASS with 31 checks in 34 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  rebuilt      4 of 4 items passed, 6 s
+   PASS  frozen       4 of 4 items passed, 223 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS oaken_ha_128_rev: 31 passed; not applicable: antenna, levels, faults
 
 Fabric reset
 ------------

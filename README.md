@@ -70,7 +70,7 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 | 1.4, 128 lists | SIGNOFF PASS, 29 checks; release bars 30 | `128-signoff` | e80f7b8, bars ab57d50 |
 | 1.5, spares | SIGNOFF PASS, 30 checks; release bars 31 | `spares-signoff` | 8a6e3f6, bars 304ecb7 |
 | 1.5.1, metal-only | SIGNOFF PASS, 29 checks in a fresh clone, lock passed in the checkout; release bars 31 | `metal-signoff` | fresh clone of c50a171, bars 012fab9 |
-| 1.6, revision | SIGNOFF PASS, 30 checks; release bars BARS | `rev-signoff` | 6375260, bars BARSCOMMIT |
+| 1.6, revision | SIGNOFF PASS, 30 checks; release bars 31 | `rev-signoff` | 6375260, bars a3d128b |
 | 1.0.1 to 1.5.1 | `make signoff` from a fresh clone, every project check passing, 253 minutes; not yet run with 1.6 | `spares-signoff` | ba604b4 |
 
 Open:
