@@ -55,7 +55,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n`` low
      - From the third ``clk_core`` edge after it falls at the latest, ``ing_ready``, ``egr_valid`` and ``cpl_ready`` are low. They stay low until the third ``clk_core`` edge after it rises. Every entry, list, epoch, counter and register of the register file returns to its reset value. A line partly sent on egress is abandoned, and no completion is expected for any write issued before the reset.
    * - ``rst_core_n`` seen by the AHB side
-     - An AHB transfer whose address phase is sampled while the ``clk_fab`` copy of ``rst_core_n`` is low ends with an ERROR response, and so does a transfer that was waiting for the core when that copy fell. The copy follows the pin through two ``clk_fab`` flip-flops.
+     - An AHB transfer whose address phase is sampled while the ``clk_fab`` copy of ``rst_core_n`` is low ends with an ERROR response, and so does a transfer that is still in wait states at a ``clk_fab`` edge that samples that copy low. The copy follows the pin through two ``clk_fab`` flip-flops.
    * - ``rst_fab_n`` low
      - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges later, counted from the first ``clk_fab`` edge that samples the reset low. Counted from the pin's fall, a write whose request left ``clk_fab`` at the edge before the fall can take effect at the fifth ``clk_core`` edge (clarified in release 1.6). No other register of the register file changes, and ingress, egress and completion traffic goes on.
    * - after ``rst_fab_n`` rises
@@ -66,7 +66,7 @@ No port accepts a transfer while the logic behind it is in reset.
 Ingress port
 ------------
 
-Ingress is on ``clk_core``. A beat is transferred at a rising edge where ``ing_valid`` and ``ing_ready`` are both high. A line is two beats: beat 0 with ``ing_last`` low, then beat 1 with ``ing_last`` high.
+Ingress is on ``clk_core``. A beat is transferred at a rising edge where ``ing_valid`` and ``ing_ready`` are both high. A line is two beats: beat 0 with ``ing_last`` low, then beat 1 with ``ing_last`` high. The port may lower ``ing_valid`` before its beat is taken, and may send beat 1 any number of cycles after beat 0.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ The beat after a beat 0 is always taken as beat 1 of that line, whatever its ``i
 Egress port
 -----------
 
-Egress is on ``clk_core``. A beat is transferred at a rising edge where ``egr_valid`` and ``egr_ready`` are both high. Once ``egr_valid`` is high, it and every egress output stay unchanged until the beat is transferred, except in a reset of the core. Beat 1 of a line directly follows its beat 0, and lines are never interleaved.
+Egress is on ``clk_core``. A beat is transferred at a rising edge where ``egr_valid`` and ``egr_ready`` are both high. Once ``egr_valid`` is high, it and every egress output stay unchanged until the beat is transferred, except in a reset of the core. Beat 1 of a line is offered from the cycle after its beat 0 is transferred, and lines are never interleaved.
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +232,14 @@ When every list holds writes that can all be granted, as after writes have been 
 Fences
 ~~~~~~
 
-Each write carries the current epoch. A fence write carries the current epoch and then closes it, so the next write opens the next epoch. An epoch ends when it is closed and every write in it has completed. Four epochs can be open at once. When four are open and the newest has been closed by a fence, beat 0 is refused until the oldest ends. ``STATUS.EPOCHS_FULL`` shows this state.
+Each write carries the current epoch. A fence write carries the current epoch and then closes it, so the next write opens the next epoch. An epoch ends when it is closed and every write in it has completed. Four epochs can be open at once. When four are open and the newest has been closed by a fence, beat 0 is refused until the oldest ends, and is taken again from the fifth ``clk_core`` edge after the one that transfers the completion that ends it. ``STATUS.EPOCHS_FULL`` shows this state.
 
 Capacity and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block holds at most 256 lines, from the acceptance of beat 0 to the acceptance of their completion. When all 256 entries are in use, beat 0 is refused. An entry is free again a few cycles after its completion. Egress holds four lines. With ``egr_ready`` held low, the block keeps accepting writes until its entries are used up.
+A line holds an entry from the ``clk_core`` edge after its beat 1 is accepted to the second edge after its completion is transferred, and ``STATUS.ENTRIES`` and ``EMPTY`` count it over that time. When all 256 entries are in use, beat 0 is refused, and a completion lets it be taken from the fourth ``clk_core`` edge after the one that transfers the completion. Egress holds four lines. With ``egr_ready`` held low, the block keeps accepting writes until its entries are used up.
 
-Entries are handed out in a fixed order, which ``egr_tag`` shows. Bit 7 of an entry is its bank. The first line after a core reset takes entry 128. Each later line takes the entry that was chosen when the line before it took its own: the lowest free entry of the other bank, or of the same bank when the other had none free. When no entry was free at that point, the choice is made at the first edge with a free entry, in the same way. With no completion in between, the lines after a core reset take entries 128, 0, 129, 1 and so on.
+Entries are handed out in a fixed order, which ``egr_tag`` shows. Bit 7 of an entry is its bank. The first line after a core reset takes entry 128. Each later line takes the entry that was chosen when the line before it took its own: the lowest free entry of the other bank, or of the same bank when the other had none free. A line takes its entry when its beat 1 is accepted. An entry whose completion was transferred at least two ``clk_core`` edges before that beat 1 counts as free for the choice made then. When no entry was free at that point, the choice is made at the first edge with a free entry, in the same way. With no completion in between, the lines after a core reset take entries 128, 0, 129, 1 and so on.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +253,7 @@ With the block idle, ``CTRL`` at 3, a relaxed write without fence, beat 1 direct
 AHB-Lite slave
 --------------
 
-The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started by an address phase sampled at a ``clk_fab`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every started transfer has wait states, with ``ahb_hreadyout`` low, while it crosses to ``clk_core`` and back. A transfer that ends with OKAY takes 8 ``clk_fab`` cycles from its address phase, whatever the phase between the clocks. ``ahb_htrans[0]`` is not used. ``ahb_hwdata`` is read in the data phase, and the master must hold it until ``ahb_hreadyout`` is high.
+The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started by an address phase sampled at a ``clk_fab`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Every started transfer has wait states, with ``ahb_hreadyout`` low, while it crosses to ``clk_core`` and back. A transfer that ends with OKAY has ``ahb_hreadyout`` sampled high at the eighth ``clk_fab`` edge after the edge that samples its address phase, whatever the phase between the clocks. ``ahb_htrans[0]`` is not used. ``ahb_hwdata`` is read in the data phase, and the master must hold it until ``ahb_hreadyout`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started b
    * - ``ahb_hrdata``
      - out
      - 32
-     - Read data, valid in the cycle in which ``ahb_hreadyout`` rises with ``ahb_hresp`` 0. It is 0 at other times.
+     - Read data, valid in the last cycle of a read that ends with OKAY, and 0 at all other times, the last cycle of a write included.
    * - ``ahb_hreadyout``
      - out
      - 1
