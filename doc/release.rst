@@ -1,7 +1,7 @@
 Oaken-HA releases
 =================
 
-Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the installed sign-off command from a configuration of its own, with its LEF abstract and timing models committed in ``views``. Releases 1.0.1 to 1.3 have 64 lists and drop into one slot on the die, on the outline of 192.78 by 148.77 um. Release 1.4 is the 128-list derivative on a die of its own, and releases 1.5 and 1.5.1 are that derivative with spare cells and with a first metal-only change.
+Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the installed sign-off command from a configuration of its own, with its LEF abstract and timing models committed in ``views``. Releases 1.0.1 to 1.3 have 64 lists and drop into one slot on the die, on the outline of 192.78 by 148.77 um. Release 1.4 is the 128-list derivative on a die of its own, and releases 1.5 and 1.5.1 are that derivative with spare cells and with a first metal-only change. Release 1.6 is the derivative's full-mask revision, with the RTL of release 1.5.1 synthesized and laid out again on all layers in release 1.4's slot.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +54,12 @@ Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the insta
      - ``metal-signoff``, fresh clone of c50a171
      - 31 checks, 012fab9; 30 in the fresh clone, c50a171
      - ``views/1.5.1``
+   * - 1.6
+     - the 128-list derivative's full-mask revision
+     - ``signoff/oaken_ha_128_rev.toml``
+     - ``rev-signoff``, 6375260
+     - 31 checks, a3d128b
+     - ``views/1.6``
 
 Release 1.0.1
 -------------

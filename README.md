@@ -14,18 +14,18 @@ The rows are the specification's targets. A part with a limit of its own (the 1 
 |---|---|---|---|---|---|---|---|---|---|
 | Setup, SS with OCV | met at 900 MHz | +107.4 ps | +109.8 ps | +73.5 ps at 1.0 ns | +91.7 ps | +106.5 ps | +73.2 ps | +73.1 ps | +143.8 ps |
 | Setup, scan shift | met at 100 MHz | +284.5 ps | +284.4 ps | +191.0 ps | +344.4 ps | +290.7 ps | +270.5 ps | +265.9 ps | +330.9 ps |
-| Hold, SS and FF | met | +24.7, +7.6 ps | +27.2, +7.6 ps | +27.5, +6.5 ps | +23.9, +12.7 ps | +35.3, +13.0 ps | +22.5, +11.6 ps | +22.5, +11.6 ps |
+| Hold, SS and FF | met | +24.7, +7.6 ps | +27.2, +7.6 ps | +27.5, +6.5 ps | +23.9, +12.7 ps | +35.3, +13.0 ps | +22.5, +11.6 ps | +22.5, +11.6 ps | +25.2, +11.4 ps |
 | Accept to issue | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
 | Throughput | 28.8 GB/s | 28.803 GB/s | not recorded | 32.000 GB/s of 32.0 | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s | 28.803 GB/s |
 | Instances | about 50,000 | 48,432 | 48,438 | 49,772 | 48,741 | 66,594 | 66,019 | 66,019 | 66,860 |
 | Macros | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 | 21 |
-| Starting utilization | 52% | 51.9% | 51.9% | 52.1% | 52.1% | 52.0% | 52.0% | 52.0% | SLOT_UTIL |
+| Starting utilization | 52% | 51.9% | 51.9% | 52.1% | 52.1% | 52.0% | 52.0% | 52.0% | 52.1% |
 | Outline | about 1.3:1 | 192.78 x 148.77 um | same | same | same | 208.926 x 161.19 um | same | same | same |
 | Uncertainty | 33 ps setup, 8 ps hold | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps |
 | Port skew, clk_core | port budgets as specified | 34.3 ps | not recorded | 25.6 ps of 50 | 21.8 ps of 55.6 | 24.2 ps of 55.6 | 13.2 ps of 55.6 | 13.2 ps of 55.6 | 31.4 ps of 55.6 |
-| SLVT share | at most 35% | 0.0% | 0.0% | 0.2% | 0.1% | 0.9% | 0.2% | 0.2% | SLVT_SHARE |
+| SLVT share | at most 35% | 0.0% | 0.0% | 0.2% | 0.1% | 0.9% | 0.2% | 0.2% | 0.8% |
 | Routing layers | signals M1 to M7 | M2 to M7 | M2 to M7 | within M1 to M7 | within M1 to M7 | within M1 to M7 | within M1 to M7 | change on M2 to M4 | within M1 to M7 |
-| Static IR drop, VDD | within 3% | 1.94% (est.) | not recorded | 2.15% (est.) | 1.67% (est.) | 1.50% (est.) | 1.43% (est.) | 1.43% (est.) |
+| Static IR drop, VDD | within 3% | 1.94% (est.) | not recorded | 2.15% (est.) | 1.67% (est.) | 1.50% (est.) | 1.43% (est.) | 1.43% (est.) | 1.43% (est.) |
 | Withdrawn 256x64 | nowhere | none | none | none | none | none | none | none | none |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | passed, counts not recorded | passed, counts not recorded | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 29 | PASS, 30 | PASS, 29 and lock | PASS, 30 |
