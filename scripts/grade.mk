@@ -12,7 +12,7 @@
 # IEEE 1800 does not allow. simulator-lost-fall runs a stand-alone case of it.
 
 GRADE_1GHZ_DIR = $(BUILD)/1ghz
-GRADE_1GHZ_PATCHES = grade/rtl.patch
+GRADE_1GHZ_PATCHES = grade/rtl.patch $(FIX_PATCHES)
 GRADE_1GHZ_DESIGN = $(GRADE_1GHZ_DIR)/design.json
 
 .PHONY: grade-source

@@ -7,7 +7,7 @@
 # the same flow, so that the effect of the gates is told from the spread of a rebuild.
 
 LP_DIR = $(BUILD)/lp
-LP_PATCHES = grade/rtl.patch lp/rtl.patch
+LP_PATCHES = grade/rtl.patch lp/rtl.patch $(FIX_PATCHES)
 LP_CONTROL_DIR = $(BUILD)/lp-control
 LP_CONTROL_PATCHES = grade/rtl.patch
 

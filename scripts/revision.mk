@@ -8,7 +8,7 @@
 # the same flow with all four off, so that each fix is told from the spread of a rebuild. It is no release.
 
 REVISION_DIR = $(BUILD)/rev
-REVISION_PATCHES = $(METAL_PATCHES) revision/tb.patch
+REVISION_PATCHES = $(METAL_PATCHES) revision/tb.patch $(FIX_PATCHES_128)
 
 .PHONY: revision-source
 

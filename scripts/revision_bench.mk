@@ -45,10 +45,10 @@ check-revision-tests-cases: $(REVISION_DIR)/design.json
 	$(call revision_case,strict_rates,17,tests/cases/strong_one_outstanding.patch,strong write let go with one write outstanding,of its writes issued and not completed)
 
 # the four tests on each part's RTL
-# The revision's bench runs on the RTL of releases 1.1 and 1.3 (64 lists), 1.5.1 and the revision (128 lists).
+# The revision's bench runs on the RTL of releases 1.1 and 1.3.1 (64 lists), 1.5.1 and 1.6.1 (128 lists).
 # A listed miss must fail with its message, and every other run must pass.
-REVISION_PART_DESIGNS = 1.1=$(ECO_DIR)/design.json 1.3=$(LP_DIR)/design.json 1.5.1=$(METAL_DIR)/design.json \
-	1.6=$(REVISION_DIR)/design.json
+REVISION_PART_DESIGNS = 1.1=$(ECO_DIR)/design.json 1.3.1=$(LP_DIR)/design.json 1.5.1=$(METAL_DIR)/design.json \
+	1.6.1=$(REVISION_DIR)/design.json
 REVISION_PARTS_DIR = $(CHECKS_DIR)/revision_parts
 
 # known misses, as release/test
@@ -58,7 +58,7 @@ REVISION_PARTS_DIR = $(CHECKS_DIR)/revision_parts
 # reset for up to one more clk_fab period. Taking the pin into clk_core directly passes the test, but then the
 # pin's AHB input budget of 1.67 ns lies on a crossing that the limits bound to one core period, so the
 # revision keeps the register and the miss.
-REVISION_PART_MISSES = 1.1/strict_cut 1.3/strict_cut 1.5.1/strict_cut 1.6/strict_cut
+REVISION_PART_MISSES = 1.1/strict_cut 1.3.1/strict_cut 1.5.1/strict_cut 1.6.1/strict_cut
 REVISION_MISS_strict_cut = accepted 5 clk_core edges after rst_fab_n fell, left as relaxed with CTRL at 00000007
 
 .PHONY: bench-revision-parts

@@ -1,5 +1,5 @@
-# fabric reset into the core half of the register bridge, in every part whose RTL registers rst_fab_n on
-# clk_fab before it crosses (releases 1.0.1 to 1.6)
+# fabric reset into the core half of the register bridge, in every part, since each registers rst_fab_n on
+# clk_fab before it crosses
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.fab_reset_q"]

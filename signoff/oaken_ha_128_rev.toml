@@ -1,6 +1,6 @@
-# the derivative's full-mask revision (release 1.6): release 1.5.1's function with STATUS.FULL_SEEN synthesized
-# from its RTL, laid out on all layers with 50 clusters of spare cells and the tree stage's four fixes, in
-# release 1.4's outline and pins
+# the derivative's full-mask revision (release 1.6.1): release 1.5.1's function with STATUS.FULL_SEEN synthesized
+# from its RTL and the two fixes, laid out on all layers with 50 clusters of spare cells and three fixes of the
+# tree stage, in release 1.4's outline and pins
 include = ["signoff/oaken_ha_128_rev.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha_128.bumps.toml"]
 name = "oaken_ha_128_rev"
 design = "build/rev/design.json"
@@ -83,19 +83,34 @@ files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "buil
          "build/rev/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=strict_rates +seed=17"]
 
-# hand-off views of the revision, committed beside those of release 1.4
+# CTRL written from 7 to 2 and from 3 to 6 while beat 0 is offered whenever it can be taken
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=accept_stop +seed=18"]
+
+# rst_fab_n falling 10 ps before a clk_fab edge after an odd number of transfers, between transfers and in a
+# write's data phase
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/rev/src/model/oaken_ref.sv",
+         "build/rev/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=fab_reset_replay +seed=19"]
+
+# hand-off views of the revision
 [[rebuilt]]
-committed = "views/1.6/oaken_ha.lef"
+committed = "views/1.6.1/oaken_ha.lef"
 built = "build/rev/handoff/lef/oaken_ha.lef"
 
 [[rebuilt]]
-committed = "views/1.6/oaken_ha_ss.lib"
+committed = "views/1.6.1/oaken_ha_ss.lib"
 built = "build/rev/handoff/lib/oaken_ha_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.6/oaken_ha_tt.lib"
+committed = "views/1.6.1/oaken_ha_tt.lib"
 built = "build/rev/handoff/lib/oaken_ha_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.6/oaken_ha_ff.lib"
+committed = "views/1.6.1/oaken_ha_ff.lib"
 built = "build/rev/handoff/lib/oaken_ha_ff.lib"

@@ -1,5 +1,5 @@
-# the low-power part (release 1.3): the function of release 1.1 with its memory clocks gated by their access
-# enables, laid out again from synthesis at 900 MHz, on the outline and pins of the 900 MHz part
+# the low-power part (release 1.3.1): the function of release 1.1 with the two fixes and its memory clocks gated
+# by their access enables, laid out again from synthesis at 900 MHz, on the outline and pins of the 900 MHz part
 include = ["signoff/oaken_ha_lp.limits.toml", "signoff/oaken_ha.common.toml", "signoff/oaken_ha.fab_reset.toml", "signoff/oaken_ha.bumps.toml"]
 name = "oaken_ha_lp"
 design = "build/lp/design.json"
@@ -39,19 +39,34 @@ files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "buil
          "build/lp/src/tb/oaken_ha_tb.sv"]
 plusargs = ["+test=strict +seed=10"]
 
-# hand-off views of the part, committed beside those of releases 1.0.1, 1.1 and 1.2
+# CTRL written from 7 to 2 and from 3 to 6 while beat 0 is offered whenever it can be taken
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/lp/src/model/oaken_ref.sv",
+         "build/lp/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=accept_stop +seed=18"]
+
+# rst_fab_n falling 10 ps before a clk_fab edge after an odd number of transfers, between transfers and in a
+# write's data phase
+[[extra_bench]]
+top = "oaken_ha_tb"
+files = ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "build/lp/src/model/oaken_ref.sv",
+         "build/lp/src/tb/oaken_ha_tb.sv"]
+plusargs = ["+test=fab_reset_replay +seed=19"]
+
+# hand-off views of the part
 [[rebuilt]]
-committed = "views/1.3/oaken_ha.lef"
+committed = "views/1.3.1/oaken_ha.lef"
 built = "build/lp/handoff/lef/oaken_ha.lef"
 
 [[rebuilt]]
-committed = "views/1.3/oaken_ha_ss.lib"
+committed = "views/1.3.1/oaken_ha_ss.lib"
 built = "build/lp/handoff/lib/oaken_ha_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.3/oaken_ha_tt.lib"
+committed = "views/1.3.1/oaken_ha_tt.lib"
 built = "build/lp/handoff/lib/oaken_ha_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.3/oaken_ha_ff.lib"
+committed = "views/1.3.1/oaken_ha_ff.lib"
 built = "build/lp/handoff/lib/oaken_ha_ff.lib"
