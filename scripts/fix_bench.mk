@@ -1,17 +1,11 @@
 # tests of the two fixes
 # FIX_DESIGN is the design description of a part whose sources have fix/rtl.patch and fix/tb.patch applied. Each
-# run is made on a copy of those sources, with fix/rtl.patch reversed or the late fabric reset case applied where
-# named.
+# run is made on a copy of those sources, with fix/rtl.patch or its register bridge half reversed, or the late
+# fabric reset case applied, where named.
 FIX_DESIGN ?=
 FIX_TESTS_DIR = $(CHECKS_DIR)/fix_tests
 FIX_LATE_CASE = tests/cases/fab_reset_late.patch
-
-# known misses
-# With fab_reset_q taking the fall of rst_fab_n one clk_fab edge late, a write in the first cycle of its data phase
-# still lands on the mended RTL. Its request toggle flips at the edge that samples the pin low, because the toggle
-# is cleared from fab_reset_q, and the core half of the bridge is cleared only after the toggle has reached it.
-# With FIX_LATE_MISS empty, the run must pass.
-FIX_LATE_MISS = landed, though rst_fab_n fell 10 ps before the edge that takes its data
+FIX_BRIDGE_HALF = $(FIX_TESTS_DIR)/rtl_bridge.patch
 
 need_fix_design = @test -n '$(FIX_DESIGN)' -a -f '$(FIX_DESIGN)' || \
 	{ echo "CHECK $(1): FAIL cannot run: FIX_DESIGN '$(FIX_DESIGN)' is not a design description"; exit 1; }
@@ -45,20 +39,6 @@ define fix_pass
 	fi
 endef
 
-# $(1) folder, $(2) what ran, $(3) the miss, empty where the run must pass
-define fix_pass_or_miss
-	@log=$(FIX_TESTS_DIR)/$(1)/simulator.log; last=$$(tail -n 1 $$log); \
-	if [ -z '$(3)' ] && [ "$$last" = "BENCH PASS" ]; then \
-		echo "check-fix-tests: PASS $(2)"; \
-	elif [ -n '$(3)' ] && [ "$${last#BENCH FAIL}" != "$$last" ] && grep -q -F '$(3)' $$log \
-		&& [ -z "$$(grep 'ns ERROR' $$log | grep -v -F '$(3)')" ]; then \
-		echo "check-fix-tests: MISS $(2), as listed: $(3)"; \
-	else \
-		grep -m 3 'ns ERROR' $$log; echo "$$last"; \
-		echo "check-fix-tests: FAIL $(2), neither a pass nor the listed miss alone ($$log)"; exit 1; \
-	fi
-endef
-
 # $(1) folder, $(2) fault, $(3) message
 define fix_fault
 	@log=$(FIX_TESTS_DIR)/$(1)/simulator.log; \
@@ -76,9 +56,10 @@ check-fix-tests:
 	$(call fix_run,mended/fab_reset_replay,,,fab_reset_replay,19)
 	$(call fix_pass,mended/fab_reset_replay,test=fab_reset_replay +seed=19 on the mended sources)
 	$(call fix_run,late/fab_reset_replay,,$(FIX_LATE_CASE),fab_reset_replay,19)
-	$(call fix_pass_or_miss,late/fab_reset_replay,test=fab_reset_replay +seed=19 with fab_reset_q late,$(FIX_LATE_MISS))
+	$(call fix_pass,late/fab_reset_replay,test=fab_reset_replay +seed=19 with fab_reset_q late)
 
-# each test must fail with its own message once fix/rtl.patch is reversed
+# each test must fail with its own message once fix/rtl.patch is reversed, and test=fab_reset_replay also once its
+# register bridge half alone is
 check-fix-tests-cases:
 	$(call need_simulator,fix_tests_cases)
 	$(call need_fix_design,fix_tests_cases)
@@ -86,3 +67,9 @@ check-fix-tests-cases:
 	$(call fix_fault,unmended/accept_stop,beat 0 taken one edge after ACCEPT_EN fell,accept_stop: .*so it was classified)
 	$(call fix_run,unmended_late/fab_reset_replay,fix/rtl.patch,$(FIX_LATE_CASE),fab_reset_replay,19)
 	$(call fix_fault,unmended_late/fab_reset_replay,request toggle cleared one clk_fab edge before fab_reset_q,fab_reset_replay: STATUS.CPL_DROP reads 0)
+	@mkdir -p $(FIX_TESTS_DIR)
+	@grep -q '^+++ b/rtl/oaken_ingress.sv' fix/rtl.patch && grep -q '^+++ b/rtl/oaken_control.sv' fix/rtl.patch || \
+		{ echo "CHECK fix_tests_cases: FAIL cannot run: fix/rtl.patch does not change both rtl/oaken_ingress.sv and rtl/oaken_control.sv"; exit 1; }
+	@awk '/^diff /{next} /^--- /{keep = ($$2 ~ /\/rtl\/oaken_control\.sv$$/)} keep' fix/rtl.patch > $(FIX_BRIDGE_HALF)
+	$(call fix_run,ingress_late/fab_reset_replay,$(FIX_BRIDGE_HALF),$(FIX_LATE_CASE),fab_reset_replay,19)
+	$(call fix_fault,ingress_late/fab_reset_replay,register bridge half of the fix reversed,fab_reset_replay: STATUS.CPL_DROP reads 0)
