@@ -56,6 +56,16 @@ endif
 ifneq ($(FLOW_PASSTHROUGH_BALANCE),)
 FLOW_SETTINGS += passthrough_balance=$(FLOW_PASSTHROUGH_BALANCE)
 endif
+# the port budgets read again on the wires before each repair of the tree and route stages, and the first
+# pass-through stage clocked one buffer earlier, each empty for off
+FLOW_PORT_REFERENCE_WIRES ?=
+FLOW_PASSTHROUGH_LEAD ?=
+ifneq ($(FLOW_PORT_REFERENCE_WIRES),)
+FLOW_SETTINGS += port_reference_wires=$(FLOW_PORT_REFERENCE_WIRES)
+endif
+ifneq ($(FLOW_PASSTHROUGH_LEAD),)
+FLOW_SETTINGS += passthrough_lead=$(FLOW_PASSTHROUGH_LEAD)
+endif
 
 # A stage runs again only when the content of what it reads changes: its scripts, the netlist,
 # constraints and kit, its settings, and the input record of the stage before it. Dates are not
@@ -74,7 +84,8 @@ define flow_stage
 			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" PORT_WIRE_MAX_UM=$(FLOW_PORT_WIRE_MAX_UM) \
 			READ_CLOCK_BUFFER=$(FLOW_READ_CLOCK_BUFFER) ENABLE_SLEW_PS=$(FLOW_ENABLE_SLEW_PS) \
 			SUCCESSOR_JOIN=$(FLOW_SUCCESSOR_JOIN) MEMORY_LEAD_FROM=$(FLOW_MEMORY_LEAD_FROM) \
-			PASSTHROUGH_BALANCE=$(FLOW_PASSTHROUGH_BALANCE) \
+			PASSTHROUGH_BALANCE=$(FLOW_PASSTHROUGH_BALANCE) PORT_REFERENCE_WIRES=$(FLOW_PORT_REFERENCE_WIRES) \
+			PASSTHROUGH_LEAD=$(FLOW_PASSTHROUGH_LEAD) \
 			$(if $(4),IN_DB=$(4)) taskset -c $(PNR_CPUS) $(PNR) -exit $(3) \
 			>$(FLOW_DIR)/$(1)/$(1).log 2>&1; then \
 			tail -n 20 $(FLOW_DIR)/$(1)/$(1).log; \
