@@ -496,6 +496,73 @@ if {[info exists ::env(PASSTHROUGH_BALANCE)] && $::env(PASSTHROUGH_BALANCE) ne "
     estimate_parasitics -placement
 }
 
+# first pass-through stage
+# pt_in reaches the first stage's registers through a buffer alone, against a minimum input delay of 0 from the
+# input budget's reference register. The stage lies on the west edge, at the end of some of the tree's deepest
+# branches, so at FF its late arrival is about 25 ps past the reference's early one, and with the derates, the
+# uncertainty and the hold time each of its 576 bits takes two or three delay cells. Where the build sets
+# PASSTHROUGH_LEAD, each leaf buffer that clocks the stage's registers alone is moved onto the input net of the
+# buffer above it, so that the stage is clocked one buffer earlier, and a buffer left without load is removed.
+# The stage's registers are port registers, so a move that takes any of them more than 40 ps ahead of the mean
+# clk_core arrival at SS, the tree's own skew bound, is taken back. pt_in has over 500 ps of setup slack.
+if {[info exists ::env(PASSTHROUGH_LEAD)] && $::env(PASSTHROUGH_LEAD) ne ""} {
+    set bound [expr {[mean_clock_arrival clk_core slow] - 40.0}]
+    set stage_nets [dict create]
+    foreach pin [get_pins -of_objects [get_cells u_passthrough.stage1_q*] -filter "lib_pin_name == CLK"] {
+        dict lappend stage_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set moved [dict create]
+    dict for {net pins} $stage_nets {
+        set leaf_net [$block findNet $net]
+        if {[llength [$leaf_net getITerms]] != [llength $pins] + 1} {
+            puts "cts: $net also clocks other cells and keeps its place"
+            continue
+        }
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        set input [[$leaf findITerm A] getNet]
+        set above [$input getFirstOutput]
+        if {$above eq "NULL" || [[[$above getInst] getMaster] getName] ni [list BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]} {
+            puts "cts: $net hangs on no clock buffer and keeps its place"
+            continue
+        }
+        set target [[[$above getInst] findITerm A] getNet]
+        set before [mean_scene_arrival $pins fast late]
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $target
+        dict set moved $net [list $leaf $input $pins $before]
+    }
+    estimate_parasitics -placement
+    set kept 0
+    dict for {net entry} $moved {
+        lassign $entry leaf input pins before
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {midway_arrival $pin slow}]]
+        if {$earliest < $bound} {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $input
+            puts [format "cts: %d first-stage registers on %s stay at %.1f ps late at FF, the move would take them to %.1f ps at SS" \
+                [llength $pins] $net $before $earliest]
+        } else {
+            incr kept
+            puts [format "cts: %d first-stage registers on %s from %.1f to %.1f ps late at FF, at least %.1f ps at SS" \
+                [llength $pins] $net $before [mean_scene_arrival $pins fast late] $earliest]
+        }
+    }
+    set removed 0
+    foreach name [lsort -unique [lmap entry [dict values $moved] {[lindex $entry 1] getName}]] {
+        set input [$block findNet $name]
+        if {[llength [$input getITerms]] == 1} {
+            odb::dbInst_destroy [[$input getFirstOutput] getInst]
+            odb::dbNet_destroy $input
+            incr removed
+        }
+    }
+    puts "cts: $kept of [dict size $stage_nets] first-stage leaf nets moved up one buffer, $removed buffers removed"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # port buffers
 # A port must meet a buffer, an inverter or a delay cell alone, not logic. Repair leaves some ports
 # (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,
@@ -632,6 +699,17 @@ if {[info exists ::env(ENABLE_SLEW_PS)] && $::env(ENABLE_SLEW_PS) ne ""} {
     detailed_placement
     estimate_parasitics -placement
     repair_design
+}
+
+# port budgets on the wires
+# The budgets count from the register nearest the mean clock arrival, which the constraints above chose on the
+# tree alone. Where the build sets PORT_REFERENCE_WIRES, they are read again on the estimated wires and the tree
+# as the changes above left it, so that every input port's hold repair follows a register chosen as the sign-off
+# chooses it, with its wires in place.
+if {[info exists ::env(PORT_REFERENCE_WIRES)] && $::env(PORT_REFERENCE_WIRES) ne ""} {
+    read_constraints
+    free_scan_enable
+    puts "cts: port budgets from [get_full_name [lindex [at_mean_arrival clk_core] 3]]"
 }
 
 puts "cts: before repair"

@@ -27,6 +27,11 @@ if {$overflow > 0} {
 
 # repair on global routes
 estimate_parasitics -global_routing
+if {[info exists ::env(PORT_REFERENCE_WIRES)] && $::env(PORT_REFERENCE_WIRES) ne ""} {
+    read_constraints
+    free_scan_enable
+    puts "route: port budgets from [get_full_name [lindex [at_mean_arrival clk_core] 3]] on global routes"
+}
 puts "route: at global route"
 puts [corner_slacks]
 global_route -start_incremental
@@ -45,7 +50,14 @@ puts [corner_slacks]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # repair on extracted wires
-# The delay cells are freed for its hold repair, as at the clock tree.
+# The delay cells are freed for its hold repair, as at the clock tree. Where the build sets PORT_REFERENCE_WIRES,
+# the port budgets are taken again from the extracted wires first.
+if {[info exists ::env(PORT_REFERENCE_WIRES)] && $::env(PORT_REFERENCE_WIRES) ne ""} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    read_constraints
+    free_scan_enable
+    puts "route: port budgets from [get_full_name [lindex [at_mean_arrival clk_core] 3]] on extracted wires"
+}
 unset_dont_use $delay_cells
 repair_routed_timing \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] \
