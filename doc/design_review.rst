@@ -317,3 +317,38 @@ The plan's section on the revision and its locked limits were read against the r
      - medium
      - A control build of the revision's netlist with the four fixes off (``GRADE=rev-control``), and each fix also built alone on it, judged by class against the control at the tree stage and at the first route.
      - Run ``rev-fixes``.
+
+Review of the two fixes (releases 1.1.1 to 1.6.1)
+-------------------------------------------------
+
+``fix/rtl.patch`` was read against the requirements, the interface and the plan's sections on control, synchronizer depths and resets, on release 1.1's RTL. Falls of ``rst_fab_n`` 1.7 ns, 10 ps before and 10 ps after each ``clk_fab`` edge from the address phase to two edges past the OKAY were simulated on the control block alone, in each state of the slave, after one and two earlier writes, at 11 phases of ``clk_core`` at 1.111 and 1.0 ns, with ``fab_reset_q`` resolving late and with a false early sample at the core's first reset stage: 9,328 runs, and 648 more with the reset held five edges, in which no access executed twice, none executed whose data phase edge showed the reset, and none later than the fourth ``clk_core`` edge. The same bench executed a write twice on the RTL without the patch. Both resets at their minimum lengths from a four-state start, the first transfer after ``rst_fab_n`` rises, ``CTRL`` writes against beat 0 and the ``ing_ready`` budget on the layouts of releases 1.1.1 and 1.2.1 (+279.9 and +165.5 ps at SS) hold. Rows X1 to X4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - In test mode the clk_fab side was reset by ``rst_fab_n | fab_reset_q``, so a capture edge with the pin low and ``fab_reset_q`` loaded 1 by shift left a data phase going on to WAIT and flipped the request toggle, where the interface gives test mode as the mode in which the reset pins drive the internal resets directly.
+     - low
+     - In test mode the term of ``fab_reset_q`` and the forcing of the outputs are off, so the pin alone resets the slave, the request toggle and the acknowledge synchronizer (commit a00c2da).
+     - The review's capture-edge case, simulated on the control block and not kept among the project's tests. The bench's ``test=test_mode`` holds the pin low for several edges and does not tell the two apart.
+   * - X2
+     - The interface said that the clk_fab logic is reset at every ``clk_fab`` edge that samples ``rst_fab_n`` low and needs one edge, and the plan that the pin resets the slave directly. With the patch the slave, the toggle and the acknowledge synchronizer are reset from the edge after ``fab_reset_q`` falls, and at the edge at which it falls an address phase is still taken, which shows on chain 15 and not at the ports, whose outputs are forced.
+     - low
+     - The interface's rows for ``rst_fab_n`` in Clocks and resets and in Minimum reset lengths, and the plan's sections Synchronizer depths and Clocks, resets and test, give the one register, the forced outputs and the two edges that the minimum length must cover.
+     - ``test=fab_reset_replay``, which checks the outputs from the first or second edge after the fall.
+   * - X3
+     - The interface gave ``ing_ready`` for beat 0 as high while ``CTRL.ACCEPT_EN`` holds 1 and no beat 0 as taken from the edge at which a write clears it. A beat 0 is taken at that edge, with the old value, and after a write that sets it beat 0 is taken from the second edge, since ``ready_q`` is registered.
+     - low
+     - The interface's section Ingress port says so.
+     - ``test=accept_stop``, which checks the class of every write taken during a ``CTRL`` write.
+   * - X4
+     - A toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only if the reset copy reaches ``clk_core`` within about one core period of the request, and the constraints bound each crossing to one core period, not their difference. Delaying the reset crossing by 1.3 ns let 23 of 92 runs execute an abandoned write, while 0.2, 0.6 and 1.05 ns passed.
+     - low
+     - None in the constraints: a tighter bound would change the layouts of the released slots. On the layouts the two crossings differ by 0.11 to 0.12 ns (``fab_reset_q`` into its synchronizer 213.9 and 202.0 ps, ``request_q`` into its own 92.9 and 96.6 ps, releases 1.1.1 and 1.2.1).
+     - Open item in the README and the release notes.

@@ -18,7 +18,7 @@ Clocks and resets
    * - ``rst_core_n``
      - Active low, asynchronous at the pin. It is synchronized into ``clk_core`` by three flip-flops and into ``clk_fab`` by two, and acts synchronously in both.
    * - ``rst_fab_n``
-     - Active low. It is asserted at any time and deasserted synchronously to ``clk_fab``, as AHB's HRESETn. The ``clk_fab`` logic is reset at every ``clk_fab`` edge that samples it low. It is synchronized into ``clk_core`` by two flip-flops, where it resets the core half of the register bridge.
+     - Active low. It is asserted at any time and deasserted synchronously to ``clk_fab``, as AHB's HRESETn. The ``clk_fab`` logic takes a fall from one ``clk_fab`` register of the pin: the AHB outputs show their reset values from the edge at which that register samples the pin low, the logic behind them is reset from the next edge on, and it leaves reset at the first edge that samples the pin high. In test mode the pin resets the ``clk_fab`` logic directly. It is synchronized into ``clk_core`` by two flip-flops, where it resets the core half of the register bridge.
    * - ``test_mode``, ``scan_en``
      - Both 0 in functional operation. Both 1 in scan shift, where both clocks run at 10 ns. ``test_mode`` makes the reset pins drive the internal resets directly, so that test can control them.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -38,7 +38,7 @@ Minimum reset lengths
      - It must be sampled low by the two-flop ``clk_fab`` synchronizer at two edges at least, with one edge of margin for metastability, so that the AHB side of the bridge is reset and aborts its access.
    * - ``rst_fab_n``
      - 2 ``clk_fab`` periods (6.67 ns)
-     - The ``clk_fab`` logic needs one edge. Two periods cover six ``clk_core`` edges, so the two-flop ``clk_core`` synchronizer sees the reset with margin.
+     - The ``clk_fab`` logic needs two edges that sample it low, one for its register and one to reset the logic behind it, and two periods give two for a fall at any phase. Two periods cover six ``clk_core`` edges, so the two-flop ``clk_core`` synchronizer sees the reset with margin.
 
 Both resets are asserted together at power-up, with both clocks running, for at least these lengths. Each reset can also be asserted alone at any time.
 
@@ -57,7 +57,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n`` seen by the AHB side
      - An AHB transfer whose address phase is sampled while the ``clk_fab`` copy of ``rst_core_n`` is low ends with an ERROR response, and so does a transfer that is still in wait states at a ``clk_fab`` edge that samples that copy low. The copy follows the pin through two ``clk_fab`` flip-flops.
    * - ``rst_fab_n`` low
-     - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges later, counted from the first ``clk_fab`` edge that samples the reset low. Counted from the pin's fall, a write whose request left ``clk_fab`` at the edge before the fall can take effect at the fifth ``clk_core`` edge (clarified in release 1.6). No other register of the register file changes, and ingress, egress and completion traffic goes on.
+     - From the first ``clk_fab`` edge that samples it low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0. A transfer in progress is abandoned. A write whose request had already reached the core before the reset may still take effect, with its own address and data, up to four ``clk_core`` edges later, counted from the first ``clk_fab`` edge that samples the reset low. Counted from the pin's fall, a write whose request left ``clk_fab`` at the edge before the fall can take effect at the fifth ``clk_core`` edge. Both halves of the register bridge take the reset from one ``clk_fab`` register of the pin, so a fall at any time, close to a ``clk_fab`` edge included, never executes an access a second time. No other register of the register file changes, and ingress, egress and completion traffic goes on.
    * - after ``rst_fab_n`` rises
      - A transfer whose address phase is sampled at the first ``clk_fab`` edge with ``rst_fab_n`` high is taken and completes normally.
    * - after ``rst_core_n`` rises
@@ -115,7 +115,9 @@ Ingress is on ``clk_core``. A beat is transferred at a rising edge where ``ing_v
 ``ing_ready`` is high when the core is out of reset and either of these holds:
 
 * beat 1 of a line is expected (beat 1 is never refused, even if ``CTRL.ACCEPT_EN`` has been cleared since beat 0);
-* beat 0 is expected, ``CTRL.ACCEPT_EN`` is 1, an entry is free, and the epoch ring can take the write (see Fences).
+* beat 0 is expected, ``CTRL.ACCEPT_EN`` holds 1 in that cycle, an entry is free, and the epoch ring can take the write (see Fences).
+
+No beat 0 is taken after the ``clk_core`` edge at which a ``CTRL`` write sets ``ACCEPT_EN`` to 0, and one taken at that edge is classified by the old value. After the edge at which a write sets ``ACCEPT_EN`` to 1, beat 0 is taken from the second edge on. A beat 0 is classified by the ``CTRL`` value held in the cycle in which it is taken.
 
 Framing
 ~~~~~~~
@@ -297,7 +299,7 @@ The slave is on ``clk_fab`` and decodes 12 address bits. A transfer is started b
 
 A transfer ends with ERROR when ``ahb_hsize`` is not 2, when ``ahb_haddr[1:0]`` is not 0, or when the core is in reset as the reset behaviour table states. Such a transfer changes nothing. A transfer to an unused address ends with OKAY: a read returns 0 and a write changes nothing.
 
-A write takes effect in the core before its OKAY response. All fields of the register change at one ``clk_core`` edge (clarified in release 1.2). A register write that has ended applies to every write whose beat 0 is accepted afterwards. A write whose beat 0 is accepted while the register write is in progress may see the old or the new value. A counter read returns the count at one cycle during the transfer.
+A write takes effect in the core before its OKAY response. All fields of the register change at one ``clk_core`` edge (clarified in release 1.2). A register write that has ended applies to every write whose beat 0 is accepted afterwards. A write whose beat 0 is accepted while the register write is in progress may see the old or the new value, and sees the whole of one of them. A counter read returns the count at one cycle during the transfer.
 
 Registers
 ---------

@@ -21,7 +21,7 @@ Units
      - Contents
    * - Ingress
      - ``oaken_ingress``
-     - Input registers at the south edge, two-beat line assembly (512 data bits and the header), flag-window match on beat 0, list hash.
+     - Input registers at the south edge, two-beat line assembly (512 data bits and the header), flag-window match on beat 0, list hash. ``ing_ready`` is registered, and for beat 0 it is also gated by the current ``CTRL.ACCEPT_EN``, so that acceptance and the ``STRICT`` class follow one ``CTRL`` value.
    * - Allocator
      - ``oaken_allocator``
      - 256-bit free vector. The next free entry is prefetched into a register, preferring the bank opposite the last allocation, so ingress never waits on the priority encoder.
@@ -186,12 +186,12 @@ The AHB slave runs on ``clk_fab``. Each access crosses to ``clk_core`` as a togg
 Synchronizer depths
 ~~~~~~~~~~~~~~~~~~~
 
-The request toggle is synchronized into ``clk_core`` by four flip-flops, two more than the two-flop copy of ``rst_fab_n`` in ``clk_core``. When ``rst_fab_n`` falls just before a ``clk_fab`` edge, that edge clears the request toggle. A two-flop request synchronizer would show the cleared request after two ``clk_core`` edges, one edge before the core half of the bridge is in reset, and the core would execute a false access with address, data and direction that are being cleared. With four flip-flops the cleared request reaches the compare no earlier than the fifth ``clk_core`` edge, while the reset copy acts from the third, and it clears the whole request chain and the acknowledge register. The acknowledge is synchronized into ``clk_fab`` by four flip-flops against the two-flop ``clk_fab`` copy of ``rst_core_n`` for the same reason.
+The request toggle is synchronized into ``clk_core`` by four flip-flops, two more than the two-flop copy of ``rst_fab_n`` in ``clk_core``. ``rst_fab_n`` may fall at any time, so it is sampled once, by ``fab_reset_q`` on ``clk_fab``, and both halves of the bridge take the reset from that register: its two-flop copy clears the core half, and the register itself resets the AHB slave, the request toggle and the acknowledge synchronizer from one ``clk_fab`` edge later, while the slave's outputs are forced to their reset values from the edge at which it falls. The pin rises synchronously, so the ``clk_fab`` side leaves reset with the pin. A toggle that changes at or after the edge at which ``fab_reset_q`` falls reaches the compare behind four flip-flops no earlier than the fifth ``clk_core`` edge, while the reset copy acts from the third, at the fourth when metastability costs one edge, and it clears the whole request chain and the acknowledge register. A two-flop request synchronizer would show a cleared toggle one edge before the core half is in reset, and the core would execute a false access. Were the toggle cleared from the pin and the core half from the register, a fall just before a ``clk_fab`` edge could reach the two at different edges, and the cleared toggle would then execute the last access again. The acknowledge is synchronized into ``clk_fab`` by four flip-flops against the two-flop ``clk_fab`` copy of ``rst_core_n`` for the same reason.
 
 Clocks, resets and test
 -----------------------
 
-Resets are used synchronously, because ASAP7's scan flip-flops have no asynchronous reset. ``rst_core_n`` is synchronized into ``clk_core`` by three flip-flops. ``rst_fab_n`` resets the ``clk_fab`` logic directly, so an AHB transfer in the first cycle after it ends is taken. Each reset is also synchronized into the other domain, where it resets that side of the register bridge and, for ``rst_core_n``, makes AHB accesses end with ERROR. Each reset's minimum length and its effect alone are given in the interface document, section Clocks and resets.
+Resets are used synchronously, because ASAP7's scan flip-flops have no asynchronous reset. ``rst_core_n`` is synchronized into ``clk_core`` by three flip-flops. ``rst_fab_n`` resets the ``clk_fab`` logic, the AHB slave and that half of the register bridge, through ``fab_reset_q`` as it falls and directly as it rises, so an AHB transfer in the first cycle after it ends is taken (section Synchronizer depths). In test mode the pin resets that logic directly. Each reset is also synchronized into the other domain, where it resets that side of the register bridge and, for ``rst_core_n``, makes AHB accesses end with ERROR. Each reset's minimum length and its effect alone are given in the interface document, section Clocks and resets.
 
 A reset of ``clk_core`` alone clears every entry. The port's transaction layer is not reset with it, so a beat with ``ing_last`` set that does not follow a beat 0 is taken and dropped. The fabric side of the egress and completion interfaces shares ``rst_core_n``, so a partly sent line is discarded there and no completion returns for a write issued before the reset. ``CTRL.ACCEPT_EN`` resets to 0, so no write is taken until software has recovered the port and programmed the flag windows again. Otherwise a flag write that follows its erased data from the still-running port would be accepted and issued at once.
 
