@@ -112,7 +112,7 @@ Resets
      - Asserted and deasserted at any time, with both clocks running. Inside, three ``clk_core`` flip-flops and two ``clk_fab`` flip-flops synchronize it. ``ing_ready``, ``egr_valid`` and ``cpl_ready`` are low from the third ``clk_core`` edge after it falls until the third edge after it rises.
    * - ``rst_fab_n``
      - 2 ``clk_fab`` periods (6.67 ns)
-     - Deasserted synchronously to ``clk_fab``, as AHB's HRESETn. An AHB transfer in the first ``clk_fab`` cycle after it rises is taken.
+     - Asserted at any time and deasserted synchronously to ``clk_fab``, as AHB's HRESETn. An AHB transfer in the first ``clk_fab`` cycle after it rises is taken.
 
 At power-up both resets are asserted together, with both clocks running, for at least these lengths. Either can also be asserted alone at any time. The fabric side of the egress and completion interfaces shares ``rst_core_n``.
 
@@ -319,6 +319,44 @@ Release 1.6 is the derivative taped out again on all layers with ``STATUS.FULL_S
      - 90
 
 The chains whose pattern is inverted at ``scan_out`` are those of odd length, since every scan flip-flop of the kit shifts out the inverse of what it took: chains 6 to 14 in release 1.6.
+
+The delivered parts (releases 1.1.1, 1.2.1, 1.3.1 and 1.6.1)
+-------------------------------------------------------------
+
+Releases 1.1.1, 1.2.1 and 1.3.1 are placed, connected and tested as releases 1.1, 1.2 and 1.3, in the same slot, and release 1.6.1 as release 1.6, in release 1.4's slot. Nothing changes at the pins, the outline, the pin order, the supply pins, the bump map or the port budgets, and each abstract is pin for pin that of its slot (``make check-lef-pins``). Each part is laid out again, so its LEF abstract and timing models are new files in ``views/1.1.1``, ``views/1.2.1``, ``views/1.3.1`` and ``views/1.6.1``, and a top must read them in place of the earlier ones. A top routed to every pin of each abstract passed with no router violation (run ``fix-signoff``).
+
+Two things differ at the ports from the releases before them. ``ing_ready`` is low for beat 0 from the ``clk_core`` edge at which a ``CTRL`` write clears ``ACCEPT_EN``, where the earlier releases take one more beat 0. ``rst_fab_n`` may fall at any time, as HRESETn may: the ``clk_fab`` side takes the fall from one register, the AHB outputs show their reset values from the edge at which that register samples it, and no register access is executed twice. The pin must still rise synchronously to ``clk_fab`` and stay low for two ``clk_fab`` periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1.1
+     - 1.2.1
+     - 1.3.1
+     - 1.6.1
+   * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
+     - 270, 198, 157
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
+     - 129, 94, 74
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - scan chains 0 to 14, flip-flops each, and chain 15
+     - 830 or 831, and 88
+     - 830 or 831, and 88
+     - 830 or 831, and 88
+     - 1,077 or 1,078, and 90
+   * - chains whose pattern is inverted at ``scan_out``
+     - 0 to 11
+     - 0 to 11
+     - 0 to 11
+     - 6 to 14
+
+Chains of odd length invert their pattern, since every scan flip-flop of the kit shifts out the inverse of what it took.
 
 Estimates
 ---------

@@ -475,6 +475,25 @@ Release 1.6 is the 128-list derivative taped out again on all layers, in release
      - Each memory gate takes the lowest candidate net, also through one buffer beside it, whose macros lead the registers that launch into them by 25 ps at SS.
      - off: column 0's chains fell from 300 to 205 while column 1's rose from 44 to 82, against a prediction for column 1
 
+Delivered parts (releases 1.1.1 to 1.6.1)
+-----------------------------------------
+
+Each part that is delivered is its release line's RTL with ``fix/rtl.patch`` applied last, which gates beat 0's ``ing_ready`` by the current ``CTRL.ACCEPT_EN`` (section Units) and resets the ``clk_fab`` side from ``fab_reset_q`` (section Synchronizer depths), laid out again from synthesis in its slot: ``GRADE=64`` (release 1.1.1, release 1.1's function with release 1.2's one-cell reset bypass, signed off by ``signoff/oaken_ha_64.toml`` on the 900 MHz limits), ``GRADE=1ghz`` (release 1.2.1), ``GRADE=lp`` (release 1.3.1) and ``GRADE=rev`` (release 1.6.1). Release 1.2.1 keeps the tree stage's enable limit, and release 1.6.1 takes two more settings (run ``fix-layouts``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Setting
+     - What the stages do
+     - In release 1.6.1
+   * - ``FLOW_PORT_REFERENCE_WIRES``
+     - The constraints are read again before the tree stage's repairs, and on the global route's and the extracted wires before the route stage's, so that the port budgets count from the register that the sign-off chooses with its wires in place.
+     - on: delay cells 5,693 to 5,067 on one netlist (run ``fix-layouts``)
+   * - ``FLOW_PASSTHROUGH_LEAD``
+     - Each leaf buffer that clocks only first-stage pass-through registers moves onto the input net of the buffer above it, unless a register would then come more than 40 ps ahead of the mean clk_core arrival at SS.
+     - on: delay cells 5,067 to 4,870 on that netlist; on release 1.6.1's, 29 of 32 leaf nets moved, 4,479 delay cells and 10,567.8 um2 of cell area
+
 Size
 ----
 

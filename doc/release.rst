@@ -1,7 +1,7 @@
 Oaken-HA releases
 =================
 
-Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the installed sign-off command from a configuration of its own, with its LEF abstract and timing models committed in ``views``. Releases 1.0.1 to 1.3 have 64 lists and drop into one slot on the die, on the outline of 192.78 by 148.77 um. Release 1.4 is the 128-list derivative on a die of its own, and releases 1.5 and 1.5.1 are that derivative with spare cells and with a first metal-only change. Release 1.6 is the derivative's full-mask revision, with the RTL of release 1.5.1 synthesized and laid out again on all layers in release 1.4's slot.
+Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the installed sign-off command from a configuration of its own, with its LEF abstract and timing models committed in ``views``. Releases 1.0.1 to 1.3 have 64 lists and drop into one slot on the die, on the outline of 192.78 by 148.77 um. Release 1.4 is the 128-list derivative on a die of its own, and releases 1.5 and 1.5.1 are that derivative with spare cells and with a first metal-only change. Release 1.6 is the derivative's full-mask revision, with the RTL of release 1.5.1 synthesized and laid out again on all layers in release 1.4's slot. Releases 1.1.1, 1.2.1, 1.3.1 and 1.6.1 are the four parts that are delivered: releases 1.1, 1.2, 1.3 and 1.6, each with two fixes and laid out again from synthesis in its slot. They replace releases 1.0.1 to 1.6, which stay as released.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +60,30 @@ Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the insta
      - ``rev-signoff``, 6375260
      - 31 checks, a3d128b
      - ``views/1.6``
+   * - 1.1.1
+     - release 1.1 with the two fixes, laid out from synthesis in release 1.0.1's slot
+     - ``signoff/oaken_ha_64.toml``
+     - ``fix-signoff``, fresh clone of 68be427
+     - not run
+     - ``views/1.1.1``
+   * - 1.2.1
+     - release 1.2 with the two fixes
+     - ``signoff/oaken_ha_1ghz.toml``
+     - not yet run
+     - not run
+     - ``views/1.2.1``
+   * - 1.3.1
+     - release 1.3 with the two fixes
+     - ``signoff/oaken_ha_lp.toml``
+     - not yet run
+     - not run
+     - ``views/1.3.1``
+   * - 1.6.1
+     - release 1.6 with the two fixes
+     - ``signoff/oaken_ha_128_rev.toml``
+     - not yet run to its end
+     - not run
+     - ``views/1.6.1``
 
 Release 1.0.1
 -------------
@@ -753,6 +777,72 @@ Three settings of the tree stage answer causes that run ``spares-trace`` found i
      - pass
      - pass, 16 chains, 16,251 flip-flops
 
+Releases 1.1.1, 1.2.1, 1.3.1 and 1.6.1
+--------------------------------------
+
+These four releases are the parts that are delivered. Each is the RTL of its release line with ``fix/rtl.patch`` applied last, laid out again from synthesis in its slot, and held to its release line's limits: release 1.1.1 (``GRADE=64``) is release 1.1's function at 64 lists and 900 MHz, built from its sources with release 1.2's one-cell reset bypass, in release 1.0.1's slot; releases 1.2.1 and 1.3.1 are the 1 GHz grade and the low-power part in the same slot; release 1.6.1 is the derivative's revision in release 1.4's slot. Outline, pins, pin order, supply pins and port budgets are those of their slots, held by each configuration's frozen table. Releases 1.0.1 to 1.6 stay as released.
+
+The two fixes:
+
+* In releases 1.0.1 to 1.6 ``ing_ready`` follows ``CTRL.ACCEPT_EN`` one ``clk_core`` edge late, so a beat 0 could be taken at the edge after the one at which a ``CTRL`` write cleared it, and classified by the new ``STRICT``. ``ing_ready`` is now also gated by the current ``ACCEPT_EN`` while beat 0 is expected (``test=accept_stop``, which fails on the RTL without the fix in 4 of 12 ``CTRL`` writes).
+* In releases 1.0.1 to 1.6 the request toggle of the register bridge was cleared from the ``rst_fab_n`` pin and the core half from ``fab_reset_q``, so a fall close before a ``clk_fab`` edge could reach them at different edges and execute the last register access again. The whole ``clk_fab`` side now takes a fall from ``fab_reset_q`` alone and the synchronous rise from the pin, its AHB outputs are forced to their reset values from the edge at which ``fab_reset_q`` falls, and in test mode the pin resets it directly (``test=fab_reset_replay``, which replays the ``STATUS`` write on the RTL without the fix when ``fab_reset_q`` takes the fall one edge late).
+
+Release 1.2.1 keeps the enable limit of the tree stage, which took its worst path from +35.8 to +71.2 ps in the flow's timing, and release 1.6.1 reads its port budgets again on the wires and clocks the first pass-through stage one buffer earlier, which took its delay cells from 5,693 to 4,870 and its cell area from 10,644.6 to 10,589 um2 under the goal of 10,600 (run ``fix-layouts``).
+
+.. image:: ../runs/fix-signoff.png
+
+The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in yellow (run ``fix-signoff``).
+
+``make signoff`` from a fresh clone of commit 68be427, with an empty build folder and HOME, rebuilt releases 1.0.1 and 1.4 to their SHA-256 and signed off release 1.1.1 with SIGNOFF PASS, 29 checks, the lock having nothing to compare beside the clone, and was stopped there (run ``fix-signoff``). The sign-off of release 1.6.1 then ran in the checkout on the same layout and passed every check that it reached, the layout, timing, equivalence and crossing checks among them, and was still building the bench's coverage and mutant variants when this was written. Its timing reports give +155.2 ps of setup at SS against the goal of 80 ps, +28.1 and +11.4 ps of hold at SS and FF, and its placement check 10,567.8 um2 of cell area against the goal of 10,600 um2. Release 1.1.1's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1.1
+   * - setup at SS, functional, and shift
+     - at least 0
+     - +80.5 ps (``egr_ready`` to the egress output gate's enable), +340.6 ps
+   * - hold at SS and FF
+     - at least 0
+     - +19.8 ps, +9.3 ps
+   * - cell area
+     - none
+     - 7,805.7 um2
+   * - port skew of clk_core, SS
+     - at most 55.6 ps
+     - 29.1 ps, mean arrival 270.4 ps
+   * - accepted and issued, many IDs and one ID; accept to issue
+     - at least 28.8 GB/s; at most 10 cycles
+     - 28.803 GB/s each; 8 cycles, RTL and final netlist
+   * - instances, routed, fill aside
+     - about 50,000
+     - 49,617
+   * - utilization at the floorplan and routed
+     - 52% at the floorplan
+     - 52.1%, 55.1%
+   * - static drop, VDD and VSS
+     - at most 3%
+     - 1.95%, 1.81% (estimates)
+   * - power, TT
+     - no limit
+     - 112.49 mW over the workload (estimate)
+   * - SLVT share
+     - at most 35%
+     - 0.1%
+   * - scan flush through every chain
+     - pass
+     - pass, 16 chains, 12,550 flip-flops
+   * - mutants caught
+     - 85% of 30, 70% of 20
+     - 30 of 30, 20 of 20
+   * - timing models against the flat block
+     - within 5 ps (the project's check)
+     - 1 of 60 figures over, +5.8 ps (SS hold at ``egr_ready``)
+
+Releases 1.2.1 and 1.3.1 are built, their views committed, and their project checks run on the layouts, all passing but the timing models' check (-7.5 ps at TT hold of ``ing_be[24]`` and +5.1 ps at FF setup of ``pt_in[74]``, against 5 ps) and the latency check, which reads the sign-off's report. Their cell area by the sign-off's placement check is 7,807.3 and 7,756.9 um2 (release 1.3.1's goal is 7,790 um2), utilization at the floorplan 52.1%, SLVT share 0.1%, and the scan flush passes on 16 chains. Their sign-off has not been run.
+
 Contents
 --------
 
@@ -791,7 +881,10 @@ Known limits
 * The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures, each within 5 ps), not at a top level.
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 * The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
-* The entry order after a completion and the reset timing in test mode are checked within bounds, since the interface gives no exact cycle counts for them.
+* The entry order after a completion and the reset timing in test mode are checked within bounds, not at the exact cycles that the interface gives for the entry order.
 * The 1 GHz grade's bench runs take clk_fab at 3.334 ns, since at 3.333 ns ``test=registers`` loses one clock fall in Verilator with no error from the design.
 * From the fall of ``rst_fab_n``, a ``CTRL`` write whose request left ``clk_fab`` at the edge before can take effect at the fifth ``clk_core`` edge, in every part (``test=strict_cut``, a listed miss). The interface counts the four edges from the first ``clk_fab`` edge that samples the reset.
+* Releases 1.0.1 to 1.6 take a beat 0 at the edge after one at which a ``CTRL`` write clears ``ACCEPT_EN``, and a fall of ``rst_fab_n`` close before a ``clk_fab`` edge can execute their last register access again. Releases 1.1.1 to 1.6.1 are fixed.
+* In releases 1.1.1 to 1.6.1 a request toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only while the reset's copy reaches ``clk_core`` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on the layouts of releases 1.1.1 and 1.2.1 (review row X4).
+* The release bars of releases 1.1.1 to 1.6.1 have not been run.
 * The 128-list derivative does not drop into the slot of the 64-list parts: its die is 16.146 um wider and 12.42 um taller, and its pins keep their sides and layers but not their positions.

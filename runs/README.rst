@@ -572,3 +572,21 @@ deck's judged markers.
      - 0
      - 0, 0
      - 18155
+   * - `fix-layouts <fix-layouts.rst>`_
+     - 7bf5a4c, flow
+     - the four delivered parts laid out with the two fixes; the 1 GHz grade keeps the enable limit (+35.8 to +71.2 ps), and the revision reads its port budgets on the wires and clocks the first pass-through stage one buffer earlier: 5,693 to 4,870 delay cells, cell area 10,644.6 to 10,589 um2
+     - +157.7 (flow, revision)
+     - 0
+     - +12.6 (flow)
+     - 0
+     - 0, -
+     - 18190
+   * - `fix-signoff <fix-signoff.rst>`_
+     - fresh clone of 68be427; checkout
+     - make signoff from a fresh clone: releases 1.0.1 and 1.4 rebuilt to their SHA-256, release 1.1.1 SIGNOFF PASS with 29 checks and its project checks passed but the timing models' check; release 1.6.1's sign-off in the checkout passed every check that it reached before this record
+     - +80.5 (1.1.1), +155.2 (1.6.1)
+     - 0
+     - +9.3 (1.1.1), +11.4 (1.6.1)
+     - 0
+     - 0, 0 (1.1.1)
+     - 15392 (1.1.1), 18169 (1.6.1)

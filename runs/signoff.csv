@@ -167,3 +167,24 @@ oaken_ha_lp,setup_slack_ns,0.091746
 oaken_ha_lp,synth_cells,35956
 oaken_ha_lp,timed_endpoints,56599
 oaken_ha_lp,wire_length_um,506952
+oaken_ha_64,bench_accept_gbps,28.803
+oaken_ha_64,bench_cycles,6683
+oaken_ha_64,bench_issue_gbps,28.803
+oaken_ha_64,bench_latency_cycles,8
+oaken_ha_64,bench_single_id_accept_gbps,28.803
+oaken_ha_64,bench_single_id_issue_gbps,28.803
+oaken_ha_64,bench_window_end_ns,3715.74
+oaken_ha_64,bench_window_start_ns,1440.41
+oaken_ha_64,cell_area_um2,7805.67
+oaken_ha_64,core_area_um2,27946.8
+oaken_ha_64,die_area_um2,28679.9
+oaken_ha_64,excepted_endpoints,9344
+oaken_ha_64,exceptions,14
+oaken_ha_64,hold_slack_ns,0.009258
+oaken_ha_64,max_delays_ns,1.111
+oaken_ha_64,period_ns,1.111
+oaken_ha_64,power_mw,112.494
+oaken_ha_64,setup_slack_ns,0.080542
+oaken_ha_64,synth_cells,35883
+oaken_ha_64,timed_endpoints,56587
+oaken_ha_64,wire_length_um,507276
