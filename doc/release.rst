@@ -784,7 +784,7 @@ These four releases are the parts that are delivered. Each is the RTL of its rel
 
 The two fixes:
 
-* In releases 1.0.1 to 1.6 ``ing_ready`` follows ``CTRL.ACCEPT_EN`` one ``clk_core`` edge late, so a beat 0 could be taken at the edge after the one at which a ``CTRL`` write cleared it, and classified by the new ``STRICT``. ``ing_ready`` is now also gated by the current ``ACCEPT_EN`` while beat 0 is expected (``test=accept_stop``, which fails on the RTL without the fix in 4 of 12 ``CTRL`` writes).
+* In releases 1.0.1 to 1.6 ``ing_ready`` follows ``CTRL.ACCEPT_EN`` one ``clk_core`` edge late, so a beat 0 could be taken at the edge after the one at which a ``CTRL`` write cleared it, and from release 1.1 on it was classified by the new ``STRICT``. ``ing_ready`` is now also gated by the current ``ACCEPT_EN`` while beat 0 is expected (``test=accept_stop``, which fails on the RTL without the fix in 4 of 12 ``CTRL`` writes).
 * In releases 1.0.1 to 1.6 the request toggle of the register bridge was cleared from the ``rst_fab_n`` pin and the core half from ``fab_reset_q``, so a fall close before a ``clk_fab`` edge could reach them at different edges and execute the last register access again. The whole ``clk_fab`` side now takes a fall from ``fab_reset_q`` alone and the synchronous rise from the pin, its AHB outputs are forced to their reset values from the edge at which ``fab_reset_q`` falls, and in test mode the pin resets it directly (``test=fab_reset_replay``, which replays the ``STATUS`` write on the RTL without the fix when ``fab_reset_q`` takes the fall one edge late).
 
 Release 1.2.1 keeps the enable limit of the tree stage, which took its worst path from +35.8 to +71.2 ps in the flow's timing, and release 1.6.1 reads its port budgets again on the wires and clocks the first pass-through stage one buffer earlier, which took its delay cells from 5,693 to 4,870 and its cell area from 10,644.6 to 10,589 um2 under the goal of 10,600 (run ``fix-layouts``).

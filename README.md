@@ -74,7 +74,7 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 | 1.5.1, metal-only | SIGNOFF PASS, 29 checks in a fresh clone, lock passed in the checkout; release bars 31 | `metal-signoff` | fresh clone of c50a171, bars 012fab9 |
 | 1.6, revision | SIGNOFF PASS, 30 checks; release bars 31 | `rev-signoff` | 6375260, bars a3d128b |
 
-Releases 1.0.1 to 1.6 take a beat 0 at the `clk_core` edge after one at which a `CTRL` write clears `ACCEPT_EN`, classified by the new `STRICT`, and a fall of `rst_fab_n` close before a `clk_fab` edge can execute the last register access again. The four parts above replace them. `make signoff` rebuilds the layouts of releases 1.0.1 and 1.4, which hold the two slots, to their SHA-256 and signs off the four parts. The ECO of release 1.1 (`flow/eco_strict.tcl`, `make eco-signoff`), release 1.5's spare base (`GRADE=spares`) and the metal-only change of release 1.5.1 (`flow/metal_full_seen.tcl`, `make metal-signoff GRADE=metal`), which no delivered part needs, stay in the tree outside `make signoff` and CI, and run as at commit e5b4b20, whose `make signoff` built them with the layouts of releases 1.2, 1.3 and 1.6.
+Releases 1.0.1 to 1.6 take a beat 0 at the `clk_core` edge after one at which a `CTRL` write clears `ACCEPT_EN`, from release 1.1 on classified by the new `STRICT`, and a fall of `rst_fab_n` close before a `clk_fab` edge can execute the last register access again. The four parts above replace them. `make signoff` rebuilds the layouts of releases 1.0.1 and 1.4, which hold the two slots, to their SHA-256 and signs off the four parts. The ECO of release 1.1 (`flow/eco_strict.tcl`, `make eco-signoff`), release 1.5's spare base (`GRADE=spares`) and the metal-only change of release 1.5.1 (`flow/metal_full_seen.tcl`, `make metal-signoff GRADE=metal`), which no delivered part needs, stay in the tree outside `make signoff` and CI, and run as at commit e5b4b20, whose `make signoff` built them with the layouts of releases 1.2, 1.3 and 1.6.
 
 Open:
 
