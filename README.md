@@ -97,7 +97,7 @@ Open:
 - The timing models of releases 1.1.1, 1.2.1 and 1.3.1 miss the project's check against the flat block at one of 60 figures each, by 5.1 to 7.5 ps against 5 ps, for a cause not traced (listed in `signoff/pending`).
 - A request toggle launched at the edge at which `fab_reset_q` falls is abandoned only while the reset's copy reaches `clk_core` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on releases 1.1.1 and 1.2.1 (review row X4).
 - The test-mode reset case of review row X1 was simulated on the control block and is not among the project's tests.
-- CI took 67 minutes on 7 cores beside a sign-off, 31 of them in the revision's bench and 23 in those of the three 64-list parts, whose builds the tests of the fixes lengthen.
+- CI took 67 minutes on 7 cores beside a sign-off, 31 of them in the revision's bench and 23 in those of the three 64-list parts, against 2 minutes for release 1.4's bench.
 - The derivative's east strip lies 36 um from the nearest VDD feed (east core drop 1.38%, estimate).
 - The timing models are checked against the flat block, not used at a top.
 - The memories' timing views are typical only, so their slacks, the power and the drop are estimates.
