@@ -22,6 +22,8 @@ The two fixes come with two tests (``fix/tb.patch``): ``test=accept_stop`` write
 
 The 64-list parts keep release 1.1's bench with the tests of the two fixes. The derivative's bench cases are in its test patch and run on releases 1.4, 1.5 and 1.5.1: a fence release that wakes all 128 lists, completion bursts split by each list bit, the exact round-robin grant order over the 128 lists (``test=grant_order``) and either reset at and after a fence release that wakes them all (``test=reset_wake``). Release 1.5.1's test patch adds ``test=full_seen``. Release 1.6's (``revision/tb.patch``) adds ``test=cpl_reissue`` (completions of writes issued before a core reset, dropped until their tags are issued again and then taken), ``test=strict_cut`` (a ``CTRL`` write that sets ``STRICT`` cut off by ``rst_fab_n``), ``test=window_move`` (flag windows moved while the strong writes in them are held) and ``test=strict_rates`` (the rates with ``STRICT`` at 1). The sign-off runs these as extra bench runs in its coverage and mutant checks, and ``make bench-extra`` runs them alone.
 
+In the four parts that are delivered, the bench's sources are rewritten after the patches so that each test has an initial block of its own (``scripts/split_tests.py``), started once the main block has set up the clocks and the inputs; the main block keeps the watchdog and the check of the test's name. Verilator inlines every task into the process that calls it, so with one case statement over all tests the revision's bench was one C++ coroutine of about 160,000 lines, and each build of it took about 28 minutes in the compiler; split, it built in about a minute and a half on four cores, and the 64-list bench in under one. The tests and their checks are unchanged, but a seed can draw other stimulus than before, since the test and the clocks now start in other processes.
+
 Targets
 -------
 

@@ -15,7 +15,7 @@ PART64_PATCHES = grade/rtl.patch $(FIX_PATCHES)
 part64-source: $(PART64_DIR)/design.json
 
 $(PART64_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
-	$(call lp_copy,$(PART64_DIR),$(PART64_PATCHES),)
+	$(call lp_copy,$(PART64_DIR),$(PART64_PATCHES),,split)
 
 # The part's pins are those of release 1.0.1, which is built first where it is missing.
 ifeq ($(GRADE),64)

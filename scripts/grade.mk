@@ -19,10 +19,11 @@ GRADE_1GHZ_DESIGN = $(GRADE_1GHZ_DIR)/design.json
 
 grade-source: $(GRADE_1GHZ_DESIGN)
 
-# The copy is made again only when the content of release 1.1's sources or the grade's patch changes.
+# The copy is made again only when the content of release 1.1's sources, the grade's patches or scripts/split_tests.py
+# changes.
 $(GRADE_1GHZ_DESIGN): $(ECO_DIR)/design.json scripts/grade_design.py FORCE
 	@set -e; \
-	sum=$$(cat $(ECO_DIR)/src.sha256 $(GRADE_1GHZ_PATCHES) | sha256sum | cut -c1-64); \
+	sum=$$(cat $(ECO_DIR)/src.sha256 $(GRADE_1GHZ_PATCHES) scripts/split_tests.py | sha256sum | cut -c1-64); \
 	if [ -d $(GRADE_1GHZ_DIR)/src ] && [ "$$sum" = "$$(cat $(GRADE_1GHZ_DIR)/src.sha256 2>/dev/null)" ]; then \
 		echo "grade: patched sources are up to date"; \
 	else \
@@ -32,6 +33,7 @@ $(GRADE_1GHZ_DESIGN): $(ECO_DIR)/design.json scripts/grade_design.py FORCE
 		for patch in $(GRADE_1GHZ_PATCHES); do \
 			patch -d $(GRADE_1GHZ_DIR)/src -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch; \
 		done; \
+		python3 scripts/split_tests.py $(GRADE_1GHZ_DIR)/src/tb/oaken_ha_tb.sv; \
 		echo "$$sum" > $(GRADE_1GHZ_DIR)/src.sha256; \
 		echo "grade: patched sources in $(GRADE_1GHZ_DIR)/src"; \
 	fi

@@ -17,11 +17,12 @@ lp-source: $(LP_DIR)/design.json
 lp-control-source: $(LP_CONTROL_DIR)/design.json
 
 # a patched copy of release 1.1's sources and its design description at the 900 MHz periods
-# $(1) folder, $(2) patches, $(3) files that the patches add, each with the file it follows
-# The copy is made again only when the content of release 1.1's sources or the patches changes.
+# $(1) folder, $(2) patches, $(3) files that the patches add, each with the file it follows, $(4) anything for a
+# part whose bench gets a process for each test (scripts/split_tests.py)
+# The copy is made again only when the content of release 1.1's sources, the patches or that script changes.
 define lp_copy
 	@set -e; \
-	sum=$$(cat $(ECO_DIR)/src.sha256 $(2) | sha256sum | cut -c1-64); \
+	sum=$$(cat $(ECO_DIR)/src.sha256 $(2) $(if $(4),scripts/split_tests.py) | sha256sum | cut -c1-64); \
 	if [ -d $(1)/src ] && [ "$$sum" = "$$(cat $(1)/src.sha256 2>/dev/null)" ]; then \
 		echo "lp: patched sources in $(1) are up to date"; \
 	else \
@@ -31,6 +32,7 @@ define lp_copy
 		for patch in $(2); do \
 			patch -d $(1)/src -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$$patch; \
 		done; \
+		$(if $(4),python3 scripts/split_tests.py $(1)/src/tb/oaken_ha_tb.sv;) \
 		echo "$$sum" > $(1)/src.sha256; \
 		echo "lp: patched sources in $(1)/src"; \
 	fi
@@ -39,7 +41,7 @@ define lp_copy
 endef
 
 $(LP_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
-	$(call lp_copy,$(LP_DIR),$(LP_PATCHES),--add-file $(LP_DIR)/src/rtl/oaken_clock_buffer.sv $(LP_DIR)/src/rtl/oaken_clock_gate.sv)
+	$(call lp_copy,$(LP_DIR),$(LP_PATCHES),--add-file $(LP_DIR)/src/rtl/oaken_clock_buffer.sv $(LP_DIR)/src/rtl/oaken_clock_gate.sv,split)
 
 $(LP_CONTROL_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
 	$(call lp_copy,$(LP_CONTROL_DIR),$(LP_CONTROL_PATCHES),)

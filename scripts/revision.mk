@@ -15,7 +15,7 @@ REVISION_PATCHES = $(METAL_PATCHES) revision/tb.patch $(FIX_PATCHES_128)
 revision-source: $(REVISION_DIR)/design.json
 
 $(REVISION_DIR)/design.json: $(ECO_DIR)/design.json scripts/grade_design.py FORCE
-	$(call lp_copy,$(REVISION_DIR),$(REVISION_PATCHES),--add-file $(REVISION_DIR)/src/rtl/oaken_clock_buffer.sv $(REVISION_DIR)/src/rtl/oaken_clock_gate.sv)
+	$(call lp_copy,$(REVISION_DIR),$(REVISION_PATCHES),--add-file $(REVISION_DIR)/src/rtl/oaken_clock_buffer.sv $(REVISION_DIR)/src/rtl/oaken_clock_gate.sv,split)
 
 # The drop-in's pins are release 1.4's, which is built first where it is missing. The control's netlist is
 # the revision's.
