@@ -91,19 +91,19 @@ oaken_ha_128_rev,bench_single_id_accept_gbps,28.803
 oaken_ha_128_rev,bench_single_id_issue_gbps,28.803
 oaken_ha_128_rev,bench_window_end_ns,3715.74
 oaken_ha_128_rev,bench_window_start_ns,1440.41
-oaken_ha_128_rev,cell_area_um2,10553.8
+oaken_ha_128_rev,cell_area_um2,10567.8
 oaken_ha_128_rev,core_area_um2,32882
 oaken_ha_128_rev,die_area_um2,33676.8
 oaken_ha_128_rev,excepted_endpoints,12166
 oaken_ha_128_rev,exceptions,14
-oaken_ha_128_rev,hold_slack_ns,0.011373
+oaken_ha_128_rev,hold_slack_ns,0.011439
 oaken_ha_128_rev,max_delays_ns,1.111
 oaken_ha_128_rev,period_ns,1.111
-oaken_ha_128_rev,power_mw,90.5001
-oaken_ha_128_rev,setup_slack_ns,0.143814
-oaken_ha_128_rev,synth_cells,50900
+oaken_ha_128_rev,power_mw,90.7691
+oaken_ha_128_rev,setup_slack_ns,0.155225
+oaken_ha_128_rev,synth_cells,50677
 oaken_ha_128_rev,timed_endpoints,71943
-oaken_ha_128_rev,wire_length_um,645057
+oaken_ha_128_rev,wire_length_um,661711
 oaken_ha_128_spares,bench_accept_gbps,28.803
 oaken_ha_128_spares,bench_cycles,6752
 oaken_ha_128_spares,bench_issue_gbps,28.803
@@ -146,27 +146,6 @@ oaken_ha_1ghz,setup_slack_ns,0.073452
 oaken_ha_1ghz,synth_cells,35879
 oaken_ha_1ghz,timed_endpoints,56587
 oaken_ha_1ghz,wire_length_um,510811
-oaken_ha_lp,bench_accept_gbps,28.803
-oaken_ha_lp,bench_cycles,6683
-oaken_ha_lp,bench_issue_gbps,28.803
-oaken_ha_lp,bench_latency_cycles,8
-oaken_ha_lp,bench_single_id_accept_gbps,28.803
-oaken_ha_lp,bench_single_id_issue_gbps,28.803
-oaken_ha_lp,bench_window_end_ns,3715.74
-oaken_ha_lp,bench_window_start_ns,1440.41
-oaken_ha_lp,cell_area_um2,7737.64
-oaken_ha_lp,core_area_um2,27946.8
-oaken_ha_lp,die_area_um2,28679.9
-oaken_ha_lp,excepted_endpoints,9344
-oaken_ha_lp,exceptions,14
-oaken_ha_lp,hold_slack_ns,0.012706
-oaken_ha_lp,max_delays_ns,1.111
-oaken_ha_lp,period_ns,1.111
-oaken_ha_lp,power_mw,88.0447
-oaken_ha_lp,setup_slack_ns,0.091746
-oaken_ha_lp,synth_cells,35956
-oaken_ha_lp,timed_endpoints,56599
-oaken_ha_lp,wire_length_um,506952
 oaken_ha_64,bench_accept_gbps,28.803
 oaken_ha_64,bench_cycles,6683
 oaken_ha_64,bench_issue_gbps,28.803
@@ -188,3 +167,24 @@ oaken_ha_64,setup_slack_ns,0.080542
 oaken_ha_64,synth_cells,35883
 oaken_ha_64,timed_endpoints,56587
 oaken_ha_64,wire_length_um,507276
+oaken_ha_lp,bench_accept_gbps,28.803
+oaken_ha_lp,bench_cycles,6683
+oaken_ha_lp,bench_issue_gbps,28.803
+oaken_ha_lp,bench_latency_cycles,8
+oaken_ha_lp,bench_single_id_accept_gbps,28.803
+oaken_ha_lp,bench_single_id_issue_gbps,28.803
+oaken_ha_lp,bench_window_end_ns,3715.74
+oaken_ha_lp,bench_window_start_ns,1440.41
+oaken_ha_lp,cell_area_um2,7737.64
+oaken_ha_lp,core_area_um2,27946.8
+oaken_ha_lp,die_area_um2,28679.9
+oaken_ha_lp,excepted_endpoints,9344
+oaken_ha_lp,exceptions,14
+oaken_ha_lp,hold_slack_ns,0.012706
+oaken_ha_lp,max_delays_ns,1.111
+oaken_ha_lp,period_ns,1.111
+oaken_ha_lp,power_mw,88.0447
+oaken_ha_lp,setup_slack_ns,0.091746
+oaken_ha_lp,synth_cells,35956
+oaken_ha_lp,timed_endpoints,56599
+oaken_ha_lp,wire_length_um,506952
