@@ -327,6 +327,8 @@ Releases 1.1.1, 1.2.1 and 1.3.1 are placed, connected and tested as releases 1.1
 
 Two things differ at the ports from the releases before them. ``ing_ready`` is low for beat 0 from the ``clk_core`` edge at which a ``CTRL`` write clears ``ACCEPT_EN``, where the earlier releases take one more beat 0. ``rst_fab_n`` may fall at any time, as HRESETn may: the ``clk_fab`` side takes the fall from one register, the AHB outputs show their reset values from the edge at which that register samples it, and no register access is executed twice. The pin must still rise synchronously to ``clk_fab`` and stay low for two ``clk_fab`` periods.
 
+The figures below are from each part's sign-off in run ``fix-signoff``.
+
 .. list-table::
    :header-rows: 1
 
@@ -337,14 +339,29 @@ Two things differ at the ports from the releases before them. ``ing_ready`` is l
      - 1.6.1
    * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
      - 270, 198, 157
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 268, 196, 155
+     - 271, 199, 159
+     - 287, 211, 168
    * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
      - 129, 94, 74
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 127, 92, 73
+     - 128, 92, 73
+     - 141, 103, 81
+   * - timing models against the flat block, worst difference
+     - +5.8 ps (over the check's 5 ps)
+     - -7.5 ps (over)
+     - +5.1 ps (over)
+     - +4.5 ps
+   * - power over the workload, TT (estimate)
+     - 112.5 mW
+     - 124.4 mW
+     - 88.1 mW
+     - 90.8 mW
+   * - static drop, VDD and VSS (estimates)
+     - 1.95%, 1.81%
+     - 2.16%, 2.01%
+     - 1.65%, 1.03%
+     - 1.52%, 1.18%
    * - scan chains 0 to 14, flip-flops each, and chain 15
      - 830 or 831, and 88
      - 830 or 831, and 88

@@ -63,25 +63,25 @@ Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the insta
    * - 1.1.1
      - release 1.1 with the two fixes, laid out from synthesis in release 1.0.1's slot
      - ``signoff/oaken_ha_64.toml``
-     - ``fix-signoff``, fresh clone of 68be427
+     - ``fix-signoff``, fresh clone of 7674e1d
      - not run
      - ``views/1.1.1``
    * - 1.2.1
      - release 1.2 with the two fixes
      - ``signoff/oaken_ha_1ghz.toml``
-     - not yet run
+     - ``fix-signoff``, fresh clone of 7674e1d
      - not run
      - ``views/1.2.1``
    * - 1.3.1
      - release 1.3 with the two fixes
      - ``signoff/oaken_ha_lp.toml``
-     - not yet run
+     - ``fix-signoff``, fresh clone of 7674e1d
      - not run
      - ``views/1.3.1``
    * - 1.6.1
      - release 1.6 with the two fixes
      - ``signoff/oaken_ha_128_rev.toml``
-     - not yet run to its end
+     - ``fix-signoff``, fresh clone of 7674e1d
      - not run
      - ``views/1.6.1``
 
@@ -793,55 +793,97 @@ Release 1.2.1 keeps the enable limit of the tree stage, which took its worst pat
 
 The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in yellow (run ``fix-signoff``).
 
-``make signoff`` from a fresh clone of commit 68be427, with an empty build folder and HOME, rebuilt releases 1.0.1 and 1.4 to their SHA-256 and signed off release 1.1.1 with SIGNOFF PASS, 29 checks, the lock having nothing to compare beside the clone, and was stopped there (run ``fix-signoff``). The sign-off of release 1.6.1 then ran in the checkout on the same layout and passed every check that it reached, the layout, timing, equivalence and crossing checks among them, and was still building the bench's coverage and mutant variants when this was written. Its timing reports give +155.2 ps of setup at SS against the goal of 80 ps, +28.1 and +11.4 ps of hold at SS and FF, and its placement check 10,567.8 um2 of cell area against the goal of 10,600 um2. Release 1.1.1's figures:
+``make signoff`` from a fresh clone of commit 7674e1d, with an empty build folder and HOME and the lock folder beside it, rebuilt releases 1.0.1 and 1.4 to their SHA-256, built each of the four parts from synthesis to GDS and its views, and signed each off with SIGNOFF PASS, 30 checks, at its own limits (run ``fix-signoff``). Every project check passed but the timing models' check of the three 64-list parts, which misses its 5 ps at one of 60 figures each (listed in ``signoff/pending``). The figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Limit
+     - Limit (1.1.1; others where they differ)
      - 1.1.1
+     - 1.2.1
+     - 1.3.1
+     - 1.6.1
    * - setup at SS, functional, and shift
-     - at least 0
-     - +80.5 ps (``egr_ready`` to the egress output gate's enable), +340.6 ps
+     - at least 0; 1.6.1: 80 ps functional (goal)
+     - +80.5 ps, +340.6 ps
+     - +51.0 ps, +260.1 ps
+     - +77.9 ps, +291.8 ps
+     - +155.2 ps, +284.5 ps
    * - hold at SS and FF
      - at least 0
      - +19.8 ps, +9.3 ps
+     - +32.9 ps, +7.1 ps
+     - +25.9 ps, +11.3 ps
+     - +28.1 ps, +11.4 ps
    * - cell area
-     - none
+     - 1.3.1: at most 7,790 um2, 1.6.1: at most 10,600 um2 (goals)
      - 7,805.7 um2
-   * - port skew of clk_core, SS
-     - at most 55.6 ps
-     - 29.1 ps, mean arrival 270.4 ps
+     - 7,807.3 um2
+     - 7,756.9 um2
+     - 10,567.8 um2
+   * - port skew of clk_core at SS, and mean arrival
+     - at most 55.6 ps; 1.2.1: 50 ps
+     - 29.1 ps, 270.4 ps
+     - 39.1 ps, 267.9 ps
+     - 20.7 ps, 270.6 ps
+     - 39.4 ps, 287.1 ps
    * - accepted and issued, many IDs and one ID; accept to issue
-     - at least 28.8 GB/s; at most 10 cycles
-     - 28.803 GB/s each; 8 cycles, RTL and final netlist
+     - at least 28.8 GB/s (1.2.1: 32); at most 10 cycles
+     - 28.803 GB/s; 8 cycles
+     - 32.0 GB/s; 8 cycles
+     - 28.803 GB/s; 8 cycles
+     - 28.803 GB/s; 8 cycles
    * - instances, routed, fill aside
      - about 50,000
      - 49,617
+     - 49,704
+     - 49,281
+     - 66,985
    * - utilization at the floorplan and routed
      - 52% at the floorplan
      - 52.1%, 55.1%
-   * - static drop, VDD and VSS
+     - 52.1%, 55.1%
+     - 52.1%, 54.9%
+     - 52.0%, 55.3%
+   * - static drop, VDD and VSS (estimates)
      - at most 3%
-     - 1.95%, 1.81% (estimates)
-   * - power, TT
-     - no limit
-     - 112.49 mW over the workload (estimate)
+     - 1.95%, 1.81%
+     - 2.16%, 2.01%
+     - 1.65%, 1.03%
+     - 1.52%, 1.18%
+   * - power over the workload, TT (estimate)
+     - 1.3.1: at most 95 mW (goal)
+     - 112.49 mW
+     - 124.44 mW
+     - 88.05 mW
+     - 90.77 mW
    * - SLVT share
      - at most 35%
      - 0.1%
+     - 0.1%
+     - 0.1%
+     - 0.1%
    * - scan flush through every chain
      - pass
-     - pass, 16 chains, 12,550 flip-flops
+     - 16 chains, 12,550 flip-flops
+     - 16 chains, 12,550 flip-flops
+     - 16 chains, 12,550 flip-flops
+     - 16 chains, 16,251 flip-flops
    * - mutants caught
      - 85% of 30, 70% of 20
      - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
    * - timing models against the flat block
      - within 5 ps (the project's check)
-     - 1 of 60 figures over, +5.8 ps (SS hold at ``egr_ready``)
+     - +5.8 ps at SS hold of ``egr_ready``
+     - -7.5 ps at TT hold of ``ing_be[24]``
+     - +5.1 ps at FF setup of ``pt_in[74]``
+     - all 60 within, worst +4.5 ps
 
-Releases 1.2.1 and 1.3.1 are built, their views committed, and their project checks run on the layouts, all passing but the timing models' check (-7.5 ps at TT hold of ``ing_be[24]`` and +5.1 ps at FF setup of ``pt_in[74]``, against 5 ps) and the latency check, which reads the sign-off's report. Their cell area by the sign-off's placement check is 7,807.3 and 7,756.9 um2 (release 1.3.1's goal is 7,790 um2), utilization at the floorplan 52.1%, SLVT share 0.1%, and the scan flush passes on 16 chains. Their sign-off has not been run.
+In each part the worst functional setup path at SS runs from ``egr_ready`` to the egress output gate's enable.
 
 Contents
 --------
@@ -866,19 +908,19 @@ Contents
    * - Specification, interface and integration notes
      - ``doc``
 
-The hand-off views are built by ``make handoff``. The LEF abstract and the timing models are committed in ``views`` and compared by the sign-off's rebuilt check. No item stands in ``signoff/pending``.
+The hand-off views are built by ``make handoff``. The LEF abstract and the timing models are committed in ``views`` and compared by the sign-off's rebuilt check. ``signoff/pending`` lists the timing models' misses of releases 1.1.1, 1.2.1 and 1.3.1 against the project's check, and no sign-off item.
 
 Figures
 -------
 
-Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, the 128-list derivative's from run ``128-signoff`` against the derivative's limits, and the revision's from run ``rev-signoff`` against its own. The README's targets table sets them side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, the 128-list derivative's from run ``128-signoff`` against the derivative's limits, the revision's from run ``rev-signoff`` against its own, and the four delivered parts' from run ``fix-signoff`` against their release lines' limits. The README's targets table sets the delivered parts side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
 
 * The memories have typical-only timing views and no layout in the kit. Every slack through a macro, the power and the static drop are estimates, and the GDS holds the macros as empty outlines.
 * ASAP7 has one set of extraction rules, so the SPEF of the three corners share their wires.
-* The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures, each within 5 ps), not at a top level.
+* The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures), not at a top level. Those of releases 1.1.1, 1.2.1 and 1.3.1 miss the check's 5 ps at one figure each, by 5.1 to 7.5 ps: two where the pin drives a long wire, whose resistance a Liberty pin cannot show, and one, at ``egr_ready``, for a cause not found.
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 * The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, not at the exact cycles that the interface gives for the entry order.

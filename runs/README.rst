@@ -582,11 +582,11 @@ deck's judged markers.
      - 0, -
      - 18190
    * - `fix-signoff <fix-signoff.rst>`_
-     - fresh clone of 68be427; checkout
-     - make signoff from a fresh clone: releases 1.0.1 and 1.4 rebuilt to their SHA-256, release 1.1.1 SIGNOFF PASS with 29 checks and its project checks passed but the timing models' check; release 1.6.1's sign-off in the checkout passed every check that it reached before this record
-     - +80.5 (1.1.1), +155.2 (1.6.1)
+     - fresh clone of 7674e1d
+     - make signoff from a fresh clone: releases 1.0.1 and 1.4 rebuilt to their SHA-256, releases 1.1.1, 1.2.1, 1.3.1 and 1.6.1 SIGNOFF PASS with 30 checks each and their project checks passed but the timing models' check of the three 64-list parts; the bench split by test took the revision's sign-off from over 80 minutes unfinished to 30
+     - +80.5 (1.1.1), +51.0 (1.2.1, 1 GHz), +77.9 (1.3.1), +155.2 (1.6.1)
      - 0
-     - +9.3 (1.1.1), +11.4 (1.6.1)
+     - +9.3, +7.1, +11.3, +11.4
      - 0
-     - 0, 0 (1.1.1)
-     - 15392 (1.1.1), 18169 (1.6.1)
+     - 0, 0
+     - 15263, 15264, 15214, 18025 (sign-off's cell and macro area)

@@ -8,29 +8,29 @@ Release 1.6.1, the 128-list derivative's full-mask revision with its 50 clusters
 
 ## Targets
 
-The rows are the specification's targets. A part with a limit of its own (the 1 GHz grade's clock and rates, the derivative's die) is measured against that limit. Each column's figures come from the run in its header.
+The rows are the specification's targets. A part with a limit of its own (the 1 GHz grade's clock, rates and port skew, the derivative's die and goals) is measured against that limit. Every figure comes from `make signoff` in a fresh clone of commit 7674e1d (run `fix-signoff`).
 
-| Target | Specification | 1.1.1, 900 MHz, `fix-signoff` |
-|---|---|---|
-| Setup, SS with OCV | met at 900 MHz | +80.5 ps |
-| Setup, scan shift | met at 100 MHz | +340.6 ps |
-| Hold, SS and FF | met | +19.8, +9.3 ps |
-| Accept to issue | at most 10 cycles | 8 |
-| Throughput | 28.8 GB/s | 28.803 GB/s |
-| Instances | about 50,000 | 49,617 |
-| Macros | 21 | 21 |
-| Starting utilization | 52% | 52.1% |
-| Outline | about 1.3:1 | 192.78 x 148.77 um |
-| Uncertainty | 33 ps setup, 8 ps hold | 33, 8 ps |
-| Port skew, clk_core | port budgets as specified | 29.1 ps of 55.6 |
-| SLVT share | at most 35% | 0.1% |
-| Routing layers | signals M1 to M7 | within M2 to M7 |
-| Static IR drop, VDD | within 3% | 1.95% (est.) |
-| Withdrawn 256x64 | nowhere | none |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, fresh clone |
+| Target | Specification | 1.1.1, 900 MHz | 1.2.1, 1 GHz | 1.3.1, low power | 1.6.1, 128 lists |
+|---|---|---|---|---|---|
+| Setup, SS with OCV | met at 900 MHz | +80.5 ps | +51.0 ps at 1 GHz | +77.9 ps | +155.2 ps (goal 80) |
+| Setup, scan shift | met at 100 MHz | +340.6 ps | +260.1 ps | +291.8 ps | +284.5 ps |
+| Hold, SS and FF | met | +19.8, +9.3 ps | +32.9, +7.1 ps | +25.9, +11.3 ps | +28.1, +11.4 ps |
+| Accept to issue | at most 10 cycles | 8 | 8 | 8 | 8 |
+| Throughput | 28.8 GB/s | 28.803 GB/s | 32.0 GB/s (32) | 28.803 GB/s | 28.803 GB/s |
+| Instances | about 50,000 | 49,617 | 49,704 | 49,281 | 66,985 |
+| Macros | 21 | 21 | 21 | 21 | 21 |
+| Starting utilization | 52% | 52.1% | 52.1% | 52.1% | 52.0% |
+| Outline | about 1.3:1 | 192.78 x 148.77 um | the same | the same | 208.926 x 161.19 um |
+| Uncertainty | 33 ps setup, 8 ps hold | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps |
+| Port skew, clk_core | port budgets as specified | 29.1 ps of 55.6 | 39.1 ps of 50 | 20.7 ps of 55.6 | 39.4 ps of 55.6 |
+| SLVT share | at most 35% | 0.1% | 0.1% | 0.1% | 0.1% |
+| Routing layers | signals M1 to M7 | within M2 to M7 | within M2 to M7 | within M2 to M7 | within M2 to M7 |
+| Static IR drop, VDD | within 3% | 1.95% (est.) | 2.16% (est.) | 1.65% (est.) | 1.52% (est.) |
+| Withdrawn 256x64 | nowhere | none | none | none | none |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
 
-Releases 1.2.1, 1.3.1 and 1.6.1 are built, with their views committed, and are not yet signed off (see State). The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, and those of the releases before them, are in the release notes (Oaken-HA releases).
+Each part was built from synthesis to GDS and signed off with SIGNOFF PASS by the same run. The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, and those of the releases before them, are in the release notes (Oaken-HA releases).
 
 ## Building and testing
 
@@ -61,10 +61,10 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 
 | Release | Verdict | Run | Commit |
 |---|---|---|---|
-| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 29 checks, in a fresh clone | `fix-signoff` | fresh clone of 68be427 |
-| 1.2.1, 1 GHz | built and its views committed; not yet signed off | `fix-layouts` | 68be427 |
-| 1.3.1, low power | built and its views committed; not yet signed off | `fix-layouts` | 68be427 |
-| 1.6.1, 128 lists | built and its views committed; sign-off in progress at this commit | `fix-signoff` | 68be427 |
+| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
+| 1.2.1, 1 GHz | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
+| 1.3.1, low power | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
+| 1.6.1, 128 lists | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
 | 1.0.1 | SIGNOFF PASS, 29 checks; release bars 30 | `release-1.0.1` | 42969b4, bars ab301b3 |
 | 1.1 ECO | SIGNOFF PASS, 30 checks; release bars 31 | `eco1` | 3514320, bars 7d92fda |
 | 1.2, 1 GHz | SIGNOFF PASS, 30 checks; release bars 31 | `1ghz-signoff` | 2d45b72, bars 364187b |
@@ -92,9 +92,8 @@ Open:
 - The bench's model takes an entry as free 16 cycles after its completion, where the interface gives the second `clk_core` edge, so entry reuse is checked within that bound.
 - The sign-off's `--only bench` leaves out the extra bench runs, which CI runs with `make bench-extra`.
 - `pt_in` still takes about 2.8 delay cells a bit (1,580 in release 1.6.1) with the port budgets read on the wires and the first pass-through stage clocked one buffer earlier, and its count moves with the reference register between builds (runs `rev-fixes`, `fix-layouts`). The memory gates' join by their launching registers was taken out (run `rev-fixes`).
-- `make signoff` from a fresh clone of 68be427 rebuilt the two slots to their SHA-256 and signed off release 1.1.1, and was stopped there. Release 1.6.1's sign-off in the checkout on the same files passed every layout, timing, equivalence and crossing check it reached, and was still building the bench's coverage and mutant variants, about 28 minutes each, when this commit was made (run `fix-signoff`). Releases 1.2.1 and 1.3.1 are not yet signed off: their project checks ran and passed but for the timing models' check (below) and the latency check, which reads the sign-off's report.
 - The release bars of releases 1.1.1 to 1.6.1 have not been run.
-- The timing models of releases 1.1.1, 1.2.1 and 1.3.1 miss the project's check against the flat block at one of 60 figures each, by 5.1 to 7.5 ps against 5 ps, for a cause not traced (listed in `signoff/pending`).
+- The timing models of releases 1.1.1, 1.2.1 and 1.3.1 miss the project's check against the flat block at one of 60 figures each, by 5.1 to 7.5 ps against 5 ps (listed in `signoff/pending`). At `ing_be[24]` and `pt_in[74]` the pin drives a long wire, and the outside driver's delay into it differs from its delay into the model's lumped pin capacitance by 12.8 and 7.1 ps; the cause at `egr_ready` was not found (run `fix-signoff`). Release 1.6.1's models pass, worst +4.5 ps.
 - A request toggle launched at the edge at which `fab_reset_q` falls is abandoned only while the reset's copy reaches `clk_core` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on releases 1.1.1 and 1.2.1 (review row X4).
 - The test-mode reset case of review row X1 was simulated on the control block and is not among the project's tests.
 - CI took 67 minutes on 7 cores beside a sign-off, 31 of them in the revision's bench and 23 in those of the three 64-list parts, against 2 minutes for release 1.4's bench.
