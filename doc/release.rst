@@ -64,25 +64,25 @@ Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the insta
      - release 1.1 with the two fixes, laid out from synthesis in release 1.0.1's slot
      - ``signoff/oaken_ha_64.toml``
      - ``fix-signoff``, fresh clone of 7674e1d
-     - not run
+     - 31 checks, 9dc6159
      - ``views/1.1.1``
    * - 1.2.1
      - release 1.2 with the two fixes
      - ``signoff/oaken_ha_1ghz.toml``
      - ``fix-signoff``, fresh clone of 7674e1d
-     - not run
+     - 31 checks, 9dc6159
      - ``views/1.2.1``
    * - 1.3.1
      - release 1.3 with the two fixes
      - ``signoff/oaken_ha_lp.toml``
      - ``fix-signoff``, fresh clone of 7674e1d
-     - not run
+     - 31 checks, 9dc6159
      - ``views/1.3.1``
    * - 1.6.1
      - release 1.6 with the two fixes
      - ``signoff/oaken_ha_128_rev.toml``
      - ``fix-signoff``, fresh clone of 7674e1d
-     - not run
+     - 31 checks, 9dc6159
      - ``views/1.6.1``
 
 Release 1.0.1
@@ -793,7 +793,7 @@ Release 1.2.1 keeps the enable limit of the tree stage, which took its worst pat
 
 The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in yellow (run ``fix-signoff``).
 
-``make signoff`` from a fresh clone of commit 7674e1d, with an empty build folder and HOME and the lock folder beside it, rebuilt releases 1.0.1 and 1.4 to their SHA-256, built each of the four parts from synthesis to GDS and its views, and signed each off with SIGNOFF PASS, 30 checks, at its own limits (run ``fix-signoff``). Every project check passed but the timing models' check of the three 64-list parts, which misses its 5 ps at one of 60 figures each (listed in ``signoff/pending``). The figures:
+``make signoff`` from a fresh clone of commit 7674e1d, with an empty build folder and HOME and the lock folder beside it, rebuilt releases 1.0.1 and 1.4 to their SHA-256, built each of the four parts from synthesis to GDS and its views, and signed each off with SIGNOFF PASS, 30 checks, at its own limits (run ``fix-signoff``). The release bars (``signoff run CONFIG --release``) then passed with 31 checks on each part in the checkout of commit 9dc6159, the lock and the record compared. Every project check passed but the timing models' check of the three 64-list parts, which misses its 5 ps at one of 60 figures each (listed in ``signoff/pending``). The figures:
 
 .. list-table::
    :header-rows: 1
@@ -928,5 +928,4 @@ Known limits
 * From the fall of ``rst_fab_n``, a ``CTRL`` write whose request left ``clk_fab`` at the edge before can take effect at the fifth ``clk_core`` edge, in every part (``test=strict_cut``, a listed miss). The interface counts the four edges from the first ``clk_fab`` edge that samples the reset.
 * Releases 1.0.1 to 1.6 take a beat 0 at the edge after one at which a ``CTRL`` write clears ``ACCEPT_EN``, and a fall of ``rst_fab_n`` close before a ``clk_fab`` edge can execute their last register access again. Releases 1.1.1 to 1.6.1 are fixed.
 * In releases 1.1.1 to 1.6.1 a request toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only while the reset's copy reaches ``clk_core`` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on the layouts of releases 1.1.1 and 1.2.1 (review row X4).
-* The release bars of releases 1.1.1 to 1.6.1 have not been run.
 * The 128-list derivative does not drop into the slot of the 64-list parts: its die is 16.146 um wider and 12.42 um taller, and its pins keep their sides and layers but not their positions.

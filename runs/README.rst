@@ -590,3 +590,12 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15263, 15264, 15214, 18025 (sign-off's cell and macro area)
+   * - `fix-signoff <fix-signoff.rst#release-bars-commit-9dc6159>`_, --release
+     - 9dc6159
+     - release bars of the four delivered parts in the checkout, lock and record compared, SIGNOFF PASS with 31 checks each
+     - +80.5, +51.0, +77.9, +155.2
+     - 0
+     - +9.3, +7.1, +11.3, +11.4
+     - 0
+     - 0, 0
+     - 15263, 15264, 15214, 18025

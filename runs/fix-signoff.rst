@@ -178,7 +178,25 @@ Every project check of ``make signoff`` ran on each part after its sign-off. All
 
 The readings are ``report_checks`` on the flat routed block and on the model, in the check's own sessions. A Liberty pin is one capacitance, so a model cannot show the driver's delay into a resistive wire; the views' notes give the same cause for an earlier layout's ``ing_ready``. The three misses are listed in ``signoff/pending``.
 
-Not run
--------
+Release bars, commit 9dc6159
+----------------------------
 
-The release bars of the four parts.
+In the checkout, one part at a time on 8 cores, beside the CI check on the 7 others:
+
+.. code-block:: text
+
+   taskset -c 0-7 signoff run signoff/CONFIG.toml --release -j 8 --out build/signoff-release/CONFIG
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha_64: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_1ghz: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_lp: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_128_rev: 31 passed; not applicable: antenna, levels, faults
+
+Each lock check compared the project with the lock folder, and each record check compared 23 figures with the rows that the fresh clone wrote. They took 17, 20, 17 and 27 minutes.
+
+CI
+--
+
+``.ci/run`` from a clean clone of 9dc6159 with an empty HOME printed ``test: PASS`` after 16 minutes on 7 cores, where it took 67 minutes at 2eab172: the revision's bench and the three 64-list benches had taken 31 and 23 of them.

@@ -16,7 +16,7 @@ The rows are the specification's targets. A part with a limit of its own (the 1 
 | Setup, scan shift | met at 100 MHz | +340.6 ps | +260.1 ps | +291.8 ps | +284.5 ps |
 | Hold, SS and FF | met | +19.8, +9.3 ps | +32.9, +7.1 ps | +25.9, +11.3 ps | +28.1, +11.4 ps |
 | Accept to issue | at most 10 cycles | 8 | 8 | 8 | 8 |
-| Throughput | 28.8 GB/s | 28.803 GB/s | 32.0 GB/s (32) | 28.803 GB/s | 28.803 GB/s |
+| Throughput | 28.8 GB/s | 28.803 GB/s | 32.0 GB/s (limit 32) | 28.803 GB/s | 28.803 GB/s |
 | Instances | about 50,000 | 49,617 | 49,704 | 49,281 | 66,985 |
 | Macros | 21 | 21 | 21 | 21 | 21 |
 | Starting utilization | 52% | 52.1% | 52.1% | 52.1% | 52.0% |
@@ -37,6 +37,8 @@ Each part was built from synthesis to GDS and signed off with SIGNOFF PASS by th
     make test                      # what CI runs
     make signoff                   # the two slots and the four parts to GDS and sign-off, outside CI
     make signoff-layout GRADE=64   # one part: 64, 1ghz, lp or rev
+
+`.ci/run` from a clean clone of commit 9dc6159 with an empty HOME passed `make test` in 16 minutes on 7 cores, beside a sign-off on 8 others.
 
 Every make target and `GRADE` value, the tests that `make test` runs and the cores that each step takes are listed in the document Building and testing Oaken-HA (`doc/build.rst`). The tools that run each step are in `tools/README.rst`.
 
@@ -61,10 +63,10 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 
 | Release | Verdict | Run | Commit |
 |---|---|---|---|
-| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
-| 1.2.1, 1 GHz | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
-| 1.3.1, low power | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
-| 1.6.1, 128 lists | SIGNOFF PASS, 30 checks, in a fresh clone | `fix-signoff` | fresh clone of 7674e1d |
+| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
+| 1.2.1, 1 GHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
+| 1.3.1, low power | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
+| 1.6.1, 128 lists | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
 | 1.0.1 | SIGNOFF PASS, 29 checks; release bars 30 | `release-1.0.1` | 42969b4, bars ab301b3 |
 | 1.1 ECO | SIGNOFF PASS, 30 checks; release bars 31 | `eco1` | 3514320, bars 7d92fda |
 | 1.2, 1 GHz | SIGNOFF PASS, 30 checks; release bars 31 | `1ghz-signoff` | 2d45b72, bars 364187b |
@@ -92,11 +94,9 @@ Open:
 - The bench's model takes an entry as free 16 cycles after its completion, where the interface gives the second `clk_core` edge, so entry reuse is checked within that bound.
 - The sign-off's `--only bench` leaves out the extra bench runs, which CI runs with `make bench-extra`.
 - `pt_in` still takes about 2.8 delay cells a bit (1,580 in release 1.6.1) with the port budgets read on the wires and the first pass-through stage clocked one buffer earlier, and its count moves with the reference register between builds (runs `rev-fixes`, `fix-layouts`). The memory gates' join by their launching registers was taken out (run `rev-fixes`).
-- The release bars of releases 1.1.1 to 1.6.1 have not been run.
 - The timing models of releases 1.1.1, 1.2.1 and 1.3.1 miss the project's check against the flat block at one of 60 figures each, by 5.1 to 7.5 ps against 5 ps (listed in `signoff/pending`). At `ing_be[24]` and `pt_in[74]` the pin drives a long wire, and the outside driver's delay into it differs from its delay into the model's lumped pin capacitance by 12.8 and 7.1 ps; the cause at `egr_ready` was not found (run `fix-signoff`). Release 1.6.1's models pass, worst +4.5 ps.
 - A request toggle launched at the edge at which `fab_reset_q` falls is abandoned only while the reset's copy reaches `clk_core` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on releases 1.1.1 and 1.2.1 (review row X4).
 - The test-mode reset case of review row X1 was simulated on the control block and is not among the project's tests.
-- CI took 67 minutes on 7 cores beside a sign-off, 31 of them in the revision's bench and 23 in those of the three 64-list parts, against 2 minutes for release 1.4's bench.
 - The derivative's east strip lies 36 um from the nearest VDD feed (east core drop 1.38%, estimate).
 - The timing models are checked against the flat block, not used at a top.
 - The memories' timing views are typical only, so their slacks, the power and the drop are estimates.
