@@ -1,5 +1,11 @@
 set ::clock_tree_built 1
 source flow/handoff_setup.tcl
+# The build's timer settings for the models, so that each gate is timed as the sign-off times it. The
+# build names the file; a session without it stops, since its models would not match the sign-off.
+if {![info exists ::env(TIMER_SETUP)] || ![file exists $::env(TIMER_SETUP)]} {
+    error "handoff: TIMER_SETUP does not name the timer settings of the timing models"
+}
+source $::env(TIMER_SETUP)
 set name [string tolower $corner]
 file mkdir $::env(OUT_DIR)/spef $::env(OUT_DIR)/lib
 
