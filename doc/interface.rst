@@ -115,7 +115,7 @@ Ingress is on ``clk_core``. A beat is transferred at a rising edge where ``ing_v
 ``ing_ready`` is high when the core is out of reset and either of these holds:
 
 * beat 1 of a line is expected (beat 1 is never refused, even if ``CTRL.ACCEPT_EN`` has been cleared since beat 0);
-* beat 0 is expected, ``CTRL.ACCEPT_EN`` holds 1 in that cycle, an entry is free, and the epoch ring can take the write (see Fences).
+* beat 0 is expected, ``CTRL.ACCEPT_EN`` holds 1 in that cycle and in the one before, the buffer can take the line (see Capacity and flow control), and the epoch ring can take the write (see Fences).
 
 No beat 0 is taken after the ``clk_core`` edge at which a ``CTRL`` write sets ``ACCEPT_EN`` to 0, and one taken at that edge is classified by the old value. After the edge at which a write sets ``ACCEPT_EN`` to 1, beat 0 is taken from the second edge on. A beat 0 is classified by the ``CTRL`` value held in the cycle in which it is taken.
 
