@@ -19,7 +19,9 @@ BUILD := build
 # 1.5.1) rebuild those releases, which no delivered part needs. The constraints are the same files for all, with
 # the clk_core period taken from CORE_PERIOD_PS. Synthesis of the parts that have the one-cell reset bypass
 # times rst_core_n from the clock edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM)
-# and bump map.
+# and bump map. In every build but release 1.0.1 and the low-power control, each functional input whose
+# farthest load lies over 40 um from its pin drives that wire through a buffer beside the pin
+# (FLOW_PORT_WIRE_MAX_UM), so that the block's timing models see a cell input at the pin.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -37,6 +39,7 @@ CONFIG := signoff/oaken_ha_64.toml
 SIGNOFF_NAME := oaken_ha_64
 VIEWS_DIR := views/1.1.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
+FLOW_PORT_WIRE_MAX_UM := 40
 else ifeq ($(GRADE),1ghz)
 GRADE_BUILD := $(BUILD)/1ghz
 CORE_PERIOD_PS := 1000
@@ -48,6 +51,7 @@ SIGNOFF_NAME := oaken_ha_1ghz
 VIEWS_DIR := views/1.2.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 FLOW_ENABLE_SLEW_PS := 40
+FLOW_PORT_WIRE_MAX_UM := 40
 else ifeq ($(GRADE),lp)
 GRADE_BUILD := $(BUILD)/lp
 CORE_PERIOD_PS := 1111
@@ -58,6 +62,7 @@ CONFIG := signoff/oaken_ha_lp.toml
 SIGNOFF_NAME := oaken_ha_lp
 VIEWS_DIR := views/1.3.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
+FLOW_PORT_WIRE_MAX_UM := 40
 else ifeq ($(GRADE),lp-control)
 GRADE_BUILD := $(BUILD)/lp-control
 CORE_PERIOD_PS := 1111
