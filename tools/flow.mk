@@ -25,6 +25,11 @@ endif
 # longest wire in um that a functional input may drive before it takes a buffer beside its pin; empty for none
 FLOW_PORT_WIRE_MAX_UM ?=
 FLOW_SETTINGS = threads=$(THREADS) clk_core=$(CORE_PERIOD_PS) die=$(FLOW_DIE_UM) port_wire=$(FLOW_PORT_WIRE_MAX_UM)
+# cell of those buffers; empty for BUFx4_ASAP7_75t_L
+FLOW_PORT_WIRE_BUFFER ?=
+ifneq ($(FLOW_PORT_WIRE_BUFFER),)
+FLOW_SETTINGS += port_wire_buffer=$(FLOW_PORT_WIRE_BUFFER)
+endif
 # spare cells after global placement, for a part that has them; empty for none
 FLOW_SPARES ?=
 ifneq ($(FLOW_SPARES),)
@@ -82,6 +87,7 @@ define flow_stage
 		rm -f $(FLOW_DIR)/$(1)/inputs.sha256; \
 		if ! KIT_DIR=$(FLOW_KIT) NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OUT_DIR=$(FLOW_DIR)/$(1) RCX_RULES=$(FLOW_RCX) \
 			PIN_DEF=$(FLOW_PIN_DEF) DIE_UM="$(FLOW_DIE_UM)" PORT_WIRE_MAX_UM=$(FLOW_PORT_WIRE_MAX_UM) \
+			PORT_WIRE_BUFFER=$(FLOW_PORT_WIRE_BUFFER) \
 			READ_CLOCK_BUFFER=$(FLOW_READ_CLOCK_BUFFER) ENABLE_SLEW_PS=$(FLOW_ENABLE_SLEW_PS) \
 			SUCCESSOR_JOIN=$(FLOW_SUCCESSOR_JOIN) MEMORY_LEAD_FROM=$(FLOW_MEMORY_LEAD_FROM) \
 			PASSTHROUGH_BALANCE=$(FLOW_PASSTHROUGH_BALANCE) PORT_REFERENCE_WIRES=$(FLOW_PORT_REFERENCE_WIRES) \
