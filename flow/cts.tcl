@@ -568,10 +568,14 @@ if {[info exists ::env(PASSTHROUGH_LEAD)] && $::env(PASSTHROUGH_LEAD) ne ""} {
 # (AHB controls, scan outputs that also feed logic) on gates, and these get a buffer beside their pin,
 # kept from later repairs, which would take it out again. The port keeps its own net, which then joins
 # the buffer alone, so that no inner net is named after a port.
-proc buffer_port {bterm name} {
+proc buffer_port {bterm name {cell BUFx4_ASAP7_75t_L}} {
     set block [ord::get_db_block]
     set port_net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "cts: no cell $cell for the buffer of port [$bterm getName]"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     set inner [odb::dbNet_create $block "${name}_net"]
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
@@ -598,6 +602,10 @@ proc buffer_port {bterm name} {
 # buffer beside the pin before repair, so that the wire is driven inside the block.
 if {[info exists ::env(PORT_WIRE_MAX_UM)] && $::env(PORT_WIRE_MAX_UM) ne ""} {
     set limit [expr {$::env(PORT_WIRE_MAX_UM) * $dbu}]
+    set wire_buffer BUFx4_ASAP7_75t_L
+    if {[info exists ::env(PORT_WIRE_BUFFER)] && $::env(PORT_WIRE_BUFFER) ne ""} {
+        set wire_buffer $::env(PORT_WIRE_BUFFER)
+    }
     set driven 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -615,11 +623,11 @@ if {[info exists ::env(PORT_WIRE_MAX_UM)] && $::env(PORT_WIRE_MAX_UM) ne ""} {
             set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
         }
         if {$farthest > $limit} {
-            buffer_port $bterm "input_buffer_$driven"
+            buffer_port $bterm "input_buffer_$driven" $wire_buffer
             incr driven
         }
     }
-    puts "cts: $driven inputs drive wires over $::env(PORT_WIRE_MAX_UM) um and take a buffer beside their pin"
+    puts "cts: $driven inputs drive wires over $::env(PORT_WIRE_MAX_UM) um and take a $wire_buffer beside their pin"
 }
 
 # successor gates after their join, slew at SS and the two gates' registers at FF
