@@ -20,8 +20,10 @@ BUILD := build
 # the clk_core period taken from CORE_PERIOD_PS. Synthesis of the parts that have the one-cell reset bypass
 # times rst_core_n from the clock edge (SYNTH_RESET_PIN_EARLY). The derivative has its own outline (FLOW_DIE_UM)
 # and bump map. In every build but release 1.0.1 and the low-power control, each functional input whose
-# farthest load lies over 40 um from its pin drives that wire through a buffer beside the pin
-# (FLOW_PORT_WIRE_MAX_UM), so that the block's timing models see a cell input at the pin.
+# farthest load lies over 40 um from its pin drives that wire through a cell beside the pin
+# (FLOW_PORT_WIRE_MAX_UM), so that the block's timing models see a cell input at the pin. The derivative's
+# builds take a BUFx4; the 64-list parts take the HB1xp67 delay cell (FLOW_PORT_WIRE_BUFFER), since those
+# inputs need hold delay from their pins anyway and the low-power part's area goal leaves no room for both.
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_BUILD := $(BUILD)
@@ -40,6 +42,7 @@ SIGNOFF_NAME := oaken_ha_64
 VIEWS_DIR := views/1.1.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PORT_WIRE_BUFFER := HB1xp67_ASAP7_75t_L
 else ifeq ($(GRADE),1ghz)
 GRADE_BUILD := $(BUILD)/1ghz
 CORE_PERIOD_PS := 1000
@@ -52,6 +55,7 @@ VIEWS_DIR := views/1.2.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 FLOW_ENABLE_SLEW_PS := 40
 FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PORT_WIRE_BUFFER := HB1xp67_ASAP7_75t_L
 else ifeq ($(GRADE),lp)
 GRADE_BUILD := $(BUILD)/lp
 CORE_PERIOD_PS := 1111
@@ -63,6 +67,7 @@ SIGNOFF_NAME := oaken_ha_lp
 VIEWS_DIR := views/1.3.1
 FLOW_PIN_DEF := $(BUILD)/flow/final/oaken_ha.def
 FLOW_PORT_WIRE_MAX_UM := 40
+FLOW_PORT_WIRE_BUFFER := HB1xp67_ASAP7_75t_L
 else ifeq ($(GRADE),lp-control)
 GRADE_BUILD := $(BUILD)/lp-control
 CORE_PERIOD_PS := 1111

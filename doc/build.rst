@@ -124,9 +124,15 @@ A part's build sets these for the layout flow. Each is empty unless the part nam
    * - Setting
      - Effect
      - Parts
-   * - ``FLOW_DIE_UM``, ``FLOW_PIN_DEF``, ``FLOW_PORT_WIRE_MAX_UM``
-     - the die, the pins taken from a released layout, the longest input wire before a buffer beside the pin
+   * - ``FLOW_DIE_UM``
+     - the die
      - the derivative and its later parts
+   * - ``FLOW_PIN_DEF``
+     - the pins taken from a released layout
+     - every build but releases 1.0.1 and 1.4, which define the two slots
+   * - ``FLOW_PORT_WIRE_MAX_UM``, ``FLOW_PORT_WIRE_BUFFER``
+     - the longest input wire before a cell beside the pin, and that cell (BUFx4 unless set)
+     - 40 um in every build but release 1.0.1 and the low-power control; HB1xp67 in releases 1.1.1, 1.2.1 and 1.3.1
    * - ``FLOW_SPARES``, ``FLOW_READ_CLOCK_BUFFER``
      - spare clusters after global placement, the buffers' read registers clocked behind a buffer of their own
      - releases 1.5, 1.6 and 1.6.1
