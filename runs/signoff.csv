@@ -133,19 +133,19 @@ oaken_ha_1ghz,bench_single_id_accept_gbps,32
 oaken_ha_1ghz,bench_single_id_issue_gbps,32
 oaken_ha_1ghz,bench_window_end_ns,3400.5
 oaken_ha_1ghz,bench_window_start_ns,1352.5
-oaken_ha_1ghz,cell_area_um2,7807.31
+oaken_ha_1ghz,cell_area_um2,7818.04
 oaken_ha_1ghz,core_area_um2,27946.8
 oaken_ha_1ghz,die_area_um2,28679.9
 oaken_ha_1ghz,excepted_endpoints,9344
 oaken_ha_1ghz,exceptions,14
-oaken_ha_1ghz,hold_slack_ns,0.007139
+oaken_ha_1ghz,hold_slack_ns,0.012561
 oaken_ha_1ghz,max_delays_ns,1
 oaken_ha_1ghz,period_ns,1
-oaken_ha_1ghz,power_mw,124.442
-oaken_ha_1ghz,setup_slack_ns,0.051009
+oaken_ha_1ghz,power_mw,124.943
+oaken_ha_1ghz,setup_slack_ns,0.051836
 oaken_ha_1ghz,synth_cells,35838
 oaken_ha_1ghz,timed_endpoints,56587
-oaken_ha_1ghz,wire_length_um,517441
+oaken_ha_1ghz,wire_length_um,518559
 oaken_ha_64,bench_accept_gbps,28.803
 oaken_ha_64,bench_cycles,6683
 oaken_ha_64,bench_issue_gbps,28.803
@@ -154,19 +154,19 @@ oaken_ha_64,bench_single_id_accept_gbps,28.803
 oaken_ha_64,bench_single_id_issue_gbps,28.803
 oaken_ha_64,bench_window_end_ns,3715.74
 oaken_ha_64,bench_window_start_ns,1440.41
-oaken_ha_64,cell_area_um2,7805.67
+oaken_ha_64,cell_area_um2,7814.62
 oaken_ha_64,core_area_um2,27946.8
 oaken_ha_64,die_area_um2,28679.9
 oaken_ha_64,excepted_endpoints,9344
 oaken_ha_64,exceptions,14
-oaken_ha_64,hold_slack_ns,0.009258
+oaken_ha_64,hold_slack_ns,0.010033
 oaken_ha_64,max_delays_ns,1.111
 oaken_ha_64,period_ns,1.111
-oaken_ha_64,power_mw,112.494
-oaken_ha_64,setup_slack_ns,0.080542
+oaken_ha_64,power_mw,112.908
+oaken_ha_64,setup_slack_ns,0.082364
 oaken_ha_64,synth_cells,35883
 oaken_ha_64,timed_endpoints,56587
-oaken_ha_64,wire_length_um,507276
+oaken_ha_64,wire_length_um,508960
 oaken_ha_lp,bench_accept_gbps,28.803
 oaken_ha_lp,bench_cycles,6683
 oaken_ha_lp,bench_issue_gbps,28.803
@@ -175,16 +175,16 @@ oaken_ha_lp,bench_single_id_accept_gbps,28.803
 oaken_ha_lp,bench_single_id_issue_gbps,28.803
 oaken_ha_lp,bench_window_end_ns,3715.74
 oaken_ha_lp,bench_window_start_ns,1440.41
-oaken_ha_lp,cell_area_um2,7756.85
+oaken_ha_lp,cell_area_um2,7775.48
 oaken_ha_lp,core_area_um2,27946.8
 oaken_ha_lp,die_area_um2,28679.9
 oaken_ha_lp,excepted_endpoints,9344
 oaken_ha_lp,exceptions,14
-oaken_ha_lp,hold_slack_ns,0.011282
+oaken_ha_lp,hold_slack_ns,0.012333
 oaken_ha_lp,max_delays_ns,1.111
 oaken_ha_lp,period_ns,1.111
-oaken_ha_lp,power_mw,88.0513
-oaken_ha_lp,setup_slack_ns,0.077896
+oaken_ha_lp,power_mw,88.4362
+oaken_ha_lp,setup_slack_ns,0.077591
 oaken_ha_lp,synth_cells,35875
 oaken_ha_lp,timed_endpoints,56599
-oaken_ha_lp,wire_length_um,514718
+oaken_ha_lp,wire_length_um,515811
