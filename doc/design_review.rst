@@ -350,5 +350,5 @@ Review of the two fixes (releases 1.1.1 to 1.6.1)
    * - X4
      - A toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only if the reset copy reaches ``clk_core`` within about one core period of the request, and the constraints bound each crossing to one core period, not their difference. Delaying the reset crossing by 1.3 ns let 23 of 92 runs execute an abandoned write, while 0.2, 0.6 and 1.05 ns passed.
      - low
-     - None in the constraints: a tighter bound would change the layouts of the released slots. On the layouts the two crossings differ by 0.11 to 0.12 ns (``fab_reset_q`` into its synchronizer 213.9 and 202.0 ps, ``request_q`` into its own 92.9 and 96.6 ps, releases 1.1.1 and 1.2.1).
+     - None in the constraints: a tighter bound would change the layouts of the released slots. On the first layouts of releases 1.1.1 and 1.2.1, which rebuild at commit cbae34e, the two crossings differed by 0.11 to 0.12 ns (``fab_reset_q`` into its synchronizer 213.9 and 202.0 ps, ``request_q`` into its own 92.9 and 96.6 ps); they were not measured again on the present layouts.
      - Open item in the README and the release notes.

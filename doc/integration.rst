@@ -175,7 +175,8 @@ Release 1.1 keeps the pins, outline and abstract of release 1.0.1. ``make eco-ha
 * Each model was written in a session with its one corner loaded, from the functional constraints without a driving cell on the clock ports, so the top's own clock driver is not counted twice.
 * The models hold a setup and a hold arc from ``rst_core_n`` to ``clk_fab``, which the block's own constraints bound by ``set_max_delay`` and leave untimed for hold. The top must treat that arc as the crossing that it is.
 * The written constraints take their port budgets from a register inside the block (``-reference_pin``), so they serve to time the block flat, not a top that uses the timing model.
-* The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner. All 60 figures agree within 5 ps, and they are in the run record.
+* Each model of the four delivered parts was written with a gate's inputs that carry one net timed one at a time, as the sign-off times them, and in each of those parts every functional input whose farthest load lies over 40 um from its pin meets a cell beside the pin, so that the model's pin capacitance is one cell input and a short wire.
+* The project's Liberty check compares one boundary path of each port group in the model with the flat routed block at each corner, 60 figures within 5 ps. The figures of each release are in its section of the release notes and in its run record.
 
 The 1 GHz grade (release 1.2)
 -----------------------------
@@ -323,11 +324,13 @@ The chains whose pattern is inverted at ``scan_out`` are those of odd length, si
 The delivered parts (releases 1.1.1, 1.2.1, 1.3.1 and 1.6.1)
 -------------------------------------------------------------
 
-Releases 1.1.1, 1.2.1 and 1.3.1 are placed, connected and tested as releases 1.1, 1.2 and 1.3, in the same slot, and release 1.6.1 as release 1.6, in release 1.4's slot. Nothing changes at the pins, the outline, the pin order, the supply pins, the bump map or the port budgets, and each abstract is pin for pin that of its slot (``make check-lef-pins``). Each part is laid out again, so its LEF abstract and timing models are new files in ``views/1.1.1``, ``views/1.2.1``, ``views/1.3.1`` and ``views/1.6.1``, and a top must read them in place of the earlier ones. A top routed to every pin of each abstract passed with no router violation (run ``fix-signoff``).
+Releases 1.1.1, 1.2.1 and 1.3.1 are placed, connected and tested as releases 1.1, 1.2 and 1.3, in the same slot, and release 1.6.1 as release 1.6, in release 1.4's slot. Nothing changes at the pins, the outline, the pin order, the supply pins, the bump map or the port budgets, and each abstract is pin for pin that of its slot (``make check-lef-pins``). Each part is laid out again, so its LEF abstract and timing models are new files in ``views/1.1.1``, ``views/1.2.1``, ``views/1.3.1`` and ``views/1.6.1``, and a top must read them in place of the earlier ones. A top routed to every pin of each abstract passed with no router violation (run ``port-buffers``).
 
 Two things differ at the ports from the releases before them. ``ing_ready`` is low for beat 0 from the ``clk_core`` edge at which a ``CTRL`` write clears ``ACCEPT_EN``, where the earlier releases take one more beat 0. ``rst_fab_n`` may fall at any time, as HRESETn may: the ``clk_fab`` side takes the fall from one register, the AHB outputs show their reset values from the edge at which that register samples it, and no register access is executed twice. The pin must still rise synchronously to ``clk_fab`` and stay low for two ``clk_fab`` periods.
 
-The figures below are from each part's sign-off in run ``fix-signoff``.
+In releases 1.1.1, 1.2.1 and 1.3.1 each functional input whose farthest load lies over 40 um from its pin meets an HB1xp67 delay cell at the pin (306, 329 and 279 inputs), and in release 1.6.1 a BUFx4 (278), so that the pin's load is one cell input and a short wire; the cells of some pass-through inputs stand past the first macro column, up to 32 um from their pins, where the legaliser took them.
+
+The figures below are from each part's sign-off in run ``port-buffers``.
 
 .. list-table::
    :header-rows: 1
@@ -338,29 +341,29 @@ The figures below are from each part's sign-off in run ``fix-signoff``.
      - 1.3.1
      - 1.6.1
    * - mean clk_core arrival at the port registers, SS, TT, FF (ps)
-     - 270, 198, 157
-     - 268, 196, 155
-     - 271, 199, 159
+     - 274, 200, 159
+     - 267, 195, 155
+     - 272, 200, 159
      - 287, 211, 168
    * - mean clk_fab arrival at the port registers, SS, TT, FF (ps)
      - 129, 94, 74
-     - 127, 92, 73
-     - 128, 92, 73
+     - 128, 93, 73
+     - 128, 93, 73
      - 141, 103, 81
    * - timing models against the flat block, worst difference
-     - +5.8 ps (over the check's 5 ps)
-     - -7.5 ps (over)
-     - +5.1 ps (over)
-     - +4.5 ps
+     - +0.4 ps
+     - +0.7 ps
+     - +0.6 ps
+     - +0.7 ps
    * - power over the workload, TT (estimate)
-     - 112.5 mW
-     - 124.4 mW
-     - 88.1 mW
+     - 112.9 mW
+     - 124.9 mW
+     - 88.4 mW
      - 90.8 mW
    * - static drop, VDD and VSS (estimates)
      - 1.95%, 1.81%
      - 2.16%, 2.01%
-     - 1.65%, 1.03%
+     - 1.62%, 1.03%
      - 1.52%, 1.18%
    * - scan chains 0 to 14, flip-flops each, and chain 15
      - 830 or 831, and 88

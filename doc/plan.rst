@@ -478,7 +478,7 @@ Release 1.6 is the 128-list derivative taped out again on all layers, in release
 Delivered parts (releases 1.1.1 to 1.6.1)
 -----------------------------------------
 
-Each part that is delivered is its release line's RTL with ``fix/rtl.patch`` applied last, which gates beat 0's ``ing_ready`` by the current ``CTRL.ACCEPT_EN`` (section Units) and resets the ``clk_fab`` side from ``fab_reset_q`` (section Synchronizer depths), laid out again from synthesis in its slot: ``GRADE=64`` (release 1.1.1, release 1.1's function with release 1.2's one-cell reset bypass, signed off by ``signoff/oaken_ha_64.toml`` on the 900 MHz limits), ``GRADE=1ghz`` (release 1.2.1), ``GRADE=lp`` (release 1.3.1) and ``GRADE=rev`` (release 1.6.1). Release 1.2.1 keeps the tree stage's enable limit, and release 1.6.1 takes two more settings (run ``fix-layouts``):
+Each part that is delivered is its release line's RTL with ``fix/rtl.patch`` applied last, which gates beat 0's ``ing_ready`` by the current ``CTRL.ACCEPT_EN`` (section Units) and resets the ``clk_fab`` side from ``fab_reset_q`` (section Synchronizer depths), laid out again from synthesis in its slot: ``GRADE=64`` (release 1.1.1, release 1.1's function with release 1.2's one-cell reset bypass, signed off by ``signoff/oaken_ha_64.toml`` on the 900 MHz limits), ``GRADE=1ghz`` (release 1.2.1), ``GRADE=lp`` (release 1.3.1) and ``GRADE=rev`` (release 1.6.1). Each part's functional inputs whose farthest load lies over 40 um from their pin drive that wire through a cell at the pin, as the derivative's do (``FLOW_PORT_WIRE_MAX_UM``): a BUFx4 in release 1.6.1, and in releases 1.1.1, 1.2.1 and 1.3.1 an HB1xp67 delay cell (``FLOW_PORT_WIRE_BUFFER``), since those inputs need hold delay from their pins in any case and the low-power part's area goal left no room for a BUFx4 beside the delay cells (run ``port-buffers``). Release 1.2.1 keeps the tree stage's enable limit, and release 1.6.1 takes two more settings (run ``fix-layouts``):
 
 .. list-table::
    :header-rows: 1

@@ -63,26 +63,26 @@ Every release of Oaken-HA is the flat block ``oaken_ha`` signed off by the insta
    * - 1.1.1
      - release 1.1 with the two fixes, laid out from synthesis in release 1.0.1's slot
      - ``signoff/oaken_ha_64.toml``
-     - ``fix-signoff``, fresh clone of 7674e1d
-     - 31 checks, 9dc6159
+     - ``port-buffers``, fresh clone of f035137
+     - 31 checks, f9ca931
      - ``views/1.1.1``
    * - 1.2.1
      - release 1.2 with the two fixes
      - ``signoff/oaken_ha_1ghz.toml``
-     - ``fix-signoff``, fresh clone of 7674e1d
-     - 31 checks, 9dc6159
+     - ``port-buffers``, fresh clone of f035137
+     - 31 checks, f9ca931
      - ``views/1.2.1``
    * - 1.3.1
      - release 1.3 with the two fixes
      - ``signoff/oaken_ha_lp.toml``
-     - ``fix-signoff``, fresh clone of 7674e1d
-     - 31 checks, 9dc6159
+     - ``port-buffers``, fresh clone of f035137
+     - 31 checks, f9ca931
      - ``views/1.3.1``
    * - 1.6.1
      - release 1.6 with the two fixes
      - ``signoff/oaken_ha_128_rev.toml``
-     - ``fix-signoff``, fresh clone of 7674e1d
-     - 31 checks, 9dc6159
+     - ``port-buffers``, fresh clone of f035137
+     - 31 checks, f9ca931
      - ``views/1.6.1``
 
 Release 1.0.1
@@ -787,13 +787,13 @@ The two fixes:
 * In releases 1.0.1 to 1.6 ``ing_ready`` follows ``CTRL.ACCEPT_EN`` one ``clk_core`` edge late, so a beat 0 could be taken at the edge after the one at which a ``CTRL`` write cleared it, and from release 1.1 on it was classified by the new ``STRICT``. ``ing_ready`` is now also gated by the current ``ACCEPT_EN`` while beat 0 is expected (``test=accept_stop``, which fails on the RTL without the fix in 4 of 12 ``CTRL`` writes).
 * In releases 1.0.1 to 1.6 the request toggle of the register bridge was cleared from the ``rst_fab_n`` pin and the core half from ``fab_reset_q``, so a fall close before a ``clk_fab`` edge could reach them at different edges and execute the last register access again. The whole ``clk_fab`` side now takes a fall from ``fab_reset_q`` alone and the synchronous rise from the pin, its AHB outputs are forced to their reset values from the edge at which ``fab_reset_q`` falls, and in test mode the pin resets it directly (``test=fab_reset_replay``, which replays the ``STATUS`` write on the RTL without the fix when ``fab_reset_q`` takes the fall one edge late).
 
-Release 1.2.1 keeps the enable limit of the tree stage, which took its worst path from +35.8 to +71.2 ps in the flow's timing, and release 1.6.1 reads its port budgets again on the wires and clocks the first pass-through stage one buffer earlier, which took its delay cells from 5,693 to 4,870 and its cell area from 10,644.6 to 10,589 um2 under the goal of 10,600 (run ``fix-layouts``).
+Release 1.2.1 keeps the enable limit of the tree stage, which took its worst path from +35.8 to +71.2 ps in the flow's timing, and release 1.6.1 reads its port budgets again on the wires and clocks the first pass-through stage one buffer earlier, which took its delay cells from 5,693 to 4,870 and its cell area from 10,644.6 to 10,589 um2 under the goal of 10,600 (run ``fix-layouts``). In releases 1.1.1, 1.2.1 and 1.3.1 each functional input whose farthest load lies over 40 um from its pin drives that wire through an HB1xp67 delay cell placed at the pin (306, 329 and 279 inputs), as release 1.6.1 does through a BUFx4 (278), so that the timing model sees one cell input at the pin; the legaliser takes the cells of some pass-through inputs past the first macro column, up to 32 um from their pins. Those inputs need hold delay from their pins in any case, and with a BUFx4 in its place release 1.3.1's cell area was 7,801.1 um2, over its goal (run ``port-buffers``).
 
 .. image:: ../runs/fix-signoff.png
 
 The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in yellow (run ``fix-signoff``).
 
-``make signoff`` from a fresh clone of commit 7674e1d, with an empty build folder and HOME and the lock folder beside it, rebuilt releases 1.0.1 and 1.4 to their SHA-256, built each of the four parts from synthesis to GDS and its views, and signed each off with SIGNOFF PASS, 30 checks, at its own limits (run ``fix-signoff``). The release bars (``signoff run CONFIG --release``) then passed with 31 checks on each part in the checkout of commit 9dc6159, the lock and the record compared. Every project check passed but the timing models' check of the three 64-list parts, which misses its 5 ps at one of 60 figures each (listed in ``signoff/pending``). The figures:
+``make signoff`` from a fresh clone of commit f035137, with an empty build folder and HOME and the lock folder beside it, rebuilt releases 1.0.1 and 1.4 to their SHA-256, built each of the four parts from synthesis to GDS and its views, and signed each off with SIGNOFF PASS, 30 checks, at its own limits, and every project check of each part passed (run ``port-buffers``). The release bars (``signoff run CONFIG --release``) then passed with 31 checks on each part in the checkout of commit f9ca931, the lock and the record compared. The figures:
 
 .. list-table::
    :header-rows: 1
@@ -806,27 +806,27 @@ The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in
      - 1.6.1
    * - setup at SS, functional, and shift
      - at least 0; 1.6.1: 80 ps functional (goal)
-     - +80.5 ps, +340.6 ps
-     - +51.0 ps, +260.1 ps
-     - +77.9 ps, +291.8 ps
+     - +82.4 ps, +340.4 ps
+     - +51.8 ps, +143.7 ps
+     - +77.6 ps, +291.9 ps
      - +155.2 ps, +284.5 ps
    * - hold at SS and FF
      - at least 0
-     - +19.8 ps, +9.3 ps
-     - +32.9 ps, +7.1 ps
-     - +25.9 ps, +11.3 ps
+     - +23.9 ps, +10.0 ps
+     - +36.3 ps, +12.6 ps
+     - +23.9 ps, +12.3 ps
      - +28.1 ps, +11.4 ps
    * - cell area
      - 1.3.1: at most 7,790 um2, 1.6.1: at most 10,600 um2 (goals)
-     - 7,805.7 um2
-     - 7,807.3 um2
-     - 7,756.9 um2
+     - 7,814.6 um2
+     - 7,818.0 um2
+     - 7,775.5 um2
      - 10,567.8 um2
    * - port skew of clk_core at SS, and mean arrival
      - at most 55.6 ps; 1.2.1: 50 ps
-     - 29.1 ps, 270.4 ps
-     - 39.1 ps, 267.9 ps
-     - 20.7 ps, 270.6 ps
+     - 29.5 ps, 273.5 ps
+     - 39.0 ps, 267.0 ps
+     - 20.1 ps, 271.6 ps
      - 39.4 ps, 287.1 ps
    * - accepted and issued, many IDs and one ID; accept to issue
      - at least 28.8 GB/s (1.2.1: 32); at most 10 cycles
@@ -836,33 +836,33 @@ The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in
      - 28.803 GB/s; 8 cycles
    * - instances, routed, fill aside
      - about 50,000
-     - 49,617
-     - 49,704
-     - 49,281
+     - 49,895
+     - 49,940
+     - 49,631
      - 66,985
    * - utilization at the floorplan and routed
      - 52% at the floorplan
      - 52.1%, 55.1%
      - 52.1%, 55.1%
-     - 52.1%, 54.9%
+     - 52.1%, 55.0%
      - 52.0%, 55.3%
    * - static drop, VDD and VSS (estimates)
      - at most 3%
      - 1.95%, 1.81%
      - 2.16%, 2.01%
-     - 1.65%, 1.03%
+     - 1.62%, 1.03%
      - 1.52%, 1.18%
    * - power over the workload, TT (estimate)
      - 1.3.1: at most 95 mW (goal)
-     - 112.49 mW
-     - 124.44 mW
-     - 88.05 mW
+     - 112.91 mW
+     - 124.94 mW
+     - 88.44 mW
      - 90.77 mW
    * - SLVT share
      - at most 35%
      - 0.1%
      - 0.1%
-     - 0.1%
+     - 0.0%
      - 0.1%
    * - scan flush through every chain
      - pass
@@ -878,12 +878,12 @@ The routed layout of release 1.6.1 without fill, its 50 spare clusters marked in
      - 30 of 30, 20 of 20
    * - timing models against the flat block
      - within 5 ps (the project's check)
-     - +5.8 ps at SS hold of ``egr_ready``
-     - -7.5 ps at TT hold of ``ing_be[24]``
-     - +5.1 ps at FF setup of ``pt_in[74]``
-     - all 60 within, worst +4.5 ps
+     - all 60 within, worst +0.4 ps
+     - all 60 within, worst +0.7 ps
+     - all 60 within, worst +0.6 ps
+     - all 60 within, worst +0.7 ps
 
-In each part the worst functional setup path at SS runs from ``egr_ready`` to the egress output gate's enable.
+In each part the worst functional setup path at SS runs from ``egr_ready`` to the egress output gate's enable. Release 1.2.1's worst shift setup path at SS runs from ``rst_core_n``, through the delay cell at its pin, to ``u_egress.out_valid_q``.
 
 Contents
 --------
@@ -908,24 +908,24 @@ Contents
    * - Specification, interface and integration notes
      - ``doc``
 
-The hand-off views are built by ``make handoff``. The LEF abstract and the timing models are committed in ``views`` and compared by the sign-off's rebuilt check. ``signoff/pending`` lists the timing models' misses of releases 1.1.1, 1.2.1 and 1.3.1 against the project's check, and no sign-off item.
+The hand-off views are built by ``make handoff``. The LEF abstract and the timing models are committed in ``views`` and compared by the sign-off's rebuilt check. ``signoff/pending`` does not exist, since no item is open.
 
 Figures
 -------
 
-Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, the 128-list derivative's from run ``128-signoff`` against the derivative's limits, the revision's from run ``rev-signoff`` against its own, and the four delivered parts' from run ``fix-signoff`` against their release lines' limits. The README's targets table sets the delivered parts side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
+Each release's section gives its figures against its own limits: release 1.0.1's from run ``release-1.0.1`` against the specification, the 1 GHz grade's from run ``1ghz-signoff`` against the grade's limits, the low-power part's from run ``lp-signoff`` against the part's limits, the 128-list derivative's from run ``128-signoff`` against the derivative's limits, the revision's from run ``rev-signoff`` against its own, and the four delivered parts' from run ``port-buffers`` against their release lines' limits. The README's targets table sets the delivered parts side by side against the specification's targets. The accept-to-issue latency is 8 cycles, against a bound of 10, on the RTL and on the final netlist.
 
 Known limits
 ------------
 
 * The memories have typical-only timing views and no layout in the kit. Every slack through a macro, the power and the static drop are estimates, and the GDS holds the macros as empty outlines.
 * ASAP7 has one set of extraction rules, so the SPEF of the three corners share their wires.
-* The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures), not at a top level. Those of releases 1.1.1, 1.2.1 and 1.3.1 miss the check's 5 ps at one figure each, by 5.1 to 7.5 ps: two where the pin drives a long wire, whose resistance a Liberty pin cannot show, and one, at ``egr_ready``, for a cause not found.
+* The timing models are of the functional mode only, and were checked against the flat block at one boundary path of each port group (60 figures), not at a top level. The models of releases 1.0.1 to 1.6 were written with the router's timer taking a gate's inputs on one net as switching together, which the sign-off does not, and in releases 1.0.1 to 1.3 a pin may drive a long wire alone, whose resistance a Liberty pin cannot show.
 * The capture mode of scan is not timed, since the specification's modes are functional and scan shift.
 * The routed top reaches each pin straight from the top's edge on its own layer, and its wires are not timed.
 * The entry order after a completion and the reset timing in test mode are checked within bounds, not at the exact cycles that the interface gives for the entry order.
 * The 1 GHz grade's bench runs take clk_fab at 3.334 ns, since at 3.333 ns ``test=registers`` loses one clock fall in Verilator with no error from the design.
 * From the fall of ``rst_fab_n``, a ``CTRL`` write whose request left ``clk_fab`` at the edge before can take effect at the fifth ``clk_core`` edge, in every part (``test=strict_cut``, a listed miss). The interface counts the four edges from the first ``clk_fab`` edge that samples the reset.
 * Releases 1.0.1 to 1.6 take a beat 0 at the edge after one at which a ``CTRL`` write clears ``ACCEPT_EN``, and a fall of ``rst_fab_n`` close before a ``clk_fab`` edge can execute their last register access again. Releases 1.1.1 to 1.6.1 are fixed.
-* In releases 1.1.1 to 1.6.1 a request toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only while the reset's copy reaches ``clk_core`` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on the layouts of releases 1.1.1 and 1.2.1 (review row X4).
+* In releases 1.1.1 to 1.6.1 a request toggle launched at the edge at which ``fab_reset_q`` falls is abandoned only while the reset's copy reaches ``clk_core`` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which was 0.11 to 0.12 ns on the first layouts of releases 1.1.1 and 1.2.1 and was not measured again on their present layouts (review row X4).
 * The 128-list derivative does not drop into the slot of the 64-list parts: its die is 16.146 um wider and 12.42 um taller, and its pins keep their sides and layers but not their positions.

@@ -599,3 +599,21 @@ deck's judged markers.
      - 0
      - 0, 0
      - 15263, 15264, 15214, 18025
+   * - `port-buffers <port-buffers.rst>`_
+     - fresh clone of f035137
+     - the timing models' miss at ``egr_ready`` traced to the model writer's timer, which took a gate's inputs on one net as switching together; the 64-list parts laid out again with an HB1xp67 at each pin that drives over 40 um of wire (a BUFx4 took release 1.3.1 to 7,801.1 um2, over its goal); make signoff from a fresh clone: all four parts SIGNOFF PASS with 30 checks and every project check passed, the models within 0.7 ps
+     - +82.4 (1.1.1), +51.8 (1.2.1, 1 GHz), +77.6 (1.3.1), +155.2 (1.6.1)
+     - 0
+     - +10.0, +12.6, +12.3, +11.4
+     - 0
+     - 0, 0
+     - 15272, 15275, 15233, 18025 (sign-off's cell and macro area)
+   * - `port-buffers <port-buffers.rst#release-bars-commit-f9ca931>`_, --release
+     - f9ca931
+     - release bars of the four delivered parts in the checkout, lock and record compared, SIGNOFF PASS with 31 checks each
+     - +82.4, +51.8, +77.6, +155.2
+     - 0
+     - +10.0, +12.6, +12.3, +11.4
+     - 0
+     - 0, 0
+     - 15272, 15275, 15233, 18025

@@ -203,3 +203,26 @@ Every project check of every part passed, and ``make signoff`` ended with status
 The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates.
 
 The first layouts of the three 64-list parts rebuild at commit cbae34e to the SHA-256 kept as comments in ``views/fingerprints.txt``. They needed no ECO or metal change, so none is left behind.
+
+Release bars, commit f9ca931
+----------------------------
+
+In the checkout, one part at a time on 8 cores, beside the CI check on the 7 others:
+
+.. code-block:: text
+
+   taskset -c 0-7 signoff run signoff/CONFIG.toml --release -j 8 --out build/signoff-release/CONFIG
+
+.. code-block:: text
+
+   SIGNOFF PASS oaken_ha_64: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_1ghz: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_lp: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS oaken_ha_128_rev: 31 passed; not applicable: antenna, levels, faults
+
+Each lock check compared the project with the lock folder, and each record check compared 23 figures with the rows that the fresh clone wrote. They took 22, 19, 17 and 31 minutes.
+
+CI
+--
+
+``.ci/run`` from a clean clone of f9ca931 with an empty HOME printed ``test: PASS`` after 19 minutes on 7 cores.

@@ -8,29 +8,29 @@ Release 1.6.1, the 128-list derivative's full-mask revision with its 50 clusters
 
 ## Targets
 
-The rows are the specification's targets. A part with a limit of its own (the 1 GHz grade's clock, rates and port skew, the derivative's die and goals) is measured against that limit. Every figure comes from `make signoff` in a fresh clone of commit 7674e1d (run `fix-signoff`).
+The rows are the specification's targets. A part with a limit of its own (the 1 GHz grade's clock, rates and port skew, the derivative's die and goals) is measured against that limit. Every figure comes from `make signoff` in a fresh clone of commit f035137 (run `port-buffers`).
 
 | Target | Specification | 1.1.1, 900 MHz | 1.2.1, 1 GHz | 1.3.1, low power | 1.6.1, 128 lists |
 |---|---|---|---|---|---|
-| Setup, SS with OCV | met at 900 MHz | +80.5 ps | +51.0 ps at 1 GHz | +77.9 ps | +155.2 ps (goal 80) |
-| Setup, scan shift | met at 100 MHz | +340.6 ps | +260.1 ps | +291.8 ps | +284.5 ps |
-| Hold, SS and FF | met | +19.8, +9.3 ps | +32.9, +7.1 ps | +25.9, +11.3 ps | +28.1, +11.4 ps |
+| Setup, SS with OCV | met at 900 MHz | +82.4 ps | +51.8 ps at 1 GHz | +77.6 ps | +155.2 ps (goal 80) |
+| Setup, scan shift | met at 100 MHz | +340.4 ps | +143.7 ps | +291.9 ps | +284.5 ps |
+| Hold, SS and FF | met | +23.9, +10.0 ps | +36.3, +12.6 ps | +23.9, +12.3 ps | +28.1, +11.4 ps |
 | Accept to issue | at most 10 cycles | 8 | 8 | 8 | 8 |
 | Throughput | 28.8 GB/s | 28.803 GB/s | 32.0 GB/s (limit 32) | 28.803 GB/s | 28.803 GB/s |
-| Instances | about 50,000 | 49,617 | 49,704 | 49,281 | 66,985 |
+| Instances | about 50,000 | 49,895 | 49,940 | 49,631 | 66,985 |
 | Macros | 21 | 21 | 21 | 21 | 21 |
 | Starting utilization | 52% | 52.1% | 52.1% | 52.1% | 52.0% |
 | Outline | about 1.3:1 | 192.78 x 148.77 um | the same | the same | 208.926 x 161.19 um |
 | Uncertainty | 33 ps setup, 8 ps hold | 33, 8 ps | 33, 8 ps | 33, 8 ps | 33, 8 ps |
-| Port skew, clk_core | port budgets as specified | 29.1 ps of 55.6 | 39.1 ps of 50 | 20.7 ps of 55.6 | 39.4 ps of 55.6 |
-| SLVT share | at most 35% | 0.1% | 0.1% | 0.1% | 0.1% |
+| Port skew, clk_core | port budgets as specified | 29.5 ps of 55.6 | 39.0 ps of 50 | 20.1 ps of 55.6 | 39.4 ps of 55.6 |
+| SLVT share | at most 35% | 0.1% | 0.1% | 0.0% | 0.1% |
 | Routing layers | signals M1 to M7 | within M2 to M7 | within M2 to M7 | within M2 to M7 | within M2 to M7 |
-| Static IR drop, VDD | within 3% | 1.95% (est.) | 2.16% (est.) | 1.65% (est.) | 1.52% (est.) |
+| Static IR drop, VDD | within 3% | 1.95% (est.) | 2.16% (est.) | 1.62% (est.) | 1.52% (est.) |
 | Withdrawn 256x64 | nowhere | none | none | none | none |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Sign-off | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks |
 
-Each part was built from synthesis to GDS and signed off with SIGNOFF PASS by the same run. The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, and those of the releases before them, are in the release notes (Oaken-HA releases).
+Each part was built from synthesis to GDS and signed off with SIGNOFF PASS by the same run, and every project check of each part passed in it, the timing models' check against the flat block among them. The SRAM macros have a typical-only timing model and their power is the specification's figure, so every slack through a macro, the power and the drop are estimates. Each part's figures against its own limits, and those of the releases before them, are in the release notes (Oaken-HA releases).
 
 ## Building and testing
 
@@ -38,7 +38,7 @@ Each part was built from synthesis to GDS and signed off with SIGNOFF PASS by th
     make signoff                   # the two slots and the four parts to GDS and sign-off, outside CI
     make signoff-layout GRADE=64   # one part: 64, 1ghz, lp or rev
 
-`.ci/run` from a clean clone of commit 9dc6159 with an empty HOME passed `make test` in 16 minutes on 7 cores, beside a sign-off on 8 others.
+`.ci/run` from a clean clone of commit f9ca931 with an empty HOME passed `make test` in 19 minutes on 7 cores, beside the release bars on 8 others (run `port-buffers`).
 
 Every make target and `GRADE` value, the tests that `make test` runs and the cores that each step takes are listed in the document Building and testing Oaken-HA (`doc/build.rst`). The tools that run each step are in `tools/README.rst`.
 
@@ -63,10 +63,10 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 
 | Release | Verdict | Run | Commit |
 |---|---|---|---|
-| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
-| 1.2.1, 1 GHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
-| 1.3.1, low power | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
-| 1.6.1, 128 lists | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `fix-signoff` | fresh clone of 7674e1d, bars 9dc6159 |
+| 1.1.1, 64 lists, 900 MHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `port-buffers` | fresh clone of f035137, bars f9ca931 |
+| 1.2.1, 1 GHz | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `port-buffers` | fresh clone of f035137, bars f9ca931 |
+| 1.3.1, low power | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `port-buffers` | fresh clone of f035137, bars f9ca931 |
+| 1.6.1, 128 lists | SIGNOFF PASS, 30 checks, in a fresh clone; release bars 31 | `port-buffers` | fresh clone of f035137, bars f9ca931 |
 | 1.0.1 | SIGNOFF PASS, 29 checks; release bars 30 | `release-1.0.1` | 42969b4, bars ab301b3 |
 | 1.1 ECO | SIGNOFF PASS, 30 checks; release bars 31 | `eco1` | 3514320, bars 7d92fda |
 | 1.2, 1 GHz | SIGNOFF PASS, 30 checks; release bars 31 | `1ghz-signoff` | 2d45b72, bars 364187b |
@@ -76,7 +76,7 @@ Every make target and `GRADE` value, the tests that `make test` runs and the cor
 | 1.5.1, metal-only | SIGNOFF PASS, 29 checks in a fresh clone, lock passed in the checkout; release bars 31 | `metal-signoff` | fresh clone of c50a171, bars 012fab9 |
 | 1.6, revision | SIGNOFF PASS, 30 checks; release bars 31 | `rev-signoff` | 6375260, bars a3d128b |
 
-Releases 1.0.1 to 1.6 take a beat 0 at the `clk_core` edge after one at which a `CTRL` write clears `ACCEPT_EN`, from release 1.1 on classified by the new `STRICT`, and a fall of `rst_fab_n` close before a `clk_fab` edge can execute the last register access again. The four parts above replace them. `make signoff` rebuilds the layouts of releases 1.0.1 and 1.4, which hold the two slots, to their SHA-256 and signs off the four parts. The ECO of release 1.1 (`flow/eco_strict.tcl`, `make eco-signoff`), release 1.5's spare base (`GRADE=spares`) and the metal-only change of release 1.5.1 (`flow/metal_full_seen.tcl`, `make metal-signoff GRADE=metal`), which no delivered part needs, stay in the tree outside `make signoff` and CI, and run as at commit e5b4b20, whose `make signoff` built them with the layouts of releases 1.2, 1.3 and 1.6.
+Releases 1.0.1 to 1.6 take a beat 0 at the `clk_core` edge after one at which a `CTRL` write clears `ACCEPT_EN`, from release 1.1 on classified by the new `STRICT`, and a fall of `rst_fab_n` close before a `clk_fab` edge can execute the last register access again. The four parts above replace them. `make signoff` rebuilds the layouts of releases 1.0.1 and 1.4, which hold the two slots, to their SHA-256 and signs off the four parts. The ECO of release 1.1 (`flow/eco_strict.tcl`, `make eco-signoff`), release 1.5's spare base (`GRADE=spares`) and the metal-only change of release 1.5.1 (`flow/metal_full_seen.tcl`, `make metal-signoff GRADE=metal`), which no delivered part needs, stay in the tree outside `make signoff` and CI, and run as at commit e5b4b20, whose `make signoff` built them with the layouts of releases 1.2, 1.3 and 1.6. The first layouts of releases 1.1.1, 1.2.1 and 1.3.1, without the cells at their long-wire pins, rebuild at commit cbae34e; they needed no ECO or metal change.
 
 Open:
 
@@ -94,8 +94,7 @@ Open:
 - The bench's model takes an entry as free 16 cycles after its completion, where the interface gives the second `clk_core` edge, so entry reuse is checked within that bound.
 - The sign-off's `--only bench` leaves out the extra bench runs, which CI runs with `make bench-extra`.
 - `pt_in` still takes about 2.8 delay cells a bit (1,580 in release 1.6.1) with the port budgets read on the wires and the first pass-through stage clocked one buffer earlier, and its count moves with the reference register between builds (runs `rev-fixes`, `fix-layouts`). The memory gates' join by their launching registers was taken out (run `rev-fixes`).
-- The timing models of releases 1.1.1, 1.2.1 and 1.3.1 miss the project's check against the flat block at one of 60 figures each, by 5.1 to 7.5 ps against 5 ps (listed in `signoff/pending`). At `ing_be[24]` and `pt_in[74]` the pin drives a long wire, and the outside driver's delay into it differs from its delay into the model's lumped pin capacitance by 12.8 and 7.1 ps; the cause at `egr_ready` was not found (run `fix-signoff`). Release 1.6.1's models pass, worst +4.5 ps.
-- A request toggle launched at the edge at which `fab_reset_q` falls is abandoned only while the reset's copy reaches `clk_core` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which is 0.11 to 0.12 ns on releases 1.1.1 and 1.2.1 (review row X4).
+- A request toggle launched at the edge at which `fab_reset_q` falls is abandoned only while the reset's copy reaches `clk_core` within about one core period of the request. The constraints bound each crossing to one period, not their difference, which was 0.11 to 0.12 ns on the first layouts of releases 1.1.1 and 1.2.1 and was not measured again on their present layouts (review row X4).
 - The test-mode reset case of review row X1 was simulated on the control block and is not among the project's tests.
 - The derivative's east strip lies 36 um from the nearest VDD feed (east core drop 1.38%, estimate).
 - The timing models are checked against the flat block, not used at a top.
